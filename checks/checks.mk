@@ -154,9 +154,10 @@ shift_ir_env = env LEVEL=$(1) OUT_DIR=$(SHIFT_IR_DIR) THREADS=$(CHECK_THREADS) $
 	POWER_FILE=$(SHIFT_IR_DIR)/copy_power.txt
 
 # A second shift run records the activity. Its traced model takes twice as long to
-# build, so the shift check itself runs without. A netlist that is missing is named by
-# the run rather than built here.
-$(SHIFT_SAIF): $(wildcard $(FINAL_NETLISTS))
+# build, so the shift check itself runs without. The databases are read by name and are
+# not prerequisites, so that a check never starts the flow, and the run is redone every
+# time. A database that is missing is named by the run.
+$(SHIFT_SAIF): FORCE
 	@mkdir -p $(dir $@)
 	python3 checks/shift_sim.py --level gyrolite_mba --work $(dir $@) --threads $(CHECK_THREADS) \
 		--saif $@ $(FINAL_NETLISTS) > $(dir $@)shift.log 2>&1 || { tail -3 $(dir $@)shift.log; false; }

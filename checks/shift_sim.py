@@ -128,6 +128,13 @@ def main():
     checked, wrong, bad_chains = int(summary[2]), int(summary[3]), int(summary[4])
     figure = (f"{wrong} of {checked} bits wrong in {bad_chains} of {len(chains)} chains "
               f"({shifts} shifts, longest chain {longest} flops)")
+
+    # The activity run only records toggles for the IR drop. A wrong bit does not change
+    # how often the chains toggle, and the shift check judges the data.
+    if args.saif:
+        saif = Path(args.saif)
+        recorded = checked > 0 and saif.is_file() and saif.stat().st_size > 0
+        verdict(f"shift_activity.{args.level}", recorded, f"{args.saif} from a run with {figure}")
     verdict(name, checked > 0 and wrong == 0, figure)
 
 

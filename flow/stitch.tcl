@@ -256,8 +256,13 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net scan_en \
 global_connect
 
 # ELECTRICAL REPAIR AND LEGALIZATION
+# test_mode reaches the slices and the clock and reset muxes across the die, and
+# repair skips a net held by case analysis. It is let free for this repair, so that
+# its net gets buffers like any other.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement -max_displacement {60 40}
 check_placement -verbose
 estimate_parasitics -placement

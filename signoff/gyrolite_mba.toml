@@ -53,6 +53,20 @@ from = ["u_slice_*.bist_fail", "bist_active"]
 modes = ["func", "capture", "bist"]
 reason = "fail bits and active are held once done is set, and the TAP captures BIST_STATUS only after done reads 1"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func", "capture", "bist"]
+reason = "the slices' chains start at the top's scan inputs, which the tester holds still outside shift"
+
+[[crossing]]
+scheme = "static"
+from = ["tdo"]
+to = ["scan_out"]
+modes = ["func", "capture", "bist"]
+reason = "the tdo flop ends a chain, and its scan output is read by the tester only in shift"
+
 [files]
 synth = "build/gyrolite_mba/synth.v"
 odb = "build/gyrolite_mba/final.odb"

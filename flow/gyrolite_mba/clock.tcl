@@ -122,11 +122,24 @@ dict for {net_name count} $flop_nets {
         lappend tree_nets $net_name
     }
 }
+set small_nets [lrange $tree_nets 2 end]
+if {[llength $small_nets] == 0} {
+    error "no tree for the test access port's flops"
+}
 puts "clock trees on $tree_nets"
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
+clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] -root_buf BUFx12_ASAP7_75t_$primary_vt \
     -obstruction_aware \
     -buf_list [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}] \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The test access port's flops lie apart, beside the logic that they read, and with
+# the default clusters its leaves spanned over 100 um, with up to 158 ps of slew at
+# the typical corner. Its tree takes small, tight clusters.
+clock_tree_synthesis -clk_nets $small_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
+    -obstruction_aware \
+    -buf_list [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}] \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 25 \
+    -repair_clock_nets -dont_use_dummy_load
 
 # SLICE BRANCHES
 # A head buffer at the mux drives repeaters along the spine, and the last one stands
@@ -281,6 +294,39 @@ if {[llength $tap_head] != 1} {
     error "the test access port's tree root drives [llength $tap_head] loads, expected one"
 }
 set tap_head [lindex $tap_head 0]
+
+# FALLING-EDGE FLOPS
+# The tdo flop took the falling edge from the mux output, ahead of the inverter that
+# starts the port's tree, and so came out a whole insertion early. It moves behind an
+# inverter of its own on the nearest leaf of that tree.
+set leaf_drivers {}
+foreach pin $tap_flops {
+    set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+    dict set leaf_drivers [$net getName] [inst_centre [[driver_of $net] getInst]]
+}
+set falling_count 0
+foreach iterm [[[[$tap_root getInst] findITerm A] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    set nearest [lindex [lsort -real -index 1 [lmap {net_name location} $leaf_drivers {
+        list $net_name [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    }]] 0 0]
+    set inverter [place_cell INVx2_ASAP7_75t_$primary_vt falling_clock_inverter_$falling_count [list $x $y]]
+    set output [odb::dbNet_create $block falling_clock_$falling_count]
+    [$inverter findITerm A] connect [$block findNet $nearest]
+    [$inverter findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    incr falling_count
+}
+if {$falling_count == 0} {
+    error "no falling-edge flop hangs ahead of the test access port's tree"
+}
+puts "test access port: $falling_count falling-edge flops moved onto the tree"
+detailed_placement -max_displacement {60 40}
+estimate_parasitics -placement
 
 for {set round 0} {$round < 40} {incr round} {
     set top_insertion [expr {[mean_arrival $core_flops max] - [get_property [sta_pin $top_root] arrival_max_rise]}]

@@ -122,24 +122,11 @@ dict for {net_name count} $flop_nets {
         lappend tree_nets $net_name
     }
 }
-set small_nets [lrange $tree_nets 2 end]
-if {[llength $small_nets] == 0} {
-    error "no tree for the test access port's flops"
-}
 puts "clock trees on $tree_nets"
-clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] -root_buf BUFx12_ASAP7_75t_$primary_vt \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
     -obstruction_aware \
     -buf_list [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}] \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-
-# The test access port's flops lie apart, beside the logic that they read, and with
-# the default clusters its leaves spanned over 100 um, with up to 158 ps of slew at
-# the typical corner. Its tree takes small, tight clusters.
-clock_tree_synthesis -clk_nets $small_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
-    -obstruction_aware \
-    -buf_list [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}] \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 25 \
-    -repair_clock_nets -dont_use_dummy_load
 
 # SLICE BRANCHES
 # A head buffer at the mux drives repeaters along the spine, and the last one stands

@@ -54,7 +54,7 @@ module shift_sim_tb #(
     if (!SLICE) begin : top_level
         gyrolite_mba dut (
             .core_clk     (noise[0]),
-            .rst_n        (noise[1]),
+            .rst_n        (1'b1),                  // the tester holds it high in shift
             .tap_valid    (noise[15:8]),
             .tap_desc     (noise[16 +: PORTS*DESC_BITS]),
             .flag_valid   (),

@@ -1434,6 +1434,8 @@ module gyrolite_tb;
         test_mode = 1'b1;
         #(SCAN_STEP_NS);
         scan_en = 1'b1;
+        // The TAP's flops, tdo among them, hold shift data until trst_n clears them.
+        tap_shift_visible = 1'b1;
         #(SCAN_STEP_NS);
         for (int step = 0; step < periods; step++) begin
             scan_clk[0] = 1'b1;

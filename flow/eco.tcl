@@ -55,17 +55,23 @@ read_spef $out_dir/$stage.before.spef
 report_stage_timing ${stage}_before
 
 # REPAIR
-# Only cells that the repair adds or resizes move, with their neighbours.
+# The global route follows each change, so that a moved or new cell's nets get new
+# guides and the rest keep theirs. Only cells that the repair adds or resizes move,
+# with their neighbours.
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
 set locations {}
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin 3 -repair_tns 100
 }
 repair_hold 5
 detailed_placement -max_displacement {20 10}
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$stage.rpt
 global_connect
 set changed 0
 foreach inst [$block getInsts] {
@@ -79,18 +85,16 @@ puts "$stage: $changed cells added, resized or moved"
 append_report repair.txt "$stage: $changed cells added, resized or moved"
 
 # ROUTE
-# A detailed route over existing wires of a whole block ran into hundreds of
-# thousands of markers, so the signal wires are removed and the block is routed
-# again from a fresh global route on the same settings as the first pass.
+# A detailed route over the existing wires of the whole block ran into hundreds of
+# thousands of markers, and a fresh global route of every net cost the top 42 ps of
+# setup. So the signal wires are removed and the router follows the guides, which
+# are unchanged for every net that the repair left alone.
 if {$mode eq "func"} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    set_global_routing_layer_adjustment [join $routing_layers -] 0.25
-    pin_access
-    global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/congestion_$stage.rpt
     detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
     set violations 0
     if {[file exists $out_dir/reports/${stage}_drc.rpt]} {

@@ -111,9 +111,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The macros' supply pins are M4 bars across their full width. M5 straps over each
-# macro pick them up and join the M6 straps of the core grid.
+# macro pick them up and join the M6 straps of the core grid. At a pitch of 2.16 um
+# the slice's sign-off drop was worst at the macros' supply terminals (2.44 mV against
+# 1.89), so the straps over them stand 1.08 um apart, as over the core.
 define_pdn_grid -name regfile -macro -cells $regfile_master -halo 0.5 -grid_over_boundary
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
 

@@ -122,11 +122,15 @@ dict for {net_name count} $flop_nets {
         lappend tree_nets $net_name
     }
 }
+# The test access port's flops lie far apart, and leaves of the default 50 um
+# clusters missed the 60 ps clock slew limit at TT by up to 100 ps on their wires
+# alone. Clusters of at most 25 um bound those wires, and the core's dense flops fill
+# a cluster well inside that.
 puts "clock trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
     -obstruction_aware \
     -buf_list [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}] \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets -dont_use_dummy_load
 
 # SLICE BRANCHES
 # A head buffer at the mux drives repeaters along the spine, and the last one stands

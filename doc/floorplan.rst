@@ -159,13 +159,19 @@ The slice routes signals on M2 to M6 and has its supply pins on M6.
    * - M5 over each macro
      - straps on the macro's M4 supply bars
      - 0.12
-     - 2.16
+     - 1.08
 
 The M6 straps cross the macro band, and the macro straps join both M4 and M6. The M5
 pitch is set by the drop in the rails rather than in the straps: at 2.16 um the worst
 drop was 2.75 mV (0.44%) under the hash logic, where the XOR trees toggle most, and at
 1.44 um it was 1.77 mV (0.28%). At 1.08 um no rail runs more than 0.54 um to a via
 stack, and the straps take about a quarter of the M5 tracks.
+
+The straps over the macros first stood 2.16 um apart. At the sign-off power of the
+sustained run (79.7 mW) the routed slice then dropped 0.39% (2.46 mV), worst at the
+macros' supply terminals, and at 1.08 um it drops 0.25% (1.56 mV). The flow's own
+analysis at placement did not show that difference, so the pitch was judged at
+sign-off (run record of the second full pass).
 
 Top level
 ---------

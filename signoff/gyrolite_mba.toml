@@ -25,12 +25,6 @@ reason = "asserted asynchronously, released through the reset synchronizers"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["capture"]
-reason = "test_mode passes the pin straight to the synchronous resets, and the tester holds it through capture"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 modes = ["func", "bist"]
 reason = "the IEEE 1149.1 test reset clears the TAP asynchronously, and the tester releases it with tms high, so each cleared flop loads its cleared value again on the next tck edge"
@@ -59,13 +53,6 @@ from = ["scan_in"]
 to = ["u_slice_*.scan_in"]
 modes = ["func", "capture", "bist"]
 reason = "the slices' chains start at the top's scan inputs, which the tester holds still outside shift"
-
-[[crossing]]
-scheme = "static"
-from = ["tdo"]
-to = ["scan_out"]
-modes = ["func", "capture", "bist"]
-reason = "the tdo flop ends a chain, and its scan output is read by the tester only in shift"
 
 [files]
 synth = "build/gyrolite_mba/synth.v"

@@ -227,6 +227,7 @@ module gyrolite_tb;
 
     // test modes
     bit core_clk_stop = 1'b0;
+    bit scan_dirty = 1'b0;                      // shift data in the flops until rst_n
     int unsigned reset_edges = 0;               // rising edges of core_clk since rst_n fell
 
     // TAP as the bench walks it
@@ -365,6 +366,7 @@ module gyrolite_tb;
     task automatic check_outputs();
         // core reset
         if (!rst_n) begin
+            scan_dirty = 1'b0;
             if (cfg_ready) fail("cfg_ready is 1 while rst_n is asserted");
             if (rpt_valid) fail("rpt_valid is 1 while rst_n is asserted");
 
@@ -390,6 +392,12 @@ module gyrolite_tb;
             engine_on = 1'b0;
         end else begin
             reset_edges = 0;
+        end
+
+        // After a scan shift the output registers hold shift data until the core reset,
+        // so the outputs are not judged before it.
+        if (scan_dirty) begin
+            return;
         end
 
         // idle outputs
@@ -1434,8 +1442,10 @@ module gyrolite_tb;
         test_mode = 1'b1;
         #(SCAN_STEP_NS);
         scan_en = 1'b1;
-        // The TAP's flops, tdo among them, hold shift data until trst_n clears them.
+        // The TAP's flops, tdo among them, hold shift data until trst_n clears them, and
+        // the core's until rst_n does.
         tap_shift_visible = 1'b1;
+        scan_dirty = 1'b1;
         #(SCAN_STEP_NS);
         for (int step = 0; step < periods; step++) begin
             scan_clk[0] = 1'b1;

@@ -160,6 +160,96 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,460
      -
+   * - second pass, clock tree, repaired
+     - port_slice
+     - clock tree
+     - +0.9
+     - 0
+     - +4.9
+     -
+     -
+     - 3,203
+     - 22,152
+   * - second pass, global route, repaired
+     - port_slice
+     - global route
+     - +19.0
+     - 0
+     - +5.0
+     - 0
+     -
+     - 3,212
+     - 22,236
+   * - second pass, ECO along kept guides
+     - port_slice
+     - final
+     - +19.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,217
+     - 22,297
+   * - second pass, sign-off, every mode
+     - port_slice
+     - sign-off
+     - +19.7
+     - 0
+     - +5.3
+     -
+     - 0
+     - 3,217
+     -
+   * - second pass, clock tree, repaired
+     - gyrolite_mba
+     - clock tree
+     - -20.1
+     - -1,139
+     - -8.0
+     -
+     -
+     - 5,090
+     - 35,099
+   * - second pass, global route, repaired
+     - gyrolite_mba
+     - global route
+     - +7.7
+     - 0
+     - +1.1
+     - 0
+     -
+     - 5,320
+     - 36,549
+   * - second pass, detailed route, extracted
+     - gyrolite_mba
+     - detailed route
+     - -42.3
+     - -639
+     - -8.4
+     - 0
+     - 0
+     -
+     -
+   * - second pass, ECO along kept guides
+     - gyrolite_mba
+     - final
+     - -116.3
+     - -11,680
+     - -0.7
+     - 0
+     - 0
+     - 5,414
+     - 37,787
+   * - second pass, sign-off, every mode
+     - gyrolite_mba
+     - sign-off
+     - -117.1
+     - -12,150
+     - -88.9
+     -
+     - 0
+     - 5,414
+     - 37,787
 
 Records
 -------
@@ -175,3 +265,4 @@ Records
    slice_first_full_pass
    top_grid_ir
    top_first_full_pass
+   second_full_pass

@@ -10,10 +10,9 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 
 ![Routed top level](runs/pictures/gyrolite_mba_final.png)
 
-The design is **not signed off**. Both levels have been through a first full pass, from
-RTL to GDS and a full `signoff run` in all four modes. The slice meets timing in every
-mode and fails only its IR-drop share. The top's misses are listed in `signoff/pending`
-and below.
+The design is **not signed off**. Both levels have been through two full passes, from
+RTL to GDS and a full `signoff run` in all four modes. The slice signs off (SIGNOFF PASS
+in the second pass). The top's misses are listed in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -22,8 +21,9 @@ a report, a review finding or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The slice's come from commit
-`fcca6fa`, the top's from commit `5c1ed7b`. Paths that touch a register file
+Figures come from the runs named in the last column, all of the second full pass (run
+record of the second full pass): the slice built at commit `3941034` and signed off at
+`8a84f01`, the top built at commit `a66d517`. Paths that touch a register file
 are estimates, because the register file has only a typical timing view, and so are the
 power and IR figures.
 
@@ -31,35 +31,34 @@ power and IR figures.
 |---|---|---|---|---|
 | Throughput per port | at least 595 Mpps | 595.24 Mpps | (same bench) | bench `+test=sustained` |
 | Flag latency | at most 14 cycles | 12 | (same bench) | bench, asserted on every dequeue |
-| Setup at SS, worst mode | 0 | +5.8 ps (func, capture, bist) | -70.7 ps func, -98.6 ps shift, -373.7 ps capture | `signoff run` |
-| Hold, worst corner and mode | 0 | +5.7 ps (func, FF) | -9.3 ps (func, FF), -20.3 ps (shift, SS) | `signoff run` |
-| SLVT share | at most 25% | 4.1% | 4.2% | `make check-slvt-LEVEL` |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.39% at 79.7 mW | 7.56% VDD, 8.06% VSS on the first grid at sign-off's power; 2.02% and 1.99% on the resized grid at the 302 mW estimate | `signoff run`; `make gyrolite_mba-ir` |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 21.1 ps, 21.1 ps | 113.7 ps, 257.7 ps (group 0) on the top's own flops; 164.7 ps, 305.5 ps flat | `make check-skew-func-LEVEL`, `make check-skew-shift-LEVEL`, `make check-flat-skew` |
-| Hold buffers | under 8% of cell area | 0.95% | 7.80% | `make check-hold-buffers-LEVEL` |
+| Setup at SS, worst mode | 0 | +19.7 ps (func, capture, bist) | -117.1 ps func, capture and bist; -111.5 ps shift, -272.3 ps at the tdo output in shift | `signoff run` |
+| Hold, worst corner and mode | 0 | +5.3 ps (FF) | +0.3 ps func, capture and bist (FF); -88.9 ps shift (SS) | `signoff run` |
+| SLVT share | at most 25% | 3.5% | 7.2% | `make check-slvt-LEVEL` |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.25% VDD, 0.23% VSS at 79.7 mW | not measured: sign-off's feed points lie on M9 straps that the routed grid lacks; 7.56% and 8.06% in the first pass | `signoff run` |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 42.9 ps, 42.9 ps | 104.2 ps, 173.7 ps (group 0) on the top's own flops; 172.7 ps, 242.3 ps flat | `make check-skew-func-LEVEL`, `make check-skew-shift-LEVEL`, `make check-flat-skew` |
+| Hold buffers | under 8% of cell area | 1.00% | 8.64% | `make check-hold-buffers-LEVEL` |
 | Scan chain length | at most 256 flops | 219, on 16 chains | 226, on 160 chains through the block | `make check-chains-LEVEL` |
-| Cells after routing | estimate 22,000 and 15,000 | 22,267 | 37,844 | `make LEVEL-gds` |
+| Cells after routing | estimate 22,000 and 15,000 | 22,297 | 37,787 | `make LEVEL-gds` |
 | Utilization | 53% at the end | 51.4% | | `make check-utilization-channels-port_slice` |
 | Outline | | 108.0 x 103.68 um | 476.28 x 238.14 um | `make LEVEL-floorplan` |
 | DRC, LVS, routing | clean | pass | pass (DRC on 231 of 1,152 windows, as sign-off draws them) | `signoff run` |
-| Shift simulation of the final netlists | passes | (at the top) | 2 of 160 chains wrong | `make check-shift-sim` |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones; sign-off's gate-level BIST run fails | `make check-bist-sim`, `signoff run` |
+| Shift simulation of the final netlists | passes | (at the top) | passes, 0 of 47,534 bits wrong in 160 chains | `make check-shift-sim` |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones, and sign-off's gate-level runs pass | `make check-bist-sim`, `signoff run --only bench,gatesim` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | 100%, 100% | 99.2%, 94.6% | `signoff run --only coverage` |
 
-`ROWS` is 4, which gives the 64 macros. The block holds 8 x 22,267 + 37,844 =
-215,980 cells after routing. The top is larger than its first estimate of 15,000,
+`ROWS` is 4, which gives the 64 macros. The block holds 8 x 22,297 + 37,787 =
+216,163 cells after routing. The top is larger than its first estimate of 15,000,
 mostly because of the eight four-record FIFOs of the merge (4,096 flops), so its planned
 size is corrected to about 28,000 cells before repair in the floorplan note.
 
-Open items are listed in `signoff/pending` and in the run records. The slice misses only
-its IR share, because the sustained workload draws 79.7 mW against the 36.9 mW estimate
-that sized its grid. The top's first pass misses setup, hold, slew, crossings, a
-gate-level BIST run and its IR share, and two of its 160 chains shift wrong in the final
-netlist. Flat timing across both netlists fails in every mode, and the flat skew is
-164.7 ps on `core_clk`. The top's routed database predates the resized top grid, which
-was judged at placement only. The shift IR drop did not run, since its activity comes
-from the failing shift simulation.
+Open items are listed in `signoff/pending` and in the run records. The top misses setup
+in every mode, shift hold, clock slew and port skew, signal slew, its skew targets, flat
+timing and the hold-buffer area. Its IR drop was not measured in the second pass,
+because the routed grid has three of the five M9 straps under each bump that the
+floorplan asks for and that sign-off's feed points assume. In the second pass's full
+sign-off run the gate-level BIST run failed on a testbench check after the scan shift;
+the testbench was corrected and `signoff run --only bench,gatesim` passes.
 
 ## Using the repository
 

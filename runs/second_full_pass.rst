@@ -10,10 +10,9 @@ stand in ``signoff/pending``.
 Slice grid
 ----------
 
-In the first pass the slice missed its IR share only, and the drop was worst at the
-register files' supply terminals::
-
-    fail drop/VDD: 0.39 % (at most 0.3), 2.46 mV at a register file
+In the first pass the slice missed its IR share only. It dropped 0.39% (2.46 mV) at the
+79.7 mW of its sustained run, against a share of 0.3%, and the drop was worst at the
+register files' supply terminals.
 
 The M5 straps that pick up the register files' M4 supply bars stood 2.16 um apart, twice
 the pitch over the standard cells. They now stand 1.08 um apart, as over the core. The

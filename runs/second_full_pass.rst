@@ -186,6 +186,7 @@ The own checks on the final netlists (``make checks checks-final``):
 * ``check-flat-timing``: fail in every mode, func setup -64.9 ps and hold -48.7 ps at SS,
   shift setup -314.3 ps and hold -123.7 ps at SS.
 * ``check-flat-skew``: fail, 172.7 ps on ``core_clk`` and 242.3 ps on ``scan_clk_0``.
+* ``check-utilization-channels``: 51.4% at the slice, channels 9.94 um at the top.
 
 What was not run or not met
 ---------------------------
@@ -204,4 +205,7 @@ What was not run or not met
   124 um away on the descriptor fanout. The ECO rounds repair timing and hold only.
 * The shift hold misses start at ``scan_in[19]`` with no input delay, into the TAP's
   flops, which now see the full tree insertion.
-* The top's shift IR check had not finished when this record was written.
+* ``check-shift-ir`` passes at both levels: 0.057% at the slice at 1.25 times 6.2 mW,
+  and 1.045% at the top at 1.25 times 62.0 mW. The flow's solver accepted the feed
+  points that lie off the routed M9 straps, where sign-off stops, so the top's figure
+  counts them as fed.

@@ -41,6 +41,7 @@ power and IR figures.
 | Cells after routing | estimate 22,000 and 15,000 | 22,297 | 37,787 | `make LEVEL-gds` |
 | Utilization | 53% at the end | 51.4% | | `make check-utilization-channels-port_slice` |
 | Outline | | 108.0 x 103.68 um | 476.28 x 238.14 um | `make LEVEL-floorplan` |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.057% at 6.2 mW | 1.045% at 62.0 mW (feed points off the routed straps counted as fed) | `make check-shift-ir-LEVEL` |
 | DRC, LVS, routing | clean | pass | pass (DRC on 231 of 1,152 windows, as sign-off draws them) | `signoff run` |
 | Shift simulation of the final netlists | passes | (at the top) | passes, 0 of 47,534 bits wrong in 160 chains | `make check-shift-sim` |
 | BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones, and sign-off's gate-level runs pass | `make check-bist-sim`, `signoff run --only bench,gatesim` |

@@ -41,8 +41,8 @@ flow_job=$!
 step model python3 -m pytest -q tests/model
 
 # FUNCTION
-step slice_function signoff_step signoff/port_slice.toml "$out/port_slice" --only lock,design,bench,mutants -j 6
-step top_function signoff_step signoff/gyrolite_mba.toml "$out/gyrolite_mba" --only lock,design,bench,mutants -j 6
+step slice_function signoff_step signoff/port_slice.toml "$out/port_slice" --only lock,design,bench,mutants,coverage -j 6
+step top_function signoff_step signoff/gyrolite_mba.toml "$out/gyrolite_mba" --only lock,design,bench,mutants,coverage -j 6
 
 # PLACEMENT AND CONSTRAINTS
 wait "$flow_job"

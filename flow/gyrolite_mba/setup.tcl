@@ -4,15 +4,19 @@ set design gyrolite_mba
 set clock_period 840                    ;# ps
 set synthesis_vts {LVT RVT}
 set hardened_blocks {port_slice}
-set block_lefs {build/port_slice/views/port_slice.lef}
+set block_view_dir build/port_slice/views
+if {[info exists ::env(BLOCK_VIEW_DIR)]} {
+    set block_view_dir $::env(BLOCK_VIEW_DIR)
+}
+set block_lefs [list $block_view_dir/port_slice.lef]
 set block_libs [dict create port_slice [dict create \
-    slow build/port_slice/views/port_slice_SS.lib \
-    typical build/port_slice/views/port_slice_TT.lib \
-    fast build/port_slice/views/port_slice_FF.lib]]
+    slow $block_view_dir/port_slice_SS.lib \
+    typical $block_view_dir/port_slice_TT.lib \
+    fast $block_view_dir/port_slice_FF.lib]]
 
 # FLOORPLAN
-set die_width 476.28                    ;# 2:1
-set die_height 238.14
+set die_width 470.88                    ;# 2:1
+set die_height 235.44
 set core_margin 1.08
 set strip_height 8.1                    ;# tap and flag registers under the south row
 set spine_min_height 20.0
@@ -37,6 +41,11 @@ set m7_pitch 5.4                        ;# strip, spine and channels
 set slice_m7_width 0.288                ;# over the slices
 set slice_m7_spacing 0.096
 set slice_m7_pitch 1.08
+
+# CLOCK
+# Hold is repaired on placement estimates after the tree, and the top's long wires
+# read up to 10 ps worse once extracted.
+set hold_margin 10                      ;# ps
 
 # PLACEMENT
 set place_density 0.55

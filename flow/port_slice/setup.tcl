@@ -8,8 +8,8 @@ set block_lefs {}
 set block_libs {}
 
 # FLOORPLAN
-set die_width 108.0                     ;# 250 x 0.432 um, on the M5 and site grids
-set die_height 103.68                   ;# 384 rows
+set die_width 106.272                   ;# 246 x 0.432 um, on the M5 and site grids
+set die_height 102.33                   ;# 379 rows
 set core_margin 1.08
 set macro_halo 1.0
 set channel_density 0.55                ;# placement limit in the macro channels
@@ -18,6 +18,9 @@ set supply_pin_layer M6
 
 # CLOCK
 set macro_clock_lead {60 27}            ;# ps at the slow and fast corner
+# Hold inside the slice reads a few ps worse in flat timing than alone, so the slice
+# is repaired to a margin beyond the estimate's own error.
+set hold_margin 10                      ;# ps
 
 # PLACEMENT
 set place_density 0.62

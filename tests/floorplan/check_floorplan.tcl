@@ -50,8 +50,11 @@ if {![regexp {top_layer\s*=\s*"(M\d)"} $limits -> top_layer]
     || ![regexp {top_supply_layer\s*=\s*"(M\d)"} $limits -> top_supply_layer]} {
     error "no \[routing\] layers in $limits_file"
 }
-set utilization_limit 53.0      ;# final, with tree, hold buffers and repair
-set growth_reserve 2.8          ;# points that these add after placement
+# The outline was fixed at 53% utilization. The tree, hold buffers and repair added
+# 161 um2 from placement to routing in the second full pass, and that growth is
+# reserved here.
+set utilization_limit 53.0      ;# at the outline's freeze
+set growth_area 161.0           ;# um2
 
 # OUTLINE
 set die [$block getDieArea]
@@ -72,6 +75,7 @@ foreach inst [$block getInsts] {
 }
 judge placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 set utilization [expr {100.0 * $used / $core_area}]
+set growth_reserve [expr {100.0 * $growth_area / $core_area}]
 judge utilization [expr {$utilization <= $utilization_limit - $growth_reserve}] \
     [format "%.1f%% placed, at most %.1f%% to leave %.1f points for tree, hold and repair" \
         $utilization [expr {$utilization_limit - $growth_reserve}] $growth_reserve]

@@ -33,9 +33,10 @@ report_stage_timing cts_tree
 
 # TIMING REPAIR
 # scan_en is left free here, so that the chains' shift paths on the same tree get
-# hold repair too. The hold margin covers the gap between placement estimates and
-# extraction.
-set hold_margin 5
+# hold repair too. Hold is repaired here only, to each level's margin, and what
+# extraction finds after routing is left to the ECO rounds. Repair on routed
+# estimates took the top two hours, since every buffer sent the global router back
+# over its nets.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin

@@ -66,9 +66,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 3 -repair_tns 100
 }
-repair_hold 5
+repair_hold $hold_margin
 detailed_placement -max_displacement {20 10}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$stage.rpt

@@ -28,13 +28,10 @@ report_tree groute
 report_regfile_lead groute
 
 # REPAIR ON ROUTED ESTIMATES
-# Each change is legalized and its nets routed again before the next. As after the
-# tree, scan_en is left free for the shift paths. Setup is repaired to a margin,
-# since these estimates read up to 20 ps better than extraction on the slice's sum
-# paths.
+# Each change is legalized and its nets routed again before the next. Setup is
+# repaired to a margin, since these estimates read up to 20 ps better than extraction
+# on the slice's sum paths. Hold was repaired after the tree.
 set routed_setup_margin 20              ;# ps
-set hold_margin 5
-unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {60 40}
@@ -42,11 +39,9 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
-repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement {60 40}
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_timing.rpt
-set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 estimate_parasitics -global_routing

@@ -129,6 +129,50 @@ if {[info exists ::env(FLAT_CHECK)] && $::env(FLAT_CHECK) eq "skew"} {
         $worst $worst_clock $corner $limit]
 }
 
+# ARRIVALS
+# With FLAT_CHECK=arrivals the script only reports the clock arrival of each group of
+# flip-flops (each copy's flops and register files, and the top's flops by the first
+# level of their instance names), the figures from which the top's tree targets are
+# set. It judges nothing.
+if {[info exists ::env(FLAT_CHECK)] && $::env(FLAT_CHECK) eq "arrivals"} {
+    foreach clock [get_clocks -quiet {core_clk scan_clk*}] {
+        set groups {}
+        foreach pin [all_registers -rise_clock $clock -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            set parts [split $name /]
+            if {[llength $parts] > 1 && [string match u_slice_* [lindex $parts 0]]} {
+                set group [lindex $parts 0]
+                if {[get_property $cell ref_name] eq $regfile_master} {
+                    append group " regfiles"
+                }
+            } else {
+                set group [lindex [split [lindex $parts 0] .] 0]
+                regsub {\[.*$} $group "" group
+                regsub {_q$|_reg$} $group "" group
+            }
+            dict lappend groups $group [get_property $pin arrival_max_rise]
+        }
+        foreach copy $copies {
+            set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $copy]/clk] \
+                -filter "direction == input"]
+            if {[llength $loads] > 0} {
+                puts [format "ARRIVAL %s %s %s clock pin: %.1f ps at %s" $corner [get_name $clock] \
+                    [get_full_name $copy] [get_property [lindex $loads 0] arrival_max_rise] \
+                    [get_full_name [lindex $loads 0]]]
+            }
+        }
+        dict for {group arrivals} $groups {
+            set arrivals [lsort -real $arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            puts [format "ARRIVAL %s %s %s: %d flops, mean %.1f ps, %.1f to %.1f ps" \
+                $corner [get_name $clock] $group [llength $arrivals] $mean \
+                [lindex $arrivals 0] [lindex $arrivals end]]
+        }
+    }
+    exit 0
+}
+
 # SLACK
 set report $out_dir/${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $report

@@ -15,6 +15,7 @@ STREAM_EMPTY := fakeregfile_128x64
 BACKEND_LIB := flow/lib/objects.tcl flow/lib/clock_tree.tcl flow/lib/stage_reports.tcl flow/lib/repair.tcl
 gyrolite_mba_STREAM_LEFS := build/port_slice/views/port_slice.lef
 gyrolite_mba_STREAM_GDS := build/port_slice/final.gds
+gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_slice_$(corner).insertion)
 
 # backend_stage LEVEL STAGE INPUT SCRIPTS [SETTINGS]
 define backend_stage
@@ -39,7 +40,7 @@ $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 
 $(call backend_stage,$(1),stitch,place,flow/stitch.tcl flow/lib/chains.tcl)
-$(call backend_stage,$(1),cts,stitch,flow/cts.tcl flow/$(1)/clock.tcl)
+$(call backend_stage,$(1),cts,stitch,flow/cts.tcl flow/$(1)/clock.tcl $($(1)_BLOCK_CLOCK))
 $(call backend_stage,$(1),groute,cts,flow/groute.tcl)
 $(call backend_stage,$(1),route,groute,flow/route.tcl)
 $(call backend_stage,$(1),eco_shift,route,flow/eco.tcl,ECO_MODE=shift)

@@ -1,4 +1,5 @@
 source flow/lib/load.tcl
+source flow/lib/clock_tree.tcl
 
 # One corner a session: with several loaded, every model gets the slow corner's
 # clock-to-output, which hides hold at the top.
@@ -10,6 +11,11 @@ read_timing_libraries [list $corner]
 if {$stage eq "final"} {
     set ::clock_tree_built 1
 }
+
+# The top drives these pins with its own cells. A driving cell left on them, the
+# clock's above all, would be counted into every arc of the model, and set_drive does
+# not remove it, so the constraints are read here without their driving cells.
+proc set_driving_cell {args} {}
 read_constraints
 set views $out_dir/views
 file mkdir $views
@@ -35,9 +41,17 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 
+# CLOCK INSERTION
+# Mean clock arrival at the flops, late and early, which the top's tree is balanced
+# against. The model's latency arcs give the latest and earliest sink only.
+if {$stage eq "final"} {
+    set flops [flop_clock_pins]
+    set channel [open $views/${design}_$tag.insertion.tmp w]
+    puts $channel [format "%.2f %.2f" [mean_arrival $flops max] [mean_arrival $flops min]]
+    close $channel
+}
+
 # TIMING MODEL
-# The top drives these pins with its own cells. A driving cell left on them, the
-# clock's above all, would be counted into every arc of the model.
 set_drive 0 [all_inputs]
 set model $views/${design}_$tag.lib.tmp
 write_timing_model -library_name ${design}_$tag -cell_name $design $model

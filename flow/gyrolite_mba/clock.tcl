@@ -122,15 +122,11 @@ dict for {net_name count} $flop_nets {
         lappend tree_nets $net_name
     }
 }
-# The test access port's flops lie far apart, and leaves of the default 50 um
-# clusters missed the 60 ps clock slew limit at TT by up to 100 ps on their wires
-# alone. Clusters of at most 25 um bound those wires, and the core's dense flops fill
-# a cluster well inside that.
 puts "clock trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
     -obstruction_aware \
     -buf_list [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}] \
-    -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # SLICE BRANCHES
 # A head buffer at the mux drives repeaters along the spine, and the last one stands
@@ -167,23 +163,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# A slice's flops see its clock pin's arrival plus the insertion delay of its timing
-# model. Delay stages go in at the head of each early tree until the spine's and the
-# strip's flops and every group's slices agree. A stage goes in
-# only where a tree lags the latest by two thirds of a stage, so that no tree then
-# passes the latest by more than a third and sets off another round.
-proc insertion_delay {liberty} {
-    set channel [open $liberty]
-    set text [read $channel]
+# A slice's flops see its clock pin's arrival plus the mean insertion that its views
+# measured at each corner, late at the slow corner and early at the fast one. The
+# timing model's latency arcs give the latest flop, and they came out 30 ps late at
+# the slow corner while its views still carried the driving cell of the slice's own
+# constraints. Delay stages go in at the head of each early tree until the spine's
+# and the strip's flops and every group's slices agree.
+proc slice_insertion {corner} {
+    global block_libs
+    set file [string map {.lib .insertion} [dict get $block_libs port_slice $corner]]
+    set channel [open $file]
+    lassign [read $channel] late early
     close $channel
-    if {![regexp {timing_type : max_clock_tree_path;.*?values\s*\(\s*"([^"]*)"} $text -> values]} {
-        error "no clock insertion delay in $liberty"
-    }
-    set scale 1000.0
-    if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
-        set scale 1.0
-    }
-    return [expr {[lindex [split [string map {" " ""} $values] ,] 0] * $scale}]
+    return [expr {$corner eq "slow" ? $late : $early}]
 }
 
 proc add_delay_stage {head name} {
@@ -194,8 +186,8 @@ proc add_delay_stage {head name} {
     return [[[driver_of [$head getNet]] getInst] findITerm A]
 }
 
-set slice_latency(max) [insertion_delay [dict get $block_libs port_slice slow]]
-set slice_latency(min) [insertion_delay [dict get $block_libs port_slice fast]]
+set slice_latency(max) [slice_insertion slow]
+set slice_latency(min) [slice_insertion fast]
 dict for {tree names} $tree_pins {
     dict set tree_pins $tree [get_pins $names]
 }
@@ -208,39 +200,52 @@ proc tree_arrival {tree side} {
     return [mean_arrival [dict get $tree_pins $tree] $side]
 }
 
-# The trees are balanced on the mean of their slow and fast arrivals. Wire delay,
-# which the fast corner does not shorten, differs between them, and a balance at one
-# corner alone leaves the other that much apart. The target is the latest tree as
-# built, and a stage goes in wherever a tree lags it by more than half a stage. The
-# strip is held a planned lead ahead of the rest. Its flops take the descriptor
-# ports, whose hold is counted from the mean arrival, and its long wires make it
-# later than the spine at the fast corner.
-proc balance_arrivals {} {
-    global tree_heads strip_lead
+# Each corner has its own target, the latest tree there, and a tree's lag is counted
+# in delay stages at each corner. Wire delay, which the fast corner does not shorten,
+# differs between the trees, so no one balance fits both corners. A stage goes in
+# where the mean of the two lags passes half a stage.
+#
+# The strip is held a planned lead ahead of the rest. Its flops take the descriptor
+# ports, whose hold is counted from the top flops' mean arrival with no delay outside,
+# and the fast corner's early arrival against the late one leaves them 5% of the
+# insertion short. In the second pass a lead of 9 ps at the fast corner cost 4,269
+# hold buffers on those ports.
+set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
+set stage_delay(min) 15.0               ;# ps, at the fast corner
+set strip_lead(max) 40.0                ;# ps
+set strip_lead(min) 25.0
+proc tree_lags {} {
+    global tree_heads strip_lead stage_delay
     set arrivals {}
     set report {}
-    foreach tree [dict keys $tree_heads] {
-        set slow [tree_arrival $tree max]
-        set fast [tree_arrival $tree min]
-        set arrival [expr {($slow + $fast) / 2.0}]
-        if {$tree eq "strip"} {
-            set arrival [expr {$arrival + $strip_lead}]
+    foreach side {max min} {
+        foreach tree [dict keys $tree_heads] {
+            set arrival [tree_arrival $tree $side]
+            dict set arrivals $side $tree $arrival
+            if {$tree eq "strip"} {
+                set arrival [expr {$arrival + $strip_lead($side)}]
+            }
+            dict set targets $side $tree $arrival
         }
-        dict set arrivals $tree $arrival
-        lappend report [format "%s %.1f/%.1f" $tree $slow $fast]
+    }
+    set lags {}
+    foreach tree [dict keys $tree_heads] {
+        set lag 0.0
+        foreach side {max min} {
+            set latest [tcl::mathfunc::max {*}[dict values [dict get $targets $side]]]
+            set lag [expr {$lag + ($latest - [dict get $targets $side $tree]) / $stage_delay($side) / 2.0}]
+        }
+        dict set lags $tree $lag
+        lappend report [format "%s %.1f/%.1f (%.2f stages)" $tree [dict get $arrivals max $tree] \
+            [dict get $arrivals min $tree] $lag]
     }
     puts "balance, slow/fast: [join $report ", "] ps"
-    return $arrivals
+    return $lags
 }
 
-set half_stage 10.0                     ;# ps, a stage is about 26 at slow and 15 at fast
-set strip_lead 25.0                     ;# ps
-set threshold 13.0
 set delay_stages 0
-set arrivals [balance_arrivals]
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 for {set round 0} {$round < 40} {incr round} {
-    set early [dict filter $arrivals script {tree arrival} {expr {$target - $arrival > $half_stage}}]
+    set early [dict filter [tree_lags] script {tree lag} {expr {$lag > 0.5}}]
     if {[dict size $early] == 0} {
         break
     }
@@ -250,16 +255,12 @@ for {set round 0} {$round < 40} {incr round} {
     }
     detailed_placement -max_displacement {60 40}
     estimate_parasitics -placement
-    set arrivals [balance_arrivals]
 }
 if {[dict size $early] > 0} {
     error "clock trees not balanced after $delay_stages delay stages"
 }
 
 # TEST ACCESS PORT
-# In shift the test access port's flops take scan_clk[0] through a mux of their
-# own, so their tree is delayed to the insertion of group 0's tree, each counted
-# from its mux output.
 proc tree_root {pin} {
     set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
     while {1} {
@@ -271,10 +272,8 @@ proc tree_root {pin} {
     }
 }
 
-set core_flops [flop_clock_pins [get_clocks core_clk]]
 set tap_flops [flop_clock_pins [get_clocks tck]]
 set tap_root [tree_root [lindex $tap_flops 0]]
-set top_root [tree_root [lindex $core_flops 0]]
 set tap_head {}
 foreach iterm [[$tap_root getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -319,11 +318,41 @@ puts "test access port: $falling_count falling-edge flops moved onto the tree"
 detailed_placement -max_displacement {60 40}
 estimate_parasitics -placement
 
+# In shift the test access port takes scan_clk[0] through a mux of its own, and the
+# top's flops take it through group 0's, so the two trees are compared from that port
+# with shift's case analysis. Counted from each mux output, as before, the port's
+# flops came out late in shift and missed hold by 89 ps from scan_in[19].
+proc shift_arrivals {} {
+    global tap_flops stage_delay
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    create_clock -name shift_probe -period 4000 [get_ports {scan_clk[0]}]
+    set_propagated_clock [get_clocks shift_probe]
+    set tap_names [lmap pin $tap_flops {get_full_name $pin}]
+    set core_pins {}
+    foreach pin [flop_clock_pins [get_clocks shift_probe]] {
+        if {[get_full_name $pin] ni $tap_names} {
+            lappend core_pins $pin
+        }
+    }
+    set lag 0.0
+    set report {}
+    foreach side {max min} {
+        set core [mean_arrival $core_pins $side]
+        set tap [mean_arrival $tap_flops $side]
+        set lag [expr {$lag + ($core - $tap) / $stage_delay($side) / 2.0}]
+        lappend report [format "%.1f against %.1f" $tap $core]
+    }
+    delete_clock [get_clocks shift_probe]
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "test access port in shift: %s ps at slow and fast, lag %.2f stages" [join $report " and "] $lag]
+    return $lag
+}
+
 for {set round 0} {$round < 40} {incr round} {
-    set top_insertion [expr {[mean_arrival $core_flops max] - [get_property [sta_pin $top_root] arrival_max_rise]}]
-    set tap_insertion [expr {[mean_arrival $tap_flops max] - [get_property [sta_pin $tap_root] arrival_max_rise]}]
-    puts [format "test access port round %d: insertion %.1f ps against %.1f ps" $round $tap_insertion $top_insertion]
-    if {$top_insertion - $tap_insertion <= $threshold} {
+    set lag [shift_arrivals]
+    if {$lag <= 0.5} {
         break
     }
     set tap_head [add_delay_stage $tap_head clock_delay_$delay_stages]
@@ -331,6 +360,9 @@ for {set round 0} {$round < 40} {incr round} {
     detailed_placement -max_displacement {60 40}
     estimate_parasitics -placement
 }
-if {$top_insertion - $tap_insertion > $threshold} {
-    error "the test access port's tree is not balanced with group 0's"
+if {$lag > 0.5} {
+    error "the test access port's tree is not balanced with group 0's in shift"
+}
+if {$lag < -1.0} {
+    puts "the test access port's tree is [format %.1f [expr {-$lag}]] stages late in shift with no delay stage"
 }

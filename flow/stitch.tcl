@@ -114,9 +114,11 @@ set chain_order [lmap pair [lsort -real -index 1 $pin_x] {lindex $pair 0}]
 set cluster_order [lsort -real -indices $cluster_x]
 
 # ORDER
-# A falling-edge flop goes last. Anywhere else, the rising-edge flop after it would
-# take its bit half a cycle later and the chain would lose a place. A chain never
-# ends on a synchronizer, whose first stage would then reach a port.
+# A falling-edge flop goes second, behind one rising-edge flop, so that its neighbours
+# have half a period on each side and no scan port faces it. Last in its chain, the
+# tdo flop launched scan_out[19] half a period before the strobe and missed the
+# north edge's 1.6 ns budget by 272 ps. A chain never ends on a synchronizer, whose
+# first stage would then reach a port.
 set ordered {}
 foreach index $chain_order position $cluster_order {
     set cluster [lindex $clusters $position]
@@ -125,18 +127,19 @@ foreach index $chain_order position $cluster_order {
     set path [order_chain $cluster $start $end]
 
     set rising {}
-    set late {}
+    set falling_elements {}
     foreach element $path {
         if {[dict exists $falling [lindex $element 0]]} {
-            lappend late $element
+            lappend falling_elements $element
         } else {
             lappend rising $element
         }
     }
-    set path [concat $rising $late]
-    if {[llength $late] == 0 && [dict exists $synchronizer [lindex $path end 0]]} {
+    set path [concat [lrange $rising 0 0] $falling_elements [lrange $rising 1 end]]
+    if {[dict exists $synchronizer [lindex $path end 0]]} {
         for {set position [expr {[llength $path] - 2}]} {$position >= 0} {incr position -1} {
-            if {![dict exists $synchronizer [lindex $path $position 0]]} {
+            set name [lindex $path $position 0]
+            if {![dict exists $synchronizer $name] && ![dict exists $falling $name]} {
                 set moved [lindex $path $position]
                 set path [concat [lreplace $path $position $position] [list $moved]]
                 break

@@ -65,24 +65,17 @@ set functional_inputs [get_ports {tap_* cfg_valid cfg_data* rpt_ready tms tdi}]
 set_input_delay {*}$outside -max 1600 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 
-set functional_outputs [get_ports {flag_* cfg_ready rpt_valid rpt_data* rpt_last tdo}]
+set functional_outputs [get_ports {flag_* cfg_ready rpt_valid rpt_data* rpt_last}]
 set_output_delay {*}$outside -max 1600 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
+# tdo changes on the falling edge of the TAP's clock, as IEEE 1149.1 has it, and in
+# shift that clock is scan_clk[0]. The tester strobes it against that edge, with the
+# north edge's budget, since tdo carries no scan data in shift.
+set_output_delay {*}$outside -clock_fall -max 1600 [get_ports tdo]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports tdo]
+
 # STAGGER GROUPS
 # Functional paths between the top in group 0 and the slices of groups 1 to 3 carry
-# nothing in shift, since scan_en selects SI and no chain leaves its group. Their hold is
-# cut, and their setup is bounded at the functional period only so that every crossing
-# keeps a limit.
-set far_inputs {}
-set far_outputs {}
-foreach slice {2 3 4 5 6 7} {
-    lappend far_inputs {*}[get_pins -filter "direction == input" \
-        [lmap name {desc_* tb_* reg_* bist_* rst_n} { string cat u_slice_$slice/ $name }]]
-    lappend far_outputs {*}[get_pins -filter "direction == output" \
-        [lmap name {res_* reg_* bist_*} { string cat u_slice_$slice/ $name }]]
-}
-set_max_delay 840 -ignore_clock_latency -from [get_clocks scan_clk_0] -to $far_inputs
-set_false_path -hold -from [get_clocks scan_clk_0] -to $far_inputs
-set_max_delay 840 -ignore_clock_latency -through $far_outputs -to [get_clocks scan_clk_0]
-set_false_path -hold -through $far_outputs -to [get_clocks scan_clk_0]
+# nothing in shift, since scan_en selects SI and no chain leaves its group. They keep
+# the relation of the groups' own edges, 1 to 3 ns apart, with every clock's latency.

@@ -84,7 +84,7 @@ port_slice_VIEW_STAGE = $(VIEW_STAGE)
 gyrolite_mba_VIEW_STAGE = final
 level_views = build/$(1)/views/$(1).lef $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) \
 	$(if $(filter final,$($(1)_VIEW_STAGE)),build/$(1)/views/$(1).v build/$(1)/views/$(1).sdc \
-	$(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).spef))
+	$(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).spef build/$(1)/views/$(1)_$(corner).insertion))
 
 SLICE_VIEWS := build/port_slice/views/port_slice.lef \
 	$(foreach corner,SS TT FF,build/port_slice/views/port_slice_$(corner).lib)
@@ -98,7 +98,7 @@ $(1)-views: $$(call level_views,$(1))
 build/$(1)/views.stamp: FORCE | build/$(1)/$$($(1)_VIEW_STAGE).odb
 	@STAMP_SETTINGS="$$(TOOL_VERSIONS) $$($(1)_SDC)" flow/lib/stamp.sh $$@ \
 		build/$(1)/$$($(1)_VIEW_STAGE).odb $$($(1)_SDC_SOURCES) $$($(1)_BLOCK_VIEWS) flow/views.tcl \
-		$$($(1)_LIB)
+		flow/lib/clock_tree.tcl $$($(1)_LIB)
 
 $$(call level_views,$(1)) &: build/$(1)/views.stamp
 	@mkdir -p build/$(1)/views
@@ -129,13 +129,14 @@ floorplan-check-bad: build/port_slice/place.odb
 FORCE:
 
 # PICTURES
-# The routed layout of each level, committed under runs/pictures with this target as
-# its generator.
+# The final placement of each level by RTL unit, committed under runs/pictures with this
+# target as its generator.
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),build/$(level)/final.odb)
-	python3 flow/picture.py build/port_slice/final.def runs/pictures/port_slice_final.png 600
-	python3 flow/picture.py build/gyrolite_mba/final.def runs/pictures/gyrolite_mba_final.png 1000 \
-		build/port_slice/views/port_slice.lef
+	python3 flow/picture.py build/port_slice/final.def runs/pictures/port_slice_final.png \
+		--width 500 --rtl $(port_slice_RTL)
+	python3 flow/picture.py build/gyrolite_mba/final.def runs/pictures/gyrolite_mba_final.png \
+		--width 800 --lef build/port_slice/views/port_slice.lef --rtl $(gyrolite_mba_RTL)
 
 # POWER SOURCES
 # Sign-off feeds the top at points on the M9 straps under its bumps. They follow from

@@ -51,12 +51,16 @@ report_hold_buffers groute_repair
 
 # GATE
 # Detailed routing is the longest stage, so it starts only from a global route that
-# nearly meets timing.
-set gate -20.0                          ;# ps
+# nearly meets setup. Hold misses are left to the ECO rounds on extracted parasitics,
+# so the hold gate stops only a tree that has gone wrong. The top's hold read 24 ps
+# worse here than on placement estimates in the second pass.
+set setup_gate -20.0                    ;# ps
+set hold_gate -50.0
 set setup [expr {[sta::worst_slack_scene slow max] * 1e12}]
 set hold [expr {[sta::worst_slack_scene fast min] * 1e12}]
-if {$setup < $gate || $hold < $gate} {
-    error [format "global route misses timing: setup %.1f ps, hold %.1f ps, gate %.0f ps" $setup $hold $gate]
+if {$setup < $setup_gate || $hold < $hold_gate} {
+    error [format "global route misses timing: setup %.1f ps (gate %.0f), hold %.1f ps (gate %.0f)" \
+        $setup $setup_gate $hold $hold_gate]
 }
 
 write_db $out_dir/groute.odb.tmp

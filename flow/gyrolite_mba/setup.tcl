@@ -43,9 +43,10 @@ set slice_m7_spacing 0.096
 set slice_m7_pitch 1.08
 
 # CLOCK
-# Hold is repaired on placement estimates after the tree, and the top's long wires
-# read up to 10 ps worse once extracted.
-set hold_margin 10                      ;# ps
+# Hold is repaired on placement estimates after the tree. The top's hold read 24 ps
+# worse on global-route estimates than on those in the second pass, and the ECO rounds
+# repair what is left on extracted parasitics.
+set hold_margin 15                      ;# ps
 
 # PLACEMENT
 set place_density 0.55

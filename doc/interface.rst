@@ -66,7 +66,7 @@ Top level ports
      - 1, 1, 64, 1
      - Report stream: culprit records and configuration replies. ``rpt_data`` and
        ``rpt_last`` are 0 when idle. Once ``rpt_valid`` is 1, the beat is held until it
-       is taken.
+       is taken. The outputs never depend on ``rpt_ready`` in the same cycle.
    * - ``scan_clk``
      - in
      - 4
@@ -176,10 +176,13 @@ stream, with the tag copied from the request. Replies leave in request order.
    * - 6
      - Enable refused while memory BIST holds the macros
 
-A request that ends in an error changes nothing. ``cfg_ready`` is 1 only while the
-decoder is idle, its reply buffer is empty, no reset is asserted and no slice is in its
-initial clear. So one request is in flight at a time, and a new one is accepted at the
-earliest in the cycle after its predecessor's reply has been taken.
+A request that ends in an error changes nothing. ``cfg_ready`` is 1 only while no
+request is in flight, no reset is asserted and no slice is in its initial clear. A request
+is in flight from the cycle in which it is accepted until its reply beat is taken at the
+report port, with ``rpt_valid`` and ``rpt_ready`` both 1. A reply that is still held inside
+the block does not count as taken. If the reply is taken in cycle *t*, the next request
+can be accepted in cycle *t* + 1 at the earliest. So with ``rpt_ready`` held at 0, the
+decoder accepts one request and then keeps ``cfg_ready`` at 0.
 
 A write accepted in cycle *a* takes effect in cycle *a* + 2. A register read returns the
 value of cycle *a* + 1. A request that breaks several rules gets the lowest error reason
@@ -254,9 +257,24 @@ The stream carries two kinds of packet, which a receiver tells apart by ``rpt_la
   with ``rpt_last`` = 1;
 * a configuration reply, one beat with ``rpt_last`` = 1.
 
-A reply never enters a record. When a reply and a record are both waiting at a record
-boundary, the reply goes first. Apart from that, the order between replies and records is
-free.
+A reply never enters a record. The reply of a request accepted in cycle *a* is ready in
+cycle *a* + 3, or in cycle *a* + 7 for a read of ``THRESHOLD``. After that, the only record
+that can leave before the reply is one that has a beat on ``rpt_data`` in the cycle in
+which the reply becomes ready. A record whose first beat has not reached the port waits
+behind the reply. Apart from this rule, the order between replies and records is free.
+
+Transfers
+~~~~~~~~~
+
+A beat is taken at exactly the rising edges at which ``rpt_valid`` and ``rpt_ready`` are
+both 1. The receiver can drop ``rpt_ready`` in any cycle without losing a beat, and it
+needs no room for beats in flight.
+
+* While ``rpt_ready`` stays 1 and beats are ready, one beat is taken at every edge.
+* After a stall, the held beat is taken at the first edge with ``rpt_ready`` at 1, and the
+  next beat, if the block has one, is on the port in the following cycle.
+* During a stall, the block holds at most six records beyond the port FIFOs: one in each
+  of the four merge columns and two at the report port.
 
 Culprit record
 ~~~~~~~~~~~~~~
@@ -384,7 +402,7 @@ Requests that meet
      - At a record boundary the reply goes first. A reply never splits a record.
    * - Backpressure on the report stream
      - Records queue in their port FIFOs, then are dropped and counted. Replies wait,
-       and no new request is accepted until the reply is taken.
+       and no new request is accepted until the reply beat is taken at the port.
    * - ``TIME`` or ``PERIOD_SHIFT`` written while enabled
      - Error reason 4. Nothing changes.
    * - ``enable`` written while BIST holds the macros, or in the cycle that BIST

@@ -165,7 +165,21 @@ sustained backpressure. A record that finds its FIFO full is dropped and counted
 port's 32-bit saturating ``DROP_COUNT``.
 
 The serializer sends a record as two beats and a configuration reply as one beat, never
-inside a record, with the reply first when both are waiting.
+inside a record, with the reply first when both are waiting. Its output stage is a port
+register that drives ``rpt_*`` and a skid register of one beat behind it. Whenever the
+skid register is empty, the serializer issues the next beat (the second half of a record,
+a reply, or the first half of the next record). The issued beat goes to the port register
+if that register is empty or its beat is being taken, and to the skid register otherwise.
+``rpt_ready`` arrives with 55% of the cycle left. It enables the port register, loads the
+skid register's valid bit and tells the decoder that a reply was taken, and it reaches
+nothing else, so its path is a fanout tree and one multiplexer. The merge's pops depend on
+flops only.
+
+A waiting reply can find the first beat of a record in the skid register, behind a
+finished packet on the port. The reply then goes to the port ahead of that record, which
+follows once the reply is taken, so the skid register never lets a record overtake a
+waiting reply. A reply counts as taken only when its beat is taken at the port, and the
+decoder accepts the next request only after that.
 
 Flag latency
 ------------
@@ -334,4 +348,6 @@ Reference model
 ``model/gyrolite_model.py`` implements this specification at the level of descriptors and
 register accesses, in arrival order. The testbench's expected flags and records are
 computed from the same rules, and ``make model-check`` holds the two to common vectors in
-``tests/cases/``.
+``tests/cases/``. The model gives each request its reply at once, so the timing of the
+report stream and the order of records and replies on it are checked by the testbench
+alone, against the interface note.

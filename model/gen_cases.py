@@ -37,9 +37,14 @@ MARK_STEADY_END = 11
 MARK_READY_LOW = 20
 MARK_READY_RANDOM = 21
 MARK_READY_HIGH = 22
+MARK_READY_TOGGLE = 23
 MARK_FAIR_START = 30
 MARK_FAIR_END = 31
 MARK_REPLY_FIRST = 32
+MARK_STALL_START = 33
+MARK_STALL_READ = 34
+MARK_STALL_END = 35
+MARK_STALL_CHECK = 36
 MARK_RESET_CORE = 40
 MARK_AFTER_RESET = 41
 MARK_RESET_TAP = 42
@@ -126,6 +131,7 @@ class Case:
         self.last_record = [-(1 << 20)] * gm.PORTS
         self.last_any_record = -(1 << 20)
         self.no_drop_ports = 0
+        self.record_cycles = 3
         self.record_times = []
 
     def _next_tag(self):
@@ -138,9 +144,10 @@ class Case:
         self.lines.append(OP_CONFIG | request << 8 | reply << 72)
         return reply
 
-    def segment(self, shift, start, thresholds=None, no_drop_ports=0, marks=()):
+    def segment(self, shift, start, thresholds=None, no_drop_ports=0, marks=(), record_cycles=3):
         self._check_stream()
         self.no_drop_ports = no_drop_ports
+        self.record_cycles = record_cycles
         self.lines.append(OP_SEGMENT)
         self.model.write(gm.CONTROL, 0)
         for mark in marks:
@@ -278,7 +285,7 @@ class Case:
     def _check_stream(self):
         """Where no record may be dropped, a slower stream than the specified one must keep up."""
         fifo_depth = 3
-        cycles_per_record = 3
+        cycles_per_record = self.record_cycles
         arrivals = sorted((cycle + FLAG_DELAY + 2, port) for cycle, port in self.record_times)
         self.record_times = []
         if not self.no_drop_ports or not arrivals:
@@ -790,7 +797,8 @@ def build_config():
 
 # BACKPRESSURE
 def build_backpressure():
-    case = Case("backpressure", "one heavy port against light ports, then every port heavy")
+    case = Case("backpressure", "one heavy port against light ports, every port heavy, rpt_ready toggling, "
+                                "and a long stall")
     rng = random.Random(55)
     shift = 9
     period = 1 << shift
@@ -832,6 +840,42 @@ def build_backpressure():
     marks = {0: [MARK_READY_RANDOM], 40: [MARK_FAIR_START], length - 1: [MARK_FAIR_END]}
     case.segment(shift, start + 4 * period, thresholds)
     case.play(traffic, length, marks=marks, configs={100: READS})
+
+    # rpt_ready toggling every cycle halves the stream: ports 0 to 3 drop, 4 to 7 must not
+    traffic = [dict() for _ in range(8)]
+    length = 600
+    for port in range(8):
+        flow = flow_for_buckets([(port + 3 * r) % 16 for r in range(4)], 160 + port)
+        gap = 8 if port < 4 else 50
+        for step in range(4 + port, length - 40, gap):
+            traffic[port][step] = enq(0, flow, 1)
+            traffic[port][step + 2] = deq(0, flow, rng.choice([1, 30, 900]), rng.choice([0, 70]))
+        for step in range(5 + port, length - 40, 22):
+            near = [traffic[port].get(step + side) for side in (-1, 0, 1)]
+            if not any(packet and packet.kind == gm.DEQUEUE for packet in near) and step not in traffic[port]:
+                traffic[port][step] = deq(1, flow, 0xFFFFF, 10)
+    case.segment(shift, start + 8 * period, thresholds, no_drop_ports=0xF0, record_cycles=4)
+    case.play(traffic, length, marks={0: [MARK_READY_TOGGLE]}, configs={150: READS, 420: READS[:2]})
+
+    # rpt_ready low for 290 cycles: culprits of every port in the first 130, a DROP_COUNT read
+    # at 170, then only port 0 after the release
+    traffic = [dict() for _ in range(8)]
+    length = 420
+    for port, count in enumerate([1, 3, 4, 5, 8, 12, 24, 40]):
+        flow = flow_for_buckets([(5 * port + r) % 16 for r in range(4)], 170 + port)
+        step = 120 // count
+        for index in range(count):
+            offset = 10 + port % 2 + step * index
+            traffic[port][offset] = deq(0, flow, rng.choice([1, 64, 4000]), rng.choice([0, 90]))
+            if step > 2:
+                traffic[port][offset + 1] = enq(0, flow, 2)
+    flow = flow_for_buckets([1, 1, 1, 1], 180)
+    for offset in (300, 340, 380):
+        traffic[0][offset] = deq(0, flow, 20, 5)
+    marks = {0: [MARK_STALL_START], 170: [MARK_STALL_READ], 290: [MARK_STALL_END]}
+    case.segment(shift, start + 12 * period, thresholds, no_drop_ports=0x01)
+    case.play(traffic, length, marks=marks)
+    case.mark(MARK_STALL_CHECK, wait=True)
     return case
 
 

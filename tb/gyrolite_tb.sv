@@ -24,9 +24,14 @@ module gyrolite_tb;
     localparam int MARK_READY_LOW = 20;
     localparam int MARK_READY_RANDOM = 21;
     localparam int MARK_READY_HIGH = 22;
+    localparam int MARK_READY_TOGGLE = 23;
     localparam int MARK_FAIR_START = 30;
     localparam int MARK_FAIR_END = 31;
     localparam int MARK_REPLY_FIRST = 32;
+    localparam int MARK_STALL_START = 33;
+    localparam int MARK_STALL_READ = 34;
+    localparam int MARK_STALL_END = 35;
+    localparam int MARK_STALL_CHECK = 36;
     localparam int MARK_RESET_CORE = 40;
     localparam int MARK_AFTER_RESET = 41;
     localparam int MARK_RESET_TAP = 42;
@@ -65,6 +70,11 @@ module gyrolite_tb;
     localparam int CLEAR_MAX = 170;
     localparam int READY_AFTER_RESET = 8;
     localparam int CONFIG_LATE = 100;           // cycles allowed for a request issued inside traffic
+    localparam int FIFO_RECORDS = 4;
+    localparam int MERGE_HOLD = 6;              // one record in each merge column and two at the report port
+    localparam int RELEASE_BEATS = 4;
+    localparam int STALL_MIN = 100;
+    localparam int STALL_READ_PORT = 7;
     localparam int MAX_ERRORS = 25;
     localparam real TCK_HALF_NS = 20.0;
     localparam real SCAN_STEP_NS = 1.0;        // stagger between groups, a quarter of the 4 ns shift period
@@ -141,7 +151,7 @@ module gyrolite_tb;
         int id;
     } config_item_t;
 
-    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+    typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_TOGGLE} ready_mode_t;
 
     typedef enum int {
         TLR, RTI, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
@@ -178,6 +188,10 @@ module gyrolite_tb;
     bit in_record = 1'b0;
     logic [63:0] record_high = '0;
     bit rpt_held = 1'b0;
+    int unsigned beats_taken = 0;
+    int unsigned reply_taken_cycle = 0;
+    int unsigned reply_taken_records = 0;
+    int release_beats = 0;                      // edges after a stall that must each take a beat
     logic [63:0] rpt_held_data = '0;
     bit rpt_held_last = 1'b0;
     bit reply_pending = 1'b0;
@@ -224,6 +238,11 @@ module gyrolite_tb;
     int unsigned latency_max = 0;
     bit fair_on = 1'b0;
     int unsigned fair_count [PORTS];
+
+    // records queued while the stream is stalled, and whether each one arrived
+    bit stall_on = 1'b0;
+    logic [127:0] stall_records [PORTS][$];
+    bit stall_arrived [logic [127:0]];
 
     // test modes
     bit core_clk_stop = 1'b0;
@@ -337,12 +356,23 @@ module gyrolite_tb;
         end
     end
 
+    // rpt_ready changes a sixteenth of a cycle after the other inputs, so that an output that
+    // follows it within the cycle is seen
     always @(negedge core_clk) begin
+        logic [66:0] outputs;
+        #(period_ns / 16.0);
+        outputs = {cfg_ready, rpt_valid, rpt_last, rpt_data};
         case (ready_mode)
             READY_HIGH: rpt_ready = 1'b1;
             READY_LOW: rpt_ready = 1'b0;
+            READY_TOGGLE: rpt_ready = !rpt_ready;
             default: rpt_ready = 1'($urandom_range(0, 1));
         endcase
+        #(period_ns / 32.0);
+        if (checks_on && rst_n && !scan_dirty && {cfg_ready, rpt_valid, rpt_last, rpt_data} !== outputs) begin
+            fail($sformatf("cfg_ready, rpt_valid, rpt_last and rpt_data went from %h to %h with rpt_ready at %b",
+                           outputs, {cfg_ready, rpt_valid, rpt_last, rpt_data}, rpt_ready));
+        end
     end
 
     // MONITOR
@@ -465,6 +495,10 @@ module gyrolite_tb;
                 if (drive_culprit[port]) begin
                     record_queue[port].push_back(drive_record[port]);
                 end
+                if (drive_culprit[port] && stall_on) begin
+                    stall_records[port].push_back(drive_record[port]);
+                    stall_arrived[drive_record[port]] = 1'b0;
+                end
             end
         end
     endtask
@@ -505,9 +539,17 @@ module gyrolite_tb;
         rpt_held = rpt_valid && !rpt_ready;
         rpt_held_data = rpt_data;
         rpt_held_last = rpt_last;
+        if (release_beats != 0 && rpt_ready) begin
+            if (!rpt_valid) begin
+                fail($sformatf("no beat on the port %0d edges after a stall, with records waiting",
+                               RELEASE_BEATS - release_beats));
+            end
+            release_beats--;
+        end
         if (!(rpt_valid && rpt_ready)) begin
             return;
         end
+        beats_taken++;
 
         if (in_record) begin
             in_record = 1'b0;
@@ -522,6 +564,8 @@ module gyrolite_tb;
                 fail($sformatf("reply %h without a request", rpt_data));
             end
             reply_pending = 1'b0;
+            reply_taken_cycle = cycle;
+            reply_taken_records = records_total;
             reply_queue.push_back(rpt_data);
         end else begin
             record_high = rpt_data;
@@ -556,6 +600,9 @@ module gyrolite_tb;
         end
         void'(record_queue[port].pop_front());
         drop_tally[port] += skipped;
+        if (stall_arrived.exists(record)) begin
+            stall_arrived[record] = 1'b1;
+        end
         if (skipped != 0 && no_drop[port]) begin
             fail($sformatf("port %0d: %0d records missing before %h, first missing %h",
                            port, skipped, record, first));
@@ -683,6 +730,43 @@ module gyrolite_tb;
             end
         end
         fail($sformatf("STATUS reads %h, expected %h %s", status, value, what));
+    endtask
+
+    // requests driven by hand, with config_manual set once the driver is idle
+    task automatic wait_config_idle();
+        while (config_queue.size() != 0 || config_done < config_issued || reply_pending) begin
+            @(negedge core_clk);
+        end
+    endtask
+
+    task automatic wait_accept(input int unsigned count, input int limit, input string what);
+        int guard;
+        guard = 0;
+        while (cfg_accepts == count && guard < limit) begin
+            @(negedge core_clk);
+            guard++;
+        end
+        if (cfg_accepts == count) begin
+            fail($sformatf("%s was not accepted within %0d cycles", what, limit));
+        end
+    endtask
+
+    task automatic take_reply(input logic [63:0] request, output logic [63:0] reply);
+        int guard;
+        guard = 0;
+        while (reply_queue.size() == 0 && guard < 4000) begin
+            @(negedge core_clk);
+            guard++;
+        end
+        if (reply_queue.size() == 0) begin
+            fail($sformatf("no reply to request %h", request));
+            reply = '0;
+            return;
+        end
+        reply = reply_queue.pop_front();
+        if (reply[63:32] != {CODE_READ, request[55:32]}) begin
+            fail($sformatf("request %h: reply %h", request, reply));
+        end
     endtask
 
     // TAP DRIVER
@@ -919,6 +1003,16 @@ module gyrolite_tb;
             MARK_READY_LOW: ready_mode = READY_LOW;
             MARK_READY_HIGH: ready_mode = READY_HIGH;
             MARK_READY_RANDOM: ready_mode = READY_RANDOM;
+            MARK_READY_TOGGLE: ready_mode = READY_TOGGLE;
+            MARK_STALL_START: begin
+                ready_mode = READY_LOW;
+                stall_on = 1'b1;
+            end
+            MARK_STALL_END: begin
+                ready_mode = READY_HIGH;
+                stall_on = 1'b0;
+                release_beats = RELEASE_BEATS;
+            end
             MARK_STEADY_START: begin
                 steady_started = 1'b1;
                 steady_on = 1'b1;
@@ -1026,15 +1120,9 @@ module gyrolite_tb;
         segment_live = 1'b1;
     endtask
 
-    // flags out, records drained, then received + DROP_COUNT = culprits for every port
-    task automatic finish_segment();
+    task automatic drain_stream();
         int quiet;
         int guard;
-        logic [31:0] value;
-        if (!segment_live) begin
-            return;
-        end
-        wait_flags_out();
         ready_mode = READY_HIGH;
         quiet = 0;
         guard = 0;
@@ -1046,6 +1134,16 @@ module gyrolite_tb;
         if (quiet < 48) begin
             fail("the report stream does not drain");
         end
+    endtask
+
+    // flags out, records drained, then received + DROP_COUNT = culprits for every port
+    task automatic finish_segment();
+        logic [31:0] value;
+        if (!segment_live) begin
+            return;
+        end
+        wait_flags_out();
+        drain_stream();
         for (int port = 0; port < PORTS; port++) begin
             if (record_queue[port].size() != 0 && no_drop[port]) begin
                 fail($sformatf("port %0d: %0d records never arrived, first %h", port,
@@ -1279,6 +1377,101 @@ module gyrolite_tb;
         config_wait(ticket, reply);
     endtask
 
+    // A DROP_COUNT read goes in while the stream is stalled. Its reply waits at the port, so a
+    // second request is held out until the cycle after that reply is taken.
+    task automatic stalled_stream();
+        logic [63:0] first_request;
+        logic [63:0] second_request;
+        logic [63:0] first_reply;
+        logic [63:0] second_reply;
+        int unsigned count;
+        int unsigned first_accept;
+        int unsigned replies_before;
+        int unsigned records_before;
+        int excess;
+        string summary;
+
+        wait_mark(MARK_STALL_READ);
+        wait_config_idle();
+        config_manual = 1'b1;
+        first_request = request_beat(OP_READ, REG_DROP_COUNT + 16'(STALL_READ_PORT), $urandom());
+        second_request = request_beat(OP_READ, REG_DROP_COUNT + 16'(STALL_READ_PORT - 1), $urandom());
+        replies_before = replies_total;
+        cfg_valid = 1'b1;
+        cfg_data = first_request;
+        count = cfg_accepts;
+        wait_accept(count, 16, "a read on the stalled stream");
+        first_accept = cfg_accept_cycle;
+        records_before = records_total;
+
+        // the second request is presented from the next cycle on
+        cfg_data = second_request;
+        count = cfg_accepts;
+        wait_accept(count, 400, "the request behind the stalled read");
+        if (replies_total == replies_before) begin
+            fail($sformatf("the reply of the read accepted at edge %0d was not taken before the next request",
+                           first_accept));
+        end else begin
+            if (cfg_accepts != count && cfg_accept_cycle <= reply_taken_cycle) begin
+                fail($sformatf("second request accepted at edge %0d, with the reply taken at edge %0d",
+                               cfg_accept_cycle, reply_taken_cycle));
+            end
+            if (reply_taken_records > records_before + 1) begin
+                fail($sformatf("%0d records went ahead of the stalled reply, only the one on the port may",
+                               reply_taken_records - records_before));
+            end
+            if (reply_taken_cycle - first_accept < STALL_MIN) begin
+                fail($sformatf("the stalled reply was taken %0d cycles after its read, fewer than %0d",
+                               reply_taken_cycle - first_accept, STALL_MIN));
+            end
+        end
+        cfg_valid = 1'b0;
+        cfg_data = junk64();
+        take_reply(first_request, first_reply);
+        take_reply(second_request, second_reply);
+        config_manual = 1'b0;
+
+        // kept and dropped records of the stall, once the stream has drained
+        wait_mark(MARK_STALL_CHECK);
+        wait_flags_out();
+        drain_stream();
+        excess = 0;
+        summary = "";
+        for (int port = 0; port < PORTS; port++) begin
+            int queued;
+            int kept;
+            queued = stall_records[port].size();
+            kept = 0;
+            foreach (stall_records[port][index]) begin
+                kept += int'(stall_arrived[stall_records[port][index]]);
+            end
+            if (kept < (queued < FIFO_RECORDS ? queued : FIFO_RECORDS)) begin
+                fail($sformatf("port %0d kept %0d of its %0d records in the stall, fewer than its FIFO holds",
+                               port, kept, queued));
+            end
+            excess += kept > FIFO_RECORDS ? kept - FIFO_RECORDS : 0;
+            if (port == STALL_READ_PORT && queued <= FIFO_RECORDS + MERGE_HOLD) begin
+                fail($sformatf("port %0d queued only %0d records in the stall, too few to force a drop", port, queued));
+            end
+            if (port == STALL_READ_PORT && first_reply[31:0] != 32'(queued - kept)) begin
+                fail($sformatf("DROP_COUNT[%0d] read %0d in the stall, %0d of its %0d records were dropped",
+                               port, first_reply[31:0], queued - kept, queued));
+            end
+            if (port == STALL_READ_PORT - 1 && second_reply[31:0] != 32'(queued - kept)) begin
+                fail($sformatf("DROP_COUNT[%0d] read %0d after the stall, %0d of its %0d records were dropped",
+                               port, second_reply[31:0], queued - kept, queued));
+            end
+            summary = {summary, $sformatf(" %0d/%0d", kept, queued)};
+            stall_records[port].delete();
+        end
+        $display("stalled stream: records kept of those queued, by port:%s", summary);
+        if (excess > MERGE_HOLD) begin
+            fail($sformatf("%0d records were held beyond the port FIFOs in the stall", excess));
+        end
+        stall_arrived.delete();
+        engine_hold = 1'b0;
+    endtask
+
     // RESET RUNS
     bit idcode_done = 1'b0;
 
@@ -1336,10 +1529,11 @@ module gyrolite_tb;
         end
         wait (engine_parked);
         @(negedge core_clk);
-        ready_mode = READY_HIGH;
         drive_ignored(24);
 
-        // the first cycle after the reset carries a descriptor and the waiting request
+        // The first cycle after the reset carries a descriptor, the waiting request and the first
+        // rpt_ready since before the reset. The core is still in reset behind the synchronizer,
+        // so neither channel may move in that cycle.
         for (int port = 0; port < PORTS; port++) begin
             tap_valid[port] = 1'b1;
             tap_desc[DESC_BITS*port +: DESC_BITS] = {32'h0, 20'h1, 8'h1, $urandom(), 3'(port), 1'b1};
@@ -1347,7 +1541,13 @@ module gyrolite_tb;
         end
         #(period_ns / 8.0);
         rst_n = 1'b1;
+        ready_mode = READY_HIGH;
+        rpt_ready = 1'b1;
         release_cycle = cycle;
+        #(period_ns / 4.0);
+        if (rpt_valid || (!test_mode && cfg_ready)) begin
+            fail($sformatf("cfg_ready %b, rpt_valid %b in the first cycle after rst_n rose", cfg_ready, rpt_valid));
+        end
         @(negedge core_clk);
         drive_idle();
         while (cfg_accepts == count) begin
@@ -1395,6 +1595,12 @@ module gyrolite_tb;
 
     task automatic reset_tap_in_traffic();
         bit ignored;
+        logic [63:0] first_request;
+        logic [63:0] second_request;
+        logic [63:0] reply;
+        int unsigned count;
+        int unsigned beats_before;
+        int unsigned replies_before;
         wait_mark(MARK_RESET_TAP);
         tap_reset_by_tms();
         tap_ir(IR_BIST_CTRL);
@@ -1402,11 +1608,25 @@ module gyrolite_tb;
         wait_cycles(64);
         read_expect(REG_STATUS, 32'h1);
 
-        // stop tck inside Shift-DR, then reset the TAP alone
+        // stop tck inside Shift-DR, with a reply waiting on a stalled stream
         tap_ir(IR_BYPASS);
         tap_enter_shift_dr();
         repeat (3) tap_step(1'b0, 1'b1, ignored);
-        #(300.0);
+        wait_config_idle();
+        config_manual = 1'b1;
+        @(negedge core_clk);
+        ready_mode = READY_LOW;
+        rpt_ready = 1'b0;
+        first_request = request_beat(OP_READ, REG_ID, $urandom());
+        second_request = request_beat(OP_READ, REG_STATUS, $urandom());
+        cfg_valid = 1'b1;
+        cfg_data = first_request;
+        wait_accept(cfg_accepts, 16, "a read before the TAP reset");
+        cfg_valid = 1'b0;
+        cfg_data = junk64();
+        wait_cycles(8);
+
+        // reset the TAP alone
         trst_n = 1'b0;
         tap_state = TLR;
         tap_shift_visible = 1'b0;
@@ -1414,8 +1634,42 @@ module gyrolite_tb;
         if (tdo !== 1'b0) begin
             fail($sformatf("tdo is %b while trst_n is asserted", tdo));
         end
-        #(200.0);
+        #(60.0);
+
+        // the first cycle after it takes the waiting beat and offers the next request
+        @(negedge core_clk);
+        #(period_ns / 8.0);
         trst_n = 1'b1;
+        ready_mode = READY_HIGH;
+        rpt_ready = 1'b1;
+        cfg_valid = 1'b1;
+        cfg_data = second_request;
+        count = cfg_accepts;
+        beats_before = beats_taken;
+        replies_before = replies_total;
+        #(period_ns / 4.0);
+        if (!rpt_valid) begin
+            fail("no report beat waiting in the first cycle after trst_n rose");
+        end
+        @(negedge core_clk);
+        if (beats_taken != beats_before + 1) begin
+            fail("the waiting report beat was not taken in the first cycle after trst_n rose");
+        end
+        wait_accept(count, 16, "the first request after the TAP reset");
+        if (cfg_accepts != count && (replies_total == replies_before || cfg_accept_cycle <= reply_taken_cycle)) begin
+            fail($sformatf("request accepted at edge %0d, before the waiting reply was taken", cfg_accept_cycle));
+        end
+        cfg_valid = 1'b0;
+        cfg_data = junk64();
+        take_reply(first_request, reply);
+        if (reply[31:0] != ID_VALUE) begin
+            fail($sformatf("ID read across the TAP reset returned %h", reply[31:0]));
+        end
+        take_reply(second_request, reply);
+        if (reply[31:0] != 32'h1) begin
+            fail($sformatf("STATUS read after the TAP reset returned %h", reply[31:0]));
+        end
+        config_manual = 1'b0;
         #(100.0);
 
         // the first tck edge is a normal step from Test-Logic-Reset
@@ -1755,7 +2009,10 @@ module gyrolite_tb;
             "backpressure": begin
                 fork
                     run_case("backpressure");
-                    reply_goes_first();
+                    begin
+                        reply_goes_first();
+                        stalled_stream();
+                    end
                 join
             end
             "reset_core": begin

@@ -12,7 +12,6 @@ module config_decoder
 
     output logic                 reply_valid,
     output logic [63:0]          reply_data,
-    input  logic                 reply_load,
     input  logic                 reply_taken,
 
     output logic                 engine_enable,
@@ -298,12 +297,12 @@ module config_decoder
                         reply_data <= {CODE_READ_DATA, tag_q, address_q, read_data_q};
                     end
                 end
+                // The reply stays valid until its beat is taken at the port, and the
+                // serializer keeps track of having sent it.
                 REPLY: begin
-                    if (reply_load) begin
-                        reply_valid <= 1'b0;
-                    end
                     if (reply_taken) begin
                         state_q <= IDLE;
+                        reply_valid <= 1'b0;
                     end
                 end
                 default: begin

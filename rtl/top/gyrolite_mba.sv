@@ -214,7 +214,6 @@ module gyrolite_mba
     // CONFIGURATION
     logic             reply_valid;
     logic [63:0]      reply_data;
-    logic             reply_load;
     logic             reply_taken;
     logic [PORTS-1:0] record_drop;
     logic             bist_active;
@@ -229,7 +228,6 @@ module gyrolite_mba
         .cfg_data       (cfg_data),
         .reply_valid    (reply_valid),
         .reply_data     (reply_data),
-        .reply_load     (reply_load),
         .reply_taken    (reply_taken),
         .engine_enable  (engine_enable),
         .period_shift   (period_shift),
@@ -283,7 +281,6 @@ module gyrolite_mba
         .port_rst_n   (report_rst_n),
         .reply_valid  (reply_valid),
         .reply_data   (reply_data),
-        .reply_load   (reply_load),
         .reply_taken  (reply_taken),
         .record_valid (chain_valid[0]),
         .record_data  (chain_data[0]),

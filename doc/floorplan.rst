@@ -1,7 +1,7 @@
 Floorplan and clocking
 ======================
 
-The block is a 2:1 rectangle of 476.28 x 238.14 um. Eight copies of the hardened
+The block is a 2:1 rectangle of 470.88 x 235.44 um. Eight copies of the hardened
 ``port_slice`` stand in two rows of four, and both rows face a horizontal spine that
 holds the top's own logic. Column *k* (0 to 3, west to east) holds slice 2\ *k* in the
 south row and slice 2\ *k* + 1 in the north row, so that the tap pins of ports 2\ *k*
@@ -71,11 +71,41 @@ once the clock tree, hold buffers and later repair are in. The core is the die l
      - **5,665**
      - **52.7% of the core**
 
-The die is 108.0 x 103.68 um (250 x 0.432 um by 384 rows), which gives a core of
-105.84 x 101.52 um (10,745 um2). The width is a multiple of 0.432 um, so the slice
-origin and its pins stay on the M5 and site grids wherever the top places it. The
-floorplan check holds the placed utilization to 50.2%, which leaves the 2.8 points
-above for the tree, the hold buffers and repair.
+The first outline, 108.0 x 103.68 um, was sized from that estimate. The outline was
+fixed at RTL freeze from the routed slice of the second full pass (build at commit
+3941034), whose cells and register files are measured, not estimated:
+
+.. list-table:: Slice area at freeze
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Item
+     - um2
+     - Source
+   * - Register files, 8 x 8.36 x 33.6 um
+     - 2,247.2
+     - LEF
+   * - Cells, 22,297, with taps and end caps
+     - 3,275.5
+     - routed slice
+   * - **Counted**
+     - **5,522.7**
+     - **51.4% of the first core**
+   * - Core at 53%
+     - 10,420
+     - 5,522.7 / 0.53
+
+On the 0.432 um column and 0.27 um row grids, with the 1.08 um core margins, the
+smallest outline that holds that core is 106.272 x 102.33 um (246 columns by 379 rows),
+with a core of 104.112 x 100.17 um (10,428.9 um2, 52.96%). The width stays a multiple
+of 0.432 um, so the slice origin and its pins stay on the M5 and site grids wherever the
+top places it.
+
+Closure adds cells after the freeze, so the project's checks hold the outline and
+report the utilization rather than judge it against 53%. From placement to routing the
+tree, the hold buffers and repair added 161 um2 in the second pass, and the floorplan
+check reserves that growth: the placed slice may fill at most 53.0 - 1.5 = 51.5% of the
+core. The first placement at the new outline reads 51.1%.
 
 Macro band
 ~~~~~~~~~~
@@ -87,7 +117,7 @@ row's read, increment and write logic sits in the channel between them and spill
 below the band. The four pairs stand side by side, back to back, so no channel is
 wasted on a pinless edge.
 
-* Pair width 105.84 / 4 = 26.46 um, channel 26.46 - 2 x 8.36 = 9.74 um.
+* Pair width 104.112 / 4 = 26.028 um, channel 26.028 - 2 x 8.36 = 9.308 um.
 * Each channel carries the escape of 2 x 211 pins at 0.144 um pitch, 30.4 um of the
   33.6 um macro edge.
 * A halo of 1.0 um around every macro is kept free of rows and cells, so that the M4
@@ -183,10 +213,14 @@ From south to north the core holds a strip of 8.1 um for the tap input and flag 
 registers, the south row, the spine and the north row, which is flush with the core's
 top edge, so that no row is left above it.
 
-* Height: 1.08 + 8.1 + 103.68 + 20.52 + 103.68 + 1.08 = 238.14 um (882 rows).
-* Width: 4 x 108.0 + 3 x 9.94 = 461.8 um of slices and channels, with about 7 um at
-  each side, 476.28 um in all.
-* Slice origins are on a 0.432 um grid. The plain channels between slices are 9.94 um.
+The outline follows from the slice's. Its height leaves the spine the 20.52 um that the
+first floorplan had, and the width is twice the height.
+
+* Height: 1.08 + 8.1 + 102.33 + 20.52 + 102.33 + 1.08 = 235.44 um (872 rows).
+* Width: 2 x 235.44 = 470.88 um. The slices and channels take 4 x 106.272 + 3 x 9.936 =
+  454.9 um of it, with about 8 um at each side.
+* Slice origins are on a 0.432 um grid, so a slice pitch of 116.208 um leaves plain
+  channels of 9.936 um between slices.
 * The south row is mirrored about x, so the pins of both rows face the spine. The
   abstract of the slice blocks M1 to M6, and the top crosses the slices on M7.
 * The clock muxes that drive the slices stand at the centre of the spine. The flow finds
@@ -348,29 +382,47 @@ Top clock trees
 ~~~~~~~~~~~~~~~
 
 The top's flops fall into three trees, and each slice is one sink whose own tree adds
-the insertion delay of its timing view.
+the mean insertion delay that the slice's views measure at each corner.
 
 * The spine tree takes the top's flops between the two rows of slices, from a strong
   buffer beside group 0's mux. The tree builder runs with obstruction awareness, so
   that its buffers avoid the slices.
 * The edge strip under the south row holds the descriptor edge registers and the
-  flag registers (1,435 flops). Its clock runs down the middle channel through
-  repeaters every 30 um to the strip's centre, and the tree builder spreads it from
-  there. Without the repeaters the channel wire alone took 35 ps at both corners.
+  flag registers. Its clock runs down the middle channel through repeaters every 30 um
+  to the strip's centre. The strip is a band 8 um tall and 470 um long, where the tree
+  builder's leaves reached 168 um and missed the 60 ps clock slew limit, so the flow
+  builds this tree itself: the sinks, in order of x, are halved until a group holds at
+  most 48, with a buffer at the centre of each group. Every sink is then five stages
+  below the strip's centre, and no leaf is longer than its group.
+* The test access port's flops lie along the spine. They get a tree of the same kind,
+  with groups of at most 12.
 * Each group's two slices hang on a chain of repeaters from their mux, every 90 um
   along the spine, ending between the two clock pins, which face each other.
 
 The trees are then balanced with delay stages at their heads. A stage is a BUFx4, about
-26 ps at the slow corner and 15 ps at the fast one, and goes in wherever a tree lags the
-latest by more than half a stage. We balance on the mean of the slow and fast arrivals,
-because the long wires of the strip and the slice branches do not speed up at the fast
-corner, and a balance at the slow corner alone left the strip 70 ps late at the fast
-one. The strip is held 25 ps ahead of the rest. Its flops capture the descriptor ports,
-whose hold budget is counted from the flops' mean arrival, and a late strip needed a
-hold buffer chain on each of the 768 tap bits, more than the hold-buffer budget.
+26 ps at the slow corner and 14 ps at the fast one. Wire delay does not shrink at the
+fast corner as cell delay does, so no single balance fits both corners: each corner
+has its own target, the latest tree as built, and a stage goes in wherever the mean of
+a tree's two lags, counted in stages, passes half a stage. The targets stay fixed, so
+that a tree that passes one does not set off another round.
 
-The test access port's tree is delayed to the insertion of group 0's tree, since in
-shift its flops take ``scan_clk[0]`` through a mux of their own.
+The strip is held 100 ps ahead of the rest at the slow corner and 60 ps at the fast
+one. Its flops capture the descriptor ports, whose hold budget is counted from the top
+flops' mean arrival with no delay outside. The hold check sets the capture's late
+arrival against the reference flop's early one, 10% of the insertion apart, and adds
+the flop's hold time, the 8 ps uncertainty and the repair margin, while the strip's own
+flops pull the reference below the spine's mean. The lead therefore grows with the
+insertion. In the second pass a lead of 9 ps at the fast corner needed 4,269 hold
+buffers on those ports, and in trial trees on the second pass's placement 44 ps still
+needed 1,665 and 60 ps needed 403. The strip's flops have scan chains of their own,
+since a chain that hopped between the strip and the spine would need hold buffers for
+the lead at every hop.
+
+The test access port's tree is balanced in shift, where its flops take ``scan_clk[0]``
+through a mux of their own and the top's flops take it through group 0's. The flow
+times the two from that port with shift's case analysis and adds delay stages to the
+port's tree until it meets the top's. Counted from each mux output, the port's flops
+were 89 ps late at the head of chain 19 in the second pass.
 
 Register file clock lead
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,14 +514,17 @@ The flops with an asynchronous clear in the top (99 of them, for the reset synch
 the test access port and the flag edge register) have no twin and keep their own scan
 muxes.
 
-Placement repairs setup at the slow corner with the fast corner loaded. Hold is left to
-the stage after the clock tree.
+Placement repairs setup at the slow corner with the fast corner loaded. Hold is
+repaired once, after the clock tree, on placement estimates to a margin of 10 ps in the
+slice and 15 ps at the top. Global routing repairs slew and setup only, since hold
+repair on its estimates took the top two hours, every buffer sending the router back
+over its nets.
 
 The slice's views come from placement unless ``VIEW_STAGE=final`` is given, so that
 continuous integration reads the top against the slice without routing it. The flow
 times ``func`` only, with ``scan_en`` left free during repair so that the chains get
 hold repair on the same tree. After detailed routing, two ECO rounds run in sessions of
-their own mode: ``shift`` repairs hold, including the scan ports, and ``func`` repairs
-setup. The second round removes the signal wires and routes the level again from a
-fresh global route, because a detailed route over the existing wires of the whole block
-did not converge.
+their own mode on extracted parasitics: ``shift`` repairs hold, including the scan
+ports, and ``func`` repairs slew, capacitance and fanout, then setup and hold. The
+repair runs inside an incremental global route, and the detailed route follows the
+kept guides of every net that it left alone.

@@ -12,7 +12,19 @@ set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
 # SCAN ELEMENTS
-# Each flop goes on a chain of its functional clock.
+# Each flop goes on a chain of its functional clock. The top's edge strip, below the
+# hardened blocks, gets a tree of its own that runs ahead of the spine's, so its flops
+# also get chains of their own: each hop from the strip to the spine would need hold
+# buffers for that lead.
+set strip_top -1.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set bottom [expr {[[$inst getBBox] yMin] / double([$block getDefUnits])}]
+        if {$strip_top < 0 || $bottom < $strip_top} {
+            set strip_top $bottom
+        }
+    }
+}
 set synchronizer_patterns {*meta_q* *reset_sync*}
 set flops {}
 set elements_by_clock {}
@@ -31,7 +43,11 @@ foreach inst [$block getInsts] {
     if {[llength $clocks] != 1} {
         error "$sta_name is clocked by [llength $clocks] clocks in the functional mode"
     }
-    dict lappend elements_by_clock [get_name $clocks] [list $name {*}[inst_centre $inst]]
+    set group [get_name $clocks]
+    if {[lindex [inst_centre $inst] 1] < $strip_top} {
+        append group " strip"
+    }
+    dict lappend elements_by_clock $group [list $name {*}[inst_centre $inst]]
 
     # Yosys names a flop after its cell type, whose first polarity letter is the clock's.
     if {[regexp {\$_[A-Z]*DFF[A-Z]*_N} $name]} {

@@ -74,12 +74,15 @@ set strip_y [expr {[tcl::mathop::+ {*}[lmap iterm [dict get $tree_pins strip] {l
 set strip_stages [expr {max(1, int(ceil(($mux_y - $strip_y) / $strip_pitch)))}]
 set tree_heads {}
 set fixed_buffers {}
+# The strip's last stage is its own buffer, because the strip's tree is the deepest
+# and sets the insertion of every other tree. Hung on the mux ahead of the root
+# buffer, the chain slowed the weak mux for every tree by 40 ps at the slow corner.
 foreach tree {spine strip} {
     set location [list $mux_x $mux_y]
-    set stages [expr {$tree eq "strip" ? $strip_stages : 0}]
+    set stages [expr {$tree eq "strip" ? $strip_stages - 1 : 0}]
     set previous $root_net
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set y [expr {$mux_y - ($mux_y - $strip_y) * $stage / $stages}]
+        set y [expr {$mux_y - ($mux_y - $strip_y) * $stage / $strip_stages}]
         set buffer [place_cell BUFx12_ASAP7_75t_$primary_vt ${tree}_clock_repeater_$stage [list $mux_x $y]]
         [$buffer findITerm A] connect $previous
         set previous [odb::dbNet_create $block ${tree}_clock_drop_$stage]
@@ -112,15 +115,77 @@ foreach buffer $fixed_buffers {
     $buffer setPlacementStatus FIRM
 }
 
+# STRIP AND TEST ACCESS PORT TREES
+# The strip's flops stand in a band 8 um tall across the block, and the test access
+# port's lie along the spine. The tree builder gave both leaves of up to 30 sinks and
+# 168 um, which missed the 60 ps clock slew limit at TT. Their trees are built here
+# instead. The sinks, in order of x, are halved until a group fits a leaf, with a
+# buffer at the centre of each group, so that every sink is the same number of stages
+# from the root and no leaf wire is longer than its group.
+proc line_group {sinks level depth parent name} {
+    global primary_vt
+    set block [ord::get_db_block]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    if {$level == $depth} {
+        set size [expr {[llength $sinks] > 12 ? "8" : "4"}]
+    } else {
+        set size [expr {$level < 2 ? "16f" : "12"}]
+    }
+    set buffer [place_cell BUFx${size}_ASAP7_75t_$primary_vt ${name}_buffer [list $x $y]]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    if {$level == $depth} {
+        foreach sink $sinks {
+            [lindex $sink 0] connect $output
+        }
+        return [list $buffer]
+    }
+    set half [expr {[llength $sinks] / 2}]
+    return [concat [list $buffer] \
+        [line_group [lrange $sinks 0 [expr {$half - 1}]] [expr {$level + 1}] $depth $output ${name}_0] \
+        [line_group [lrange $sinks $half end] [expr {$level + 1}] $depth $output ${name}_1]]
+}
+
+proc line_tree {net_name leaf_size {own_root 1}} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+        }
+    }
+    set sinks [lsort -real -index 1 $sinks]
+    foreach sink $sinks {
+        [lindex $sink 0] disconnect
+    }
+    set depth [expr {max(0, int(ceil(log(double([llength $sinks]) / $leaf_size) / log(2))))}]
+    puts "line tree on $net_name: [llength $sinks] sinks, [expr {1 << $depth}] leaves"
+    if {$own_root || $depth == 0} {
+        return [line_group $sinks 0 $depth $net ${net_name}_tree]
+    }
+    set half [expr {[llength $sinks] / 2}]
+    return [concat \
+        [line_group [lrange $sinks 0 [expr {$half - 1}]] 1 $depth $net ${net_name}_tree_0] \
+        [line_group [lrange $sinks $half end] 1 $depth $net ${net_name}_tree_1]]
+}
+
 # TREES
 # Only the nets that fan out to flops get trees. Left to itself, the tree builder
 # would also balance the nets ahead of the muxes against them, with a chain of delay
 # buffers, and take no account of the slices.
-set tree_nets {spine_clock strip_clock}
+set line_buffers [line_tree strip_clock 48 0]
+set tree_nets {spine_clock}
 dict for {net_name count} $flop_nets {
     if {$count > 10 && [$block findNet $net_name] ne $core_net} {
-        lappend tree_nets $net_name
+        lappend line_buffers {*}[line_tree $net_name 12]
     }
+}
+detailed_placement -max_displacement {60 40}
+foreach buffer $line_buffers {
+    $buffer setPlacementStatus FIRM
 }
 puts "clock trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
@@ -200,52 +265,64 @@ proc tree_arrival {tree side} {
     return [mean_arrival [dict get $tree_pins $tree] $side]
 }
 
-# Each corner has its own target, the latest tree there, and a tree's lag is counted
-# in delay stages at each corner. Wire delay, which the fast corner does not shorten,
-# differs between the trees, so no one balance fits both corners. A stage goes in
-# where the mean of the two lags passes half a stage.
+# Each corner has its own target, the latest tree there as built, and a tree's lag is
+# counted in delay stages at each corner. Wire delay, which the fast corner does not
+# shorten, differs between the trees, so no one balance fits both corners. A stage
+# goes in where the mean of the two lags passes half a stage. The targets stay fixed,
+# so that a tree that passes one does not set off another round.
 #
 # The strip is held a planned lead ahead of the rest. Its flops take the descriptor
-# ports, whose hold is counted from the top flops' mean arrival with no delay outside,
-# and the fast corner's early arrival against the late one leaves them 5% of the
-# insertion short. In the second pass a lead of 9 ps at the fast corner cost 4,269
-# hold buffers on those ports.
+# ports, whose hold is counted from the top flops' mean arrival with no delay outside.
+# The hold check sets the capture's late arrival against the reference flop's early
+# one, 10% of the insertion apart, and adds the flop's hold time, the uncertainty and
+# the repair margin, and the strip's own flops pull that reference below the spine.
+# In the second pass a lead of 9 ps at the fast corner needed 4,269 hold buffers on
+# those ports, and in a trial tree 44 ps still needed 1,665. The flag outputs in the
+# strip then need hold buffers of their own, but there are 72 of them against 776.
 set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
-set stage_delay(min) 15.0               ;# ps, at the fast corner
-set strip_lead(max) 40.0                ;# ps
-set strip_lead(min) 25.0
-proc tree_lags {} {
-    global tree_heads strip_lead stage_delay
-    set arrivals {}
-    set report {}
+set stage_delay(min) 14.0               ;# ps, at the fast corner
+set strip_lead(max) 100.0               ;# ps
+set strip_lead(min) 60.0
+proc tree_targets {} {
+    global tree_heads strip_lead
+    set targets {}
     foreach side {max min} {
         foreach tree [dict keys $tree_heads] {
             set arrival [tree_arrival $tree $side]
-            dict set arrivals $side $tree $arrival
             if {$tree eq "strip"} {
                 set arrival [expr {$arrival + $strip_lead($side)}]
             }
             dict set targets $side $tree $arrival
         }
     }
+    return $targets
+}
+
+proc tree_lags {latest} {
+    global tree_heads stage_delay
+    set targets [tree_targets]
     set lags {}
+    set report {}
     foreach tree [dict keys $tree_heads] {
         set lag 0.0
         foreach side {max min} {
-            set latest [tcl::mathfunc::max {*}[dict values [dict get $targets $side]]]
-            set lag [expr {$lag + ($latest - [dict get $targets $side $tree]) / $stage_delay($side) / 2.0}]
+            set lag [expr {$lag + ([dict get $latest $side] - [dict get $targets $side $tree]) \
+                / $stage_delay($side) / 2.0}]
         }
         dict set lags $tree $lag
-        lappend report [format "%s %.1f/%.1f (%.2f stages)" $tree [dict get $arrivals max $tree] \
-            [dict get $arrivals min $tree] $lag]
+        lappend report [format "%s %.1f/%.1f (%.2f stages)" $tree [tree_arrival $tree max] \
+            [tree_arrival $tree min] $lag]
     }
     puts "balance, slow/fast: [join $report ", "] ps"
     return $lags
 }
 
+set targets [tree_targets]
+set latest [dict create max [tcl::mathfunc::max {*}[dict values [dict get $targets max]]] \
+    min [tcl::mathfunc::max {*}[dict values [dict get $targets min]]]]
 set delay_stages 0
 for {set round 0} {$round < 40} {incr round} {
-    set early [dict filter [tree_lags] script {tree lag} {expr {$lag > 0.5}}]
+    set early [dict filter [tree_lags $latest] script {tree lag} {expr {$lag > 0.5}}]
     if {[dict size $early] == 0} {
         break
     }

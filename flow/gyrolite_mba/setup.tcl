@@ -32,8 +32,8 @@ set scan_chains_slice 16
 # POWER GRID
 set bump_pitch 50.0                     ;# shared by both rails
 set bump_pad 16.0
-set bump_straps {-7.0 -3.5 0.0 3.5 7.0} ;# M9 straps under each pad, from its centre
-set m9_width 2.0
+set m9_width 2.332
+set m9_pitch 6.664                      ;# a VDD and a VSS strap
 set m8_width 2.0                        ;# the layer's maximum
 set m8_spacing 1.0                      ;# the deck's minimum beside a long edge
 set m8_pitch 6.0
@@ -43,10 +43,10 @@ set slice_m7_spacing 0.096
 set slice_m7_pitch 1.08
 
 # CLOCK
-# Hold is repaired on placement estimates after the tree. The top's hold read 24 ps
-# worse on global-route estimates than on those in the second pass, and the ECO rounds
-# repair what is left on extracted parasitics.
-set hold_margin 15                      ;# ps
+# Hold is repaired on placement estimates after the tree, and the ECO rounds repair
+# what extraction finds. A margin of 15 ps put a hold buffer on most scan hops of the
+# spine in a trial tree (1,305), where the slice's estimates were 3 ps from routing.
+set hold_margin 8                       ;# ps
 
 # PLACEMENT
 set place_density 0.55

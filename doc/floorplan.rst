@@ -406,15 +406,17 @@ has its own target, the latest tree as built, and a stage goes in wherever the m
 a tree's two lags, counted in stages, passes half a stage. The targets stay fixed, so
 that a tree that passes one does not set off another round.
 
-The strip is held 100 ps ahead of the rest at the slow corner and 60 ps at the fast
-one. Its flops capture the descriptor ports, whose hold budget is counted from the top
-flops' mean arrival with no delay outside. The hold check sets the capture's late
-arrival against the reference flop's early one, 10% of the insertion apart, and adds
-the flop's hold time, the 8 ps uncertainty and the repair margin, while the strip's own
-flops pull the reference below the spine's mean. The lead therefore grows with the
-insertion. In the second pass a lead of 9 ps at the fast corner needed 4,269 hold
-buffers on those ports, and in trial trees on the second pass's placement 44 ps still
-needed 1,665 and 60 ps needed 403. The strip's flops have scan chains of their own,
+The strip is held 30 ps ahead of the rest at both corners. Its flops capture the
+descriptor ports, whose hold budget is counted from the top flops' mean arrival with no
+delay outside. The hold check sets the capture's late arrival against the reference
+flop's early one, 10% of the insertion apart, and adds the flop's hold time, the 8 ps
+uncertainty and the repair margin, about 60 ps at the fast corner. In the second pass a
+lead of 9 ps at the fast corner needed 4,269 hold buffers on those ports, and in trial
+trees on the second pass's placement 60 ps needed only 403. Sign-off holds every
+register on a port path within 5% of the period (42 ps) of the mean at every corner,
+though, and the strip's flops are a fifth of that mean, so the lead stops at 30 ps and
+the rest of the ports' hold takes buffers.
+The strip's flops have scan chains of their own,
 since a chain that hopped between the strip and the spine would need hold buffers for
 the lead at every hop.
 

@@ -272,17 +272,17 @@ proc tree_arrival {tree side} {
 # so that a tree that passes one does not set off another round.
 #
 # The strip is held a planned lead ahead of the rest. Its flops take the descriptor
-# ports, whose hold is counted from the top flops' mean arrival with no delay outside.
-# The hold check sets the capture's late arrival against the reference flop's early
-# one, 10% of the insertion apart, and adds the flop's hold time, the uncertainty and
-# the repair margin, and the strip's own flops pull that reference below the spine.
-# In the second pass a lead of 9 ps at the fast corner needed 4,269 hold buffers on
-# those ports, and in a trial tree 44 ps still needed 1,665. The flag outputs in the
-# strip then need hold buffers of their own, but there are 72 of them against 776.
+# ports, whose hold is counted from the top flops' mean arrival with no delay outside,
+# and the check sets the capture's late arrival against the reference flop's early
+# one, 10% of the insertion apart. A lead of 60 ps at the fast corner left 403 hold
+# buffers on those ports in a trial tree, against 4,269 in the second pass at 9 ps.
+# Sign-off holds every register on a port path within 42 ps of the mean, though, and
+# the strip's own flops are a fifth of that mean, so the lead stops at 30 ps and the
+# rest of the ports' hold is repaired with buffers.
 set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
 set stage_delay(min) 14.0               ;# ps, at the fast corner
-set strip_lead(max) 100.0               ;# ps
-set strip_lead(min) 60.0
+set strip_lead(max) 30.0                ;# ps
+set strip_lead(min) 30.0
 proc tree_targets {} {
     global tree_heads strip_lead
     set targets {}

@@ -35,7 +35,7 @@ $(1)-stitch: build/$(1)/stitch.odb
 $(1)-cts: build/$(1)/cts.odb
 $(1)-groute: build/$(1)/groute.odb
 $(1)-route: build/$(1)/route.odb
-$(1)-eco: build/$(1)/eco_func.odb
+$(1)-eco: build/$(1)/eco_setup.odb
 $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 
@@ -45,7 +45,8 @@ $(call backend_stage,$(1),groute,cts,flow/groute.tcl)
 $(call backend_stage,$(1),route,groute,flow/route.tcl)
 $(call backend_stage,$(1),eco_shift,route,flow/eco.tcl,ECO_MODE=shift)
 $(call backend_stage,$(1),eco_func,eco_shift,flow/eco.tcl,ECO_MODE=func)
-$(call backend_stage,$(1),final,eco_func,flow/finish.tcl)
+$(call backend_stage,$(1),eco_setup,eco_func,flow/eco.tcl,ECO_MODE=setup)
+$(call backend_stage,$(1),final,eco_setup,flow/finish.tcl)
 
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is written

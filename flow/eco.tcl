@@ -6,14 +6,16 @@ source flow/lib/repair.tcl
 
 # One mode a session, since the modes' constraints cannot be unloaded: shift first,
 # for the hold of the chains and their scan ports, which the flow's functional
-# constraints leave out, then func for setup, and one routing pass for both.
+# constraints leave out, then func for setup, and one routing pass for both. A last
+# round in func repairs the setup that the second route left, and passes the
+# database on unchanged where setup is met.
 set mode $::env(ECO_MODE)
 set stage eco_$mode
-set input [dict get {shift route func eco_shift} $mode]
+set input [dict get {shift route func eco_shift setup eco_func} $mode]
 read_db $out_dir/$input.odb
 read_timing_libraries {slow fast}
 set ::clock_tree_built 1
-set ::env(SDC_FILES) constraints/$level/$mode.sdc
+set ::env(SDC_FILES) constraints/$level/[expr {$mode eq "setup" ? "func" : $mode}].sdc
 set block [ord::get_db_block]
 
 # The slice's timing model has no arcs to its scan outputs, so in shift the chains
@@ -53,6 +55,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$stage.before.spef
 read_spef $out_dir/$stage.before.spef
 report_stage_timing ${stage}_before
+if {$mode eq "setup" && [sta::worst_slack_scene slow max] >= 0} {
+    puts "$stage: setup met, database unchanged"
+    append_report repair.txt "$stage: setup met, database unchanged"
+    file copy -force $out_dir/$input.odb $out_dir/$stage.odb
+    file copy -force $out_dir/$input.spef $out_dir/$stage.spef
+    exit
+}
 
 # REPAIR
 # The global route follows each change, so that a moved or new cell's nets get new
@@ -67,6 +76,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {$mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10
+}
+if {$mode in {func setup}} {
     repair_timing -setup -setup_margin 3 -repair_tns 100
 }
 repair_hold $hold_margin
@@ -90,7 +101,7 @@ append_report repair.txt "$stage: $changed cells added, resized or moved"
 # thousands of markers, and a fresh global route of every net cost the top 42 ps of
 # setup. So the signal wires are removed and the router follows the guides, which
 # are unchanged for every net that the repair left alone.
-if {$mode eq "func"} {
+if {$mode in {func setup}} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -108,7 +119,7 @@ if {$mode eq "func"} {
 write_db $out_dir/$stage.odb.tmp
 
 # TIMING
-if {$mode eq "func"} {
+if {$mode in {func setup}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out_dir/$stage.spef
     read_spef $out_dir/$stage.spef

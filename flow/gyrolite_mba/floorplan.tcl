@@ -57,8 +57,18 @@ set row_height 0.27
 set mux_pitch [expr {40 * $site_width}]
 set mux_x [expr {round(($centre_x - [llength $muxes] * $mux_pitch / 2.0) / $site_width) * $site_width}]
 set mux_y [expr {round($centre_y / $row_height) * $row_height}]
+# A cell takes its row's orientation, or its supply pins miss the rails.
+set mux_orient ""
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == round($mux_y * $dbu)} {
+        set mux_orient [$row getOrient]
+    }
+}
+if {$mux_orient eq ""} {
+    error "no row at the clock muxes' y of $mux_y um"
+}
 foreach mux $muxes {
-    place_inst -name $mux -location [list $mux_x $mux_y] -status FIRM
+    place_inst -name $mux -location [list $mux_x $mux_y] -orientation $mux_orient -status FIRM
     set mux_x [expr {$mux_x + $mux_pitch}]
 }
 puts "clock muxes at the spine centre: $muxes"

@@ -98,7 +98,7 @@ $(1)-views: $$(call level_views,$(1))
 build/$(1)/views.stamp: FORCE | build/$(1)/$$($(1)_VIEW_STAGE).odb
 	@STAMP_SETTINGS="$$(TOOL_VERSIONS) $$($(1)_SDC)" flow/lib/stamp.sh $$@ \
 		build/$(1)/$$($(1)_VIEW_STAGE).odb $$($(1)_SDC_SOURCES) $$($(1)_BLOCK_VIEWS) flow/views.tcl \
-		flow/lib/clock_tree.tcl $$($(1)_LIB)
+		flow/lib/clock_tree.tcl flow/lib/supply_bands.tcl $$($(1)_LIB)
 
 $$(call level_views,$(1)) &: build/$(1)/views.stamp
 	@mkdir -p build/$(1)/views

@@ -184,3 +184,16 @@ Found during design
      - The dequeue that reads the sweep's address takes the clear over with its own
        masked write, so the sweep moves on.
      - Bench run ``collide`` (enqueues and dequeues on two buckets at full rate).
+   * - D2
+     - At sign-off's 656 mW the top's grid dropped 31 mV (4.9%) against its 13.2 mV
+       share. M8 took nearly all of it, because each rail's bump columns stood 100 um
+       apart and each slice's current entered on its vertical axis. The grid generator
+       had also left out two of the five M9 straps under each pad.
+     - serious
+     - Bumps alternate by position, so every column holds both rails, and M9 alternates
+       the rails over the whole core from one stripe command. The floorplan stops on any
+       missing strap or via row. The slice gives each rail as eight pins, one for each
+       register file's eighth of its width.
+     - Flow drop runs at sign-off's power and resistances, 0.97% and 1.31% (run record
+       of the top grid at sign-off's power), the floorplan's grid check, then the
+       sign-off ``ir`` check.

@@ -262,12 +262,10 @@ Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 The bumps stand on one array at a 50 um pitch, symmetric about the die centre, and the
-two rails share it in alternating columns, with VDD in the centre column. On 476.28 x
-238.14 um that gives nine columns of five bumps: 25 VDD and 20 VSS bumps with a 16 um
-pad each, one bump of a rail for every 5,000 um2 or so. The columns of one rail stand
-100 um apart, so the top's grid must carry each rail up to 50 um sideways. Toward the
-die's east and west edges the outer VSS columns stand about 80 um in from the ends of
-the slice rows.
+two rails take its positions in a checkerboard, with VDD at the centre. On 470.88 x
+235.44 um that gives nine columns of five bumps, 23 VDD and 22 VSS, with a 16 um pad
+each. Every column holds pads of both rails, so the grid carries a rail at most 25 um
+sideways to a column with its pads, and 34 um at the east and west ends.
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -297,38 +295,54 @@ the slice rows.
      - 2.0
      - 6.0
    * - M9
-     - five straps of a rail under each column of pads, 3.5 um apart
-     - 2.0
-     - 100 per rail
+     - VDD and VSS straps alternating over the whole core, VDD on the die's axis
+     - 2.332
+     - 6.664
 
 The sizes follow from the drop analysis below.
 
-* M8 is the only layer that carries current sideways above the slices, so it is as
-  dense as the rules allow. 2.0 um is the widest M8 that the grid generator accepts
-  (PDN-0107, from the LEF), and the deck wants 1.0 um beside any long M8 edge, so each
-  rail gets a third of the layer.
-* The five M9 straps of a pad fill its 16 um (5 x 2.0 + 4 x 1.5 um). 2.0 um is the
-  deck's maximum width for M9.
-* The slices draw 295 of the 302 mW through their M6 pins, so the M7 straps over them
+* M8 carries the current sideways above the slices, so it is as dense as the rules
+  allow. 2.0 um is the widest M8 that the grid generator accepts (PDN-0107, from the
+  LEF), and the deck wants 1.0 um beside any long M8 edge, so each rail gets a third of
+  the layer.
+* M9 carries each rail along its column to its pads. The straps stand 1.0 um apart, the
+  deck's spacing beside a wide M9 edge, so each rail gets 35% of the layer, and every
+  pad has two or three straps of its rail under it.
+* All M9 straps come from one stripe command. The grid generator leaves out a strap of
+  a later command that comes within twice the layer's spacing of one already placed,
+  without a message, and that is how the second pass lost two of the five straps under
+  each pad. The floorplan therefore checks the built grid and stops on anything
+  missing: every M9 and M8 strap, every M7 strap over each slice with a cut at each M8
+  crossing, and M8 to M9 cuts on every strap under each pad.
+* The slices draw 638 of the 656 mW through their M6 pins, so the M7 straps over them
   are narrow pairs at a fine pitch. At 0.288 um the V6 cuts between a pin and a strap
   are bars as wide as the strap, each of which the LEF counts as eight cuts. That gives
   32 cuts at a crossing, against six square cuts under a 0.544 um strap. Each slice has
   a pair centred on its vertical axis.
 * Over a slice the pairs leave room for about 360 of its 1,690 M7 tracks. 211 to 216 of
   the top's nets span each slice of the south row, and they cross it on M7.
+* The drop analysis hands a hardened block its current at one node for each supply
+  pin, tied to the middle of each of the pin's shapes. The slice's M6 straps span its
+  width, so with one pin a rail a slice's whole current enters the top's grid on its
+  vertical axis. The slice's abstract must therefore give each rail as eight pins
+  (``VDD_0`` to ``VDD_7``, ``VSS_0`` to ``VSS_7``), each holding one eighth of every M6
+  strap, and each eighth holds one register file. The top joins them to its rails by
+  name.
 
 The V6 and V8 cuts are spaced to 0.34 x 0.08 um and 0.114 um, wider than the grid
 generator's default, because the deck's spacing rules for those cuts are stricter. M8
-and M9 have no resistance in the platform, so the flow gives them 8.4e-3 and 8.9e-3
-kohm/um at minimum width, the extraction rules' values, for its own drop analysis.
-Sign-off takes 0.01 kohm/um (0.4 ohm a square) for both.
+and M9 have no resistance in the platform, and the flow gives them sign-off's 0.401 ohm
+a square (0.01 kohm/um at minimum width). The lower layers and the cuts have the same
+values in the platform and in sign-off.
 
 Sign-off takes each bump as points on the M9 straps of its rail under the pad, one at
-the middle of each third of the pad's height on every strap. That is 15 points a bump,
-375 for VDD and 300 for VSS. ``make power-sources`` writes them from
-``flow/lib/bumps.tcl`` into ``signoff/gyrolite_mba.sources.toml``, which the top's
-sign-off configuration includes, and the flow's own analysis feeds the grid at the same
-points. The file must be written again whenever the bump map or the M9 straps change.
+the middle of each third of the pad's height on every strap. That is 183 points for VDD
+and 168 for VSS. ``make power-sources`` writes them into
+``signoff/gyrolite_mba.sources.toml`` from the bump map and the strap settings alone,
+never from a built grid, so a strap missing from the grid shows up in sign-off as a
+point on no wire. The top's sign-off configuration includes the file, and the flow's own
+analysis feeds the grid at the same points. The file must be written again whenever the
+bump map or the M9 straps change.
 
 IR drop
 -------
@@ -337,13 +351,15 @@ The static drop may reach 3% at 1.25 times the worst power, which is 2.4% at the
 itself. The two levels' drops add, and we split it as 2.1% at the top and 0.3% in the
 slice, that is 13.2 mV and 1.9 mV at 0.63 V.
 
-We estimate power at the slow corner with an input toggle rate of 0.2, and give each
-register file its full-rate figure of 2.0 mW in place of the power of its Liberty view.
-The register file has a typical-only view, and the power is not yet that of the
-sustained run, so all figures here are estimates. The slice is fed over its M6 pins.
-The top is fed at sign-off's bump points, and each slice draws the total of its own
-run. The analysis hands a hardened block its current at the middle of each of its
-supply pins, so the top's worst drop is found at the slices.
+The grid is sized at sign-off's power of the sustained run at the slow corner, 79.7 mW
+for each slice and 656.3 mW for the block. The register files take 68.4 mW of a
+slice's power, since sign-off counts their Liberty power (6.4 mW each, on the clock pins
+at every edge) with the 2.0 mW full-rate figure on top. The flow's own analysis counts
+them the same way, takes the activity of the sustained run from sign-off's annotation
+when it is given (``ACTIVITY``), and otherwise an input toggle rate of 0.2. The slice
+is fed over its M6 pins, the top at sign-off's bump points, and each slice draws the
+total of its own analysis. The register file has a typical-only view, so all figures
+here are estimates.
 
 .. list-table:: Static drop (estimate)
    :header-rows: 1
@@ -353,22 +369,27 @@ supply pins, so the top's worst drop is found at the slices.
      - VDD
      - VSS
      - Share
-   * - Slice
-     - 36.9 mW
-     - 1.37 mV (0.22%)
-     - 1.32 mV (0.21%)
+   * - Slice, flow, placed
+     - 75.4 mW
+     - 3.01 mV (0.48%)
+     - 2.82 mV (0.45%)
      - 0.3%
-   * - Top, slices included
-     - 302 mW
-     - 12.7 mV (2.02%)
-     - 12.5 mV (1.99%)
+   * - Slice, sign-off, routed (second pass)
+     - 79.7 mW
+     - 1.56 mV (0.25%)
+     - 1.46 mV (0.23%)
+     - 0.3%
+   * - Top, slices included, at sign-off's power
+     - 649.6 mW
+     - 6.1 mV (0.97%)
+     - 8.3 mV (1.31%)
      - 2.1%
 
-The figures come from ``make port_slice-ir`` and ``make gyrolite_mba-ir`` on the placed
-databases. Placement of the top with this grid gave a setup WNS of +28.7 ps at the slow
-corner.
-
-The sizing runs and their figures are in the run record of the top's grid.
+The top's figure rests on the slice's abstract with eight pins a rail. With one pin a
+rail the same grid drops 3.03% and 3.12%, over the share. The flow's analysis reads
+about twice sign-off's drop in the slice, and the slice's share is judged by sign-off.
+The attempts and their figures are in the run record of the top grid at sign-off's
+power.
 
 Clocks
 ------

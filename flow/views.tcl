@@ -1,5 +1,6 @@
 source flow/lib/load.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/supply_bands.tcl
 
 # One corner a session: with several loaded, every model gets the slow corner's
 # clock-to-output, which hides hold at the top.
@@ -26,6 +27,9 @@ file mkdir $views
 # crosses it on the layer above only.
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef.tmp
+    if {[info exists supply_pin_bands]} {
+        split_supply_pins $views/$design.lef.tmp $supply_pin_bands
+    }
     if {$stage eq "final"} {
         write_verilog $views/$design.v.tmp
         write_sdc $views/$design.sdc.tmp

@@ -145,8 +145,10 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # POWER GRID
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# The slice's supply pins may come as several pins a rail, one for each band of its
+# width, which all join the rail here.
+add_global_connection -net VDD -pin_pattern {^VDD(_\d+)?$} -power
+add_global_connection -net VSS -pin_pattern {^VSS(_\d+)?$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
@@ -159,29 +161,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
 
-# M8 carries each rail across, and the M9 straps of a rail fill the width of its pads.
-# The offset keeps each M8 strap clear of the ends of the strip's M7 straps or over
-# them by a full via row. At 2.0 um the overlap was 30 nm, and its V7 cuts stood
-# outside the metal.
+# M8 carries each rail across. The offset keeps each M8 strap clear of the ends of the
+# strip's M7 straps or over them by a full via row. At 2.0 um the overlap was 30 nm,
+# and its V7 cuts stood outside the metal.
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
     -offset 1.5
-foreach net {VDD VSS} {
-    set columns {}
-    foreach site [bump_sites $net] {
-        set x [lindex $site 0]
-        if {[lsearch $columns $x] < 0} {
-            lappend columns $x
-        }
-    }
-    # A strap's offset is that of its centre line from the core's edge.
-    foreach x $columns {
-        foreach shift $bump_straps {
-            add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width \
-                -number_of_straps 1 -pitch $die_width \
-                -offset [expr {$x + $shift - $core_margin}]
-        }
-    }
-}
+
+# M9 alternates the rails over the whole core, so that every bump column holds straps
+# of both rails. All M9 straps come from one stripe command, because pdngen leaves out
+# a strap of a later command that comes within twice the layer's spacing of an earlier
+# one, without a message. A strap's offset is that of its centre line from the core's
+# edge, and the nets are named so that VDD comes first.
+set m9_offset [expr {[lindex [m9_straps VDD] 0] - $core_margin}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VSS} -width $m9_width \
+    -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -pitch $m9_pitch -offset $m9_offset
 
 # The deck wants the V6 and V8 cuts further apart than pdngen puts them.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -195,9 +188,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the slices' M6 pins and the M8 straps above. The slices draw nearly all the current,
 # so these straps come in narrow pairs at a fine pitch. At 0.288 um the M6 to M7 cuts
 # are bars as wide as the strap, each of which the kit counts as eight cuts.
-# The drop analysis feeds a hardened block's current in at the middle of each of its
-# supply pins, so a pair is centred on the slice's vertical axis. The offset is that of
-# the first strap's centre line from the slice's edge.
+# A pair is centred on the slice's vertical axis. The offset is that of the first
+# strap's centre line from the slice's edge.
 set slice_m7_offset [format %.3f [expr {fmod($slice_width / 2.0 \
     - ($slice_m7_width + $slice_m7_spacing) / 2.0, $slice_m7_pitch)}]]
 define_pdn_grid -name slices -macro -cells port_slice -halo $slice_halo -grid_over_boundary
@@ -207,3 +199,159 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
+
+# GRID CHECK
+# Every strap asked for above must stand in the built grid: M9 over the core, M8 across
+# it and M7 over each slice, each M7 strap with its vias up to M8, and M8 to M9 vias on
+# every strap under each pad.
+
+# The boxes of a net on M7 to M9 and on the cuts between them, in bins of 1 um along
+# the axis across the layer's straps (x, and y on M8).
+proc supply_boxes {net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set found [dict create]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                set layer V[string range [[$via getBottomLayer] getName] 1 end]
+            } else {
+                set layer [[$box getTechLayer] getName]
+            }
+            if {$layer ni {M7 M8 M9 V7 V8}} {
+                continue
+            }
+            set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                expr {$value / double($dbu)}
+            }]
+            lassign $corners x0 y0 x1 y1
+            set centre [expr {$layer eq "M8" ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+            dict lappend found $layer,[expr {int(floor($centre))}] $corners
+        }
+    }
+    return $found
+}
+
+proc bin_boxes {boxes layer from to} {
+    set found {}
+    for {set bin [expr {int(floor($from))}]} {$bin <= int(floor($to))} {incr bin} {
+        if {[dict exists $boxes $layer,$bin]} {
+            lappend found {*}[dict get $boxes $layer,$bin]
+        }
+    }
+    return $found
+}
+
+# A strap with this centre line and width that spans low to high.
+proc find_strap {boxes layer centre width low high} {
+    foreach box [bin_boxes $boxes $layer [expr {$centre - 1}] [expr {$centre + 1}]] {
+        lassign $box x0 y0 x1 y1
+        if {$layer eq "M8"} {
+            lassign [list $y0 $x0 $y1 $x1] x0 y0 x1 y1
+        }
+        if {abs(($x0 + $x1) / 2.0 - $centre) < 0.002 && abs($x1 - $x0 - $width) < 0.002
+            && $y0 <= $low + 0.002 && $y1 >= $high - 0.002} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Cuts of one layer wholly inside an area.
+proc count_cuts {boxes layer x0 y0 x1 y1} {
+    set count 0
+    foreach box [bin_boxes $boxes $layer $x0 $x1] {
+        lassign $box left bottom right top
+        if {$left >= $x0 - 0.001 && $right <= $x1 + 0.001 && $bottom >= $y0 - 0.001
+            && $top <= $y1 + 0.001} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Straps end at the outermost straps of their net on the layer below, so each is
+# checked across those of the layer that it feeds or that feed it.
+set core_high [expr {$die_height - $core_margin}]
+set missing {}
+foreach net {VDD VSS} {
+    set boxes [supply_boxes $net]
+
+    # pdngen puts VSS first in the M8 pairs and in the M7 pairs over the slices
+    set y [expr {$core_margin + 1.5 + ($net eq "VSS" ? 0.0 : $m8_width + $m8_spacing)}]
+    set m8_straps {}
+    while {$y + $m8_width / 2.0 <= $core_high} {
+        lappend m8_straps $y
+        set y [expr {$y + $m8_pitch}]
+    }
+    set m9_list [m9_straps $net]
+
+    set low [lindex $m8_straps 0]
+    set high [lindex $m8_straps end]
+    foreach x $m9_list {
+        if {![find_strap $boxes M9 $x $m9_width $low $high]} {
+            lappend missing "$net M9 strap at x $x"
+        }
+    }
+    set low [lindex $m9_list 0]
+    set high [lindex $m9_list end]
+    foreach y $m8_straps {
+        if {![find_strap $boxes M8 $y $m8_width $low $high]} {
+            lappend missing [format "%s M8 strap at y %.3f" $net $y]
+        }
+    }
+
+    foreach site [bump_sites $net] {
+        lassign $site x y
+        foreach strap [pad_straps $net $x] {
+            if {[count_cuts $boxes V8 [expr {$strap - $m9_width / 2.0}] \
+                [expr {$y - $bump_pad / 2.0}] [expr {$strap + $m9_width / 2.0}] \
+                [expr {$y + $bump_pad / 2.0}]] == 0} {
+                lappend missing "$net M8 to M9 vias on the strap at x $strap,\
+                    pad at $x $y"
+            }
+        }
+    }
+
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "port_slice"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] / double($dbu)}]
+        set bottom [expr {[$box yMin] / double($dbu)}]
+        set top [expr {[$box yMax] / double($dbu)}]
+        set crossing {}
+        foreach y $m8_straps {
+            if {$y > $bottom && $y < $top} {
+                lappend crossing $y
+            }
+        }
+        set low [lindex $crossing 0]
+        set high [lindex $crossing end]
+        set first [expr {$left + $slice_m7_offset \
+            + ($net eq "VSS" ? 0.0 : $slice_m7_width + $slice_m7_spacing)}]
+        for {set index 0} {$first + $index * $slice_m7_pitch + $slice_m7_width / 2.0
+            <= $left + $slice_width} {incr index} {
+            set x [expr {$first + $index * $slice_m7_pitch}]
+            if {![find_strap $boxes M7 $x $slice_m7_width $low $high]} {
+                lappend missing [format "%s M7 strap at x %.3f over %s" $net $x \
+                    [$inst getName]]
+            } elseif {[count_cuts $boxes V7 [expr {$x - $slice_m7_width / 2.0}] \
+                [expr {$low - $m8_width / 2.0}] [expr {$x + $slice_m7_width / 2.0}] \
+                [expr {$high + $m8_width / 2.0}]] < [llength $crossing]} {
+                lappend missing [format "%s M7 to M8 vias on the strap at x %.3f over %s" \
+                    $net $x [$inst getName]]
+            }
+        }
+    }
+}
+if {[llength $missing] > 0} {
+    puts [join [lrange $missing 0 19] \n]
+    error "[llength $missing] straps or via rows of the grid are missing"
+}
+puts "grid check: every M7, M8 and M9 strap and every via row under the pads in place"

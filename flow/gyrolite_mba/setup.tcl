@@ -32,8 +32,8 @@ set scan_chains_slice 16
 # POWER GRID
 set bump_pitch 50.0                     ;# shared by both rails
 set bump_pad 16.0
-set bump_straps {-7.0 -3.5 0.0 3.5 7.0} ;# M9 straps under each pad, from its centre
-set m9_width 2.0
+set m9_width 2.332
+set m9_pitch 6.664                      ;# a VDD and a VSS strap
 set m8_width 2.0                        ;# the layer's maximum
 set m8_spacing 1.0                      ;# the deck's minimum beside a long edge
 set m8_pitch 6.0

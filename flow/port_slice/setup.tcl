@@ -15,6 +15,7 @@ set macro_halo 1.0
 set channel_density 0.55                ;# placement limit in the macro channels
 set pin_layer M5
 set supply_pin_layer M6
+set supply_pin_bands 8                  ;# abstract supply pins, one band a register-file column
 
 # CLOCK
 set macro_clock_lead {60 27}            ;# ps at the slow and fast corner

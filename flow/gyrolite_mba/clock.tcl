@@ -115,13 +115,14 @@ foreach buffer $fixed_buffers {
     $buffer setPlacementStatus FIRM
 }
 
-# STRIP AND TEST ACCESS PORT TREES
-# The strip's flops stand in a band 8 um tall across the block, and the test access
-# port's lie along the spine. The tree builder gave both leaves of up to 30 sinks and
-# 168 um, which missed the 60 ps clock slew limit at TT. Their trees are built here
-# instead. The sinks, in order of x, are halved until a group fits a leaf, with a
-# buffer at the centre of each group, so that every sink is the same number of stages
-# from the root and no leaf wire is longer than its group.
+# TREES BY HALVES
+# The spine and the strip are bands 20 um and 8 um tall across the block, and the
+# test access port's flops lie along the spine. The tree builder's leaves in the strip
+# reached 168 um and missed the 60 ps clock slew limit at TT, and its spine tree left
+# the spine's flops 133 ps apart at the slow corner. These trees are built here
+# instead. The sinks are halved along the longer side of their box until a group fits
+# a leaf, with a buffer at the centre of each group, so that every sink is the same
+# number of stages from the root and no leaf wire is longer than its group.
 proc line_group {sinks level depth parent name} {
     global primary_vt
     set block [ord::get_db_block]
@@ -143,10 +144,20 @@ proc line_group {sinks level depth parent name} {
         }
         return [list $buffer]
     }
+    set sinks [split_order $sinks]
     set half [expr {[llength $sinks] / 2}]
     return [concat [list $buffer] \
         [line_group [lrange $sinks 0 [expr {$half - 1}]] [expr {$level + 1}] $depth $output ${name}_0] \
         [line_group [lrange $sinks $half end] [expr {$level + 1}] $depth $output ${name}_1]]
+}
+
+# Sinks in order along the longer side of their bounding box.
+proc split_order {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
 }
 
 proc line_tree {net_name leaf_size {own_root 1}} {
@@ -157,7 +168,7 @@ proc line_tree {net_name leaf_size {own_root 1}} {
             lappend sinks [list $iterm {*}[iterm_centre $iterm]]
         }
     }
-    set sinks [lsort -real -index 1 $sinks]
+    set sinks [split_order $sinks]
     foreach sink $sinks {
         [lindex $sink 0] disconnect
     }
@@ -173,25 +184,23 @@ proc line_tree {net_name leaf_size {own_root 1}} {
 }
 
 # TREES
-# Only the nets that fan out to flops get trees. Left to itself, the tree builder
-# would also balance the nets ahead of the muxes against them, with a chain of delay
-# buffers, and take no account of the slices.
+# The mux nets ahead of these trees get none, since the tree builder would balance
+# them against the trees with chains of delay buffers and take no account of the
+# slices.
 set line_buffers [line_tree strip_clock 48 0]
-set tree_nets {spine_clock}
+lappend line_buffers {*}[line_tree spine_clock 48 0]
 dict for {net_name count} $flop_nets {
     if {$count > 10 && [$block findNet $net_name] ne $core_net} {
         lappend line_buffers {*}[line_tree $net_name 12]
     }
 }
+foreach net_name {spine_clock strip_clock} {
+    [$block findNet $net_name] setSigType CLOCK
+}
 detailed_placement -max_displacement {60 40}
 foreach buffer $line_buffers {
     $buffer setPlacementStatus FIRM
 }
-puts "clock trees on $tree_nets"
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_$primary_vt \
-    -obstruction_aware \
-    -buf_list [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}] \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # SLICE BRANCHES
 # A head buffer at the mux drives repeaters along the spine, and the last one stands
@@ -276,12 +285,13 @@ proc tree_arrival {tree side} {
 # and the check sets the capture's late arrival against the reference flop's early
 # one, 10% of the insertion apart. A lead of 60 ps at the fast corner left 403 hold
 # buffers on those ports in a trial tree, against 4,269 in the second pass at 9 ps.
-# Sign-off holds every register on a port path within 42 ps of the mean, though, and
-# the strip's own flops are a fifth of that mean, so the lead stops at 30 ps and the
-# rest of the ports' hold is repaired with buffers.
+# Sign-off holds every register on a port path within 42 ps of the mean, though. The
+# strip's own flops are a fifth of that mean, and its earliest flops stood 14 ps ahead
+# of its mean at the slow corner and 7 ps at the fast one in a trial tree, so the lead
+# stops at 20 ps and 30 ps, and the rest of the ports' hold is repaired with buffers.
 set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
 set stage_delay(min) 14.0               ;# ps, at the fast corner
-set strip_lead(max) 30.0                ;# ps
+set strip_lead(max) 20.0                ;# ps
 set strip_lead(min) 30.0
 proc tree_targets {} {
     global tree_heads strip_lead

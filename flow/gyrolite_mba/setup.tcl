@@ -46,7 +46,7 @@ set slice_m7_pitch 1.08
 # Hold is repaired on placement estimates after the tree, and the ECO rounds repair
 # what extraction finds. A margin of 15 ps put a hold buffer on most scan hops of the
 # spine in a trial tree (1,305), where the slice's estimates were 3 ps from routing.
-set hold_margin 8                       ;# ps
+set hold_margin 5                       ;# ps
 
 # PLACEMENT
 set place_density 0.55

@@ -113,6 +113,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 include flow/backend.mk
+include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 # The slice through placement and the top's netlist, then the floorplan and scan check

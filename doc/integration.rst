@@ -1,0 +1,785 @@
+Integration
+===========
+
+``gyrolite_mba`` is one hardened block for each egress pipe of the switch. It holds
+eight copies of the hardened partition ``port_slice`` and the top's own logic, runs on
+``core_clk`` at 1.190 GHz (840 ps), and has its supply bumps directly above it. This note
+gives what chip integration needs to place, power, clock and test the block from its
+views alone. The ports, formats and registers are in the interface note, and the
+behaviour behind them in the specification.
+
+The figures come from the second full pass (run record of the second full pass), with
+the repository at commit ``1f88f40``, and were made on that pass's outlines of 108.0 x
+103.68 um for the slice and 476.28 x 238.14 um for the block. The outlines are now
+106.272 x 102.33 um and 470.88 x 235.44 um. Coordinates and figures will be renewed from
+the next full pass, and the tables keep their form. The views that are compared below
+were written again from that pass's final databases by the current view script. The
+block is not signed off. Its
+open items stand in ``signoff/pending``. Figures that rest on the register file's
+typical-only model are estimates, as listed at the end.
+
+Views
+-----
+
+``make views`` writes the views of both levels into ``build/LEVEL/views/``, all from the
+final database of each level, slice first, and then reads them back (see Model against
+layout). ``make VIEW_STAGE=final LEVEL-views`` makes one level. The views are built from
+the committed files and are never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``LEVEL.gds``
+     - The block's GDS contains the slice's. The PDK's register file has no layout, so
+       each of the 64 macros is an empty cell that the chip must fill with the real
+       macro.
+   * - Abstract
+     - ``LEVEL.lef``
+     - Pins, supply pins and blockages.
+   * - Timing model
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Functional mode only, one corner each.
+   * - Netlist
+     - ``LEVEL.v``
+     - Scan-inserted, as routed, without fill and tap cells. The block's netlist
+       instantiates ``port_slice``, whose netlist is the slice's own ``port_slice.v``.
+   * - Parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - The PDK has one extraction model, so the three files hold the same extraction.
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_bist.sdc``
+     - The sign-off constraints of each mode, written out by the timer with every
+       budget, reference register and case value resolved, so that they need no other
+       file.
+   * - Model constraints
+     - ``LEVEL.sdc``
+     - The functional constraints that the timing models were written from, without
+       driving cells.
+   * - Clock insertion
+     - ``LEVEL_SS.insertion``, ``LEVEL_TT.insertion``, ``LEVEL_FF.insertion``
+     - Mean clock arrival at the flops, late and early, in ps from an ideal edge at the
+       clock pin.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written by OpenSTA from the final database and its own extraction, with
+one corner loaded in each session, from the functional constraints. Each has setup and
+hold arcs at every input against the clock pin, clock-to-output tables indexed by load,
+and the earliest and latest clock insertion as latency arcs of each clock pin.
+
+* The constraints give every input a BUFx4 driving cell. It is left out while the models
+  are written, because the chip drives the pins with its own cells. A driving cell left
+  in counts its own delay into every arc, and in the second pass's own slice model it
+  added 27 to 30 ps to the insertion and to every clock-to-output arc at SS. The pins are
+  driven with an ideal edge instead.
+* The models carry no OCV derating. A chip that derates them as sign-off does (5% early
+  and late) derates their delay arcs, but not their setup and hold arcs or their
+  insertion. The model then reads optimistic at the boundary by about 5% of the block's
+  own clock and data paths.
+* The shift, capture and BIST modes have no model. In those modes the block is timed
+  from its netlist, parasitics and mode constraints.
+
+Model against layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-read`` reads each level's abstract and model at each corner as the top reads
+the slice. A test design places the block as a macro, drives every input from a BUFx4,
+loads every output with 10 fF, and times the port groups in the functional mode with
+sign-off's 5% derating. A second session times the same ports on the routed level with
+its own extraction, in the same surroundings, and gives the model's figures less the
+layout's. Port delays are zero, so a setup or hold figure is the requirement at the pin
+against the clock edge at its port, and a clock-to-output figure is the arrival at the
+pin. The model is optimistic where its setup or hold requirement is smaller (a negative
+difference), where its latest clock-to-output is earlier (negative) or where its
+earliest clock-to-output is later (positive). The scan ends, the test controls and the
+top's resets are not compared.
+
+.. list-table:: Slice model less routed slice (ps), range over the port groups
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Input setup
+     - -14.3 to -9.4
+     - -12.3 to -9.3
+     - -10.8 to -8.8
+   * - Input hold
+     - -18.7 to -16.1
+     - -10.7 to -8.8
+     - -6.8 to -5.3
+   * - Latest clock-to-output
+     - -9.5 to -9.2
+     - -3.5 to -3.2
+     - -1.0 to -0.7
+   * - Earliest clock-to-output
+     - +4.7 to +11.1
+     - +5.8 to +10.1
+     - +5.8 to +8.4
+   * - Insertion, late and early
+     - -18.0, +0.6
+     - -10.0, +3.3
+     - -6.3, +4.2
+
+.. list-table:: Block model less routed block (ps), range over the port groups
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Input setup
+     - -62.2 to -40.5
+     - -48.7 to -32.7
+     - -40.8 to -27.7
+   * - Input hold
+     - -49.6 to -17.4
+     - -33.9 to -11.6
+     - -25.5 to -9.4
+   * - Latest clock-to-output
+     - -5.0 to +8.0
+     - -2.2 to +8.0
+     - -0.6 to +6.9
+   * - Earliest clock-to-output, south and TAP
+     - +25.0 to +32.2
+     - +16.8 to +23.5
+     - +12.8 to +17.7
+   * - Earliest clock-to-output, west
+     - +106.5 to +209.4
+     - +69.4 to +150.8
+     - +48.2 to +116.5
+   * - ``core_clk`` insertion, late and early
+     - -21.0, -88.5
+     - -14.4, -66.3
+     - -11.6, -54.9
+   * - ``tck`` insertion, late and early
+     - -43.5, +19.4
+     - -29.3, +17.5
+     - -21.4, +15.9
+
+We read these as follows.
+
+* Most of the setup and hold difference is the derating that the model's check arcs do
+  not carry. It grows with the block's internal insertion, about 180 ps in the slice and
+  400 to 650 ps at the top at SS, so the block's figures are several times the slice's.
+* The clock pin is modelled with an ideal edge, while in use a buffer gives it a slower
+  one, so the first stage of the block's tree runs later than the model says. This is
+  most of the slice's clock-to-output and insertion difference.
+* At the top the model's earliest clock-to-output at the west edge is up to 209 ps later
+  than the layout's, and its early ``core_clk`` insertion is 88.5 ps earlier. The
+  layout's earliest sink is the register file branch in slice 0, 303 ps to the slice's
+  clock pin and 111 ps beyond it at SS, and the model's early latency arc matches the
+  first part only.
+
+At FF, where hold matters most, the slice's model is at most 6.8 ps optimistic in hold.
+The block's model is too optimistic for sign-off at the chip's boundary. The chip should
+time setup and hold at the block's ports from the netlist, the parasitics and
+``gyrolite_mba_func.sdc``, and use the model for planning, or add the differences above
+as margin.
+
+Outline and blockages
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline, second pass (um)
+     - Outline now (um)
+     - Signal layers
+     - Pins
+     - Supply
+   * - ``gyrolite_mba``
+     - 476.28 x 238.14
+     - 470.88 x 235.44
+     - M1 to M7
+     - M4 (west), M5 (south, north)
+     - M9 straps under the bumps
+   * - ``port_slice``
+     - 108.0 x 103.68
+     - 106.272 x 102.33
+     - M1 to M6
+     - M5 (south edge as drawn)
+     - M6 straps
+
+The chip sees only ``gyrolite_mba``. The slice's line is given because the block's netlist
+and GDS contain it.
+
+* The block's abstract blocks M1 to M9 over the whole outline (in the second pass up to
+  x = 475.26 um, leaving a strip of 1.02 um at the east edge that holds no shapes). The
+  chip must route nothing over the block and nothing in that strip.
+* M8 and M9 carry the block's own power grid, and the bumps land on its M9 straps. The
+  chip must put no wiring of its own over the block on any layer.
+* Every pin reaches the outline and is 0.024 x 0.4 um. The chip reaches the west pins on
+  M4 and the south and north pins on M5 from outside the outline.
+* The abstract lists the supply pins on every layer that carries them. The chip connects
+  supply at the bumps only.
+
+Pin map
+-------
+
+Positions are pin centres along the edge from the block's origin, in the second pass.
+
+South edge, M5, one pin every 0.192 um, west to east. Each port's 106 pins stand in the
+traffic manager's order: ``tap_valid[p]``, ``tap_desc[96p]`` to ``tap_desc[96p+95]``,
+``flag_valid[p]``, ``flag_culprit[p]``, ``flag_share[7p]`` to ``flag_share[7p+6]``. The two
+ports of a column sit under that column's slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Column
+     - From x (um)
+     - To x (um)
+   * - 0
+     - 0
+     - 40.572
+     - 60.732
+   * - 1
+     - 0
+     - 60.924
+     - 81.084
+   * - 2
+     - 1
+     - 158.508
+     - 178.668
+   * - 3
+     - 1
+     - 178.860
+     - 199.020
+   * - 4
+     - 2
+     - 276.444
+     - 296.604
+   * - 5
+     - 2
+     - 296.796
+     - 316.956
+   * - 6
+     - 3
+     - 394.380
+     - 414.540
+   * - 7
+     - 3
+     - 414.732
+     - 434.892
+   * - ``core_clk``, ``rst_n``
+     - centre
+     - 237.660
+     - 237.852
+
+West edge, M4, one pin every 0.144 um, south to north, centred on the spine from y =
+113.580 to 132.588 um: ``cfg_valid``, ``cfg_ready``, ``cfg_data[0]`` to ``cfg_data[63]``,
+``rpt_valid``, ``rpt_ready``, ``rpt_data[0]`` to ``rpt_data[63]``, ``rpt_last``.
+
+North edge, M5, one pin every 0.192 um, west to east. Scan ends come in pairs,
+``scan_in[b]`` then ``scan_out[b]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, in order
+     - From x (um)
+     - To x (um)
+   * - Column 0
+     - scan pairs 32 to 63 (slices 0 and 1)
+     - 54.780
+     - 66.876
+   * - Column 1
+     - scan pairs 64 to 95 (slices 2 and 3)
+     - 172.716
+     - 184.812
+   * - Centre
+     - scan pairs 0 to 15, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_clk[0]`` to ``scan_clk[3]``, scan pairs 16 to 31
+     - 230.940
+     - 245.148
+   * - Column 2
+     - scan pairs 96 to 127 (slices 4 and 5)
+     - 290.652
+     - 302.748
+   * - Column 3
+     - scan pairs 128 to 159 (slices 6 and 7)
+     - 408.588
+     - 420.684
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Period
+     - Modes
+     - Insertion SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - ``core_clk``
+     - 840 ps
+     - func, capture, bist
+     - 413.7 to 656.5
+     - 318.4 to 502.4
+     - 263.6 to 413.6
+   * - ``tck``
+     - ``tck``
+     - 40 ns
+     - func, capture, bist
+     - 590.7 to 709.5
+     - 433.5 to 527.7
+     - 339.5 to 420.6
+   * - ``scan_clk[0]``
+     - ``scan_clk_0``
+     - 4 ns, rising at 0 ns
+     - shift
+     - 464.9 to 790.1
+     - 349.8 to 583.5
+     - 284.3 to 461.6
+   * - ``scan_clk[1]``
+     - ``scan_clk_1``
+     - 4 ns, rising at 1 ns
+     - shift
+     - 401.5 to 515.7
+     - 300.8 to 387.6
+     - 242.6 to 313.2
+   * - ``scan_clk[2]``
+     - ``scan_clk_2``
+     - 4 ns, rising at 2 ns
+     - shift
+     - 401.5 to 515.7
+     - 298.8 to 385.4
+     - 239.6 to 310.0
+   * - ``scan_clk[3]``
+     - ``scan_clk_3``
+     - 4 ns, rising at 3 ns
+     - shift
+     - 397.7 to 512.0
+     - 305.9 to 393.8
+     - 252.3 to 324.7
+
+Insertion runs from the pin, with a BUFx4 driving it as at sign-off, to every register
+and register file clock pin, the slices' own trees included, with 5% derating (``make
+views-read``, routed block). The shift clocks are timed with ``test_mode`` and ``scan_en``
+at 1.
+
+* The shift clocks are 250 MHz, high for 2 ns, and each group's edges come 1 ns after
+  the group before, to spread the shift current. The tester must keep that stagger.
+* Group 0 clocks the top's own flops and slices 0 and 1, and in shift also the test
+  access port. Group *g* from 1 to 3 clocks slices 2\ *g* and 2\ *g* + 1.
+* ``core_clk``, ``tck`` and the shift clocks are asynchronous to one another. The chip
+  must hold every clock low while ``scan_en`` changes.
+* Uncertainty at sign-off is 25 ps for setup and 8 ps for hold on ``core_clk``, and 120
+  ps and 8 ps on ``tck`` and the shift clocks.
+
+Port budgets
+------------
+
+The budgets are the external delays of the mode constraints. They count from the mean
+clock arrival of the block's registers, not from the clock pin, because each constraint
+takes as its reference the register whose arrival lies nearest the mean at the slow and
+fast corners. An input budget of 546 ps means that the chip's data may reach the pin up to
+546 ps after the clock edge as the block's registers see it, and the block uses the rest
+of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 12 12 14
+
+   * - Ports
+     - Edge
+     - Modes
+     - Input (max)
+     - Output (max)
+     - Against
+   * - ``tap_valid``, ``tap_desc``, ``flag_*``
+     - south
+     - func, capture, bist
+     - 546 ps (65%)
+     - 546 ps (65%)
+     - ``core_clk``
+   * - ``cfg_*``, ``rpt_*``
+     - west
+     - func, capture, bist
+     - 378 ps (45%)
+     - 378 ps (45%)
+     - ``core_clk``
+   * - ``tms``, ``tdi``, ``tdo``
+     - north
+     - func, capture, bist
+     - 16 ns
+     - 16 ns
+     - ``tck``
+   * - ``scan_in``, ``scan_out``
+     - north
+     - shift
+     - 1.6 ns
+     - 1.6 ns
+     - the group's shift clock
+   * - ``tap_*``, ``flag_*``, ``cfg_*``, ``rpt_*``, ``tms``, ``tdi``
+     - all
+     - shift
+     - 1.6 ns
+     - 1.6 ns
+     - ``scan_clk_0``
+   * - ``tdo``
+     - north
+     - shift
+     -
+     - 1.6 ns
+     - falling edge of ``scan_clk_0``
+
+Every minimum delay is 0. The constraints put a BUFx4 driving cell on every input and 10 fF
+on every output in every mode.
+
+* The south edge gives the chip 65% of the cycle. The traffic manager launches the
+  descriptors from its last stage across the pipe, and the egress marking stage needs
+  the flag early, so both directions take the larger share outside.
+* The configuration and report channels on the west edge give the chip 45%.
+* On the north edge the tester has 1.6 ns of the 4 ns shift period and 16 ns of the 40 ns
+  ``tck`` period.
+* In the at-speed modes the chains hold still. The scan inputs take an arrival at the
+  ideal clock edge and are bounded to one ``core_clk`` period, and their hold is not
+  checked.
+* ``rst_n`` and ``trst_n`` are bounded to one ``core_clk`` period without clock latency,
+  and their release has no hold check, since both are asynchronous to every clock.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 22 44
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - How it is entered
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``tck``
+     - Release ``rst_n``, configure, then write ``CONTROL.enable``. The initial clear
+       runs before the first descriptor is taken.
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk[3:0]``
+     - With every clock low and ``rst_n`` held high, set ``test_mode`` and then
+       ``scan_en``.
+   * - ``capture``
+     - 1
+     - 0
+     - ``core_clk``, TAP on ``tck``
+     - From shift, with every clock low, drop ``scan_en``. ``rst_n`` stays high.
+   * - ``bist``
+     - 0
+     - 0
+     - ``core_clk``, ``tck``
+     - With the engine disabled, set ``select`` in the TAP's ``BIST_CTRL`` (see Memory
+       BIST).
+
+In shift and capture, ``test_mode`` passes ``rst_n`` straight to the resets and holds off
+the asynchronous clears of the TAP and of the flag edge registers, so the tester owns
+those flops. In shift every slice holds its macros' read and write enables off. After
+scan test both resets must be applied before functional use.
+
+Scan
+----
+
+Every flop is on a chain, and no chain leaves its stagger group. Chain *i* runs from
+``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Chains by stagger group, second pass
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Chains
+     - Flops per chain
+   * - 0
+     - ``scan_clk[0]``
+     - 0 to 31 (top), 32 to 63 (slices 0 and 1)
+     - 225 or 226 at the top, 96 on chain 19, and 218 or 219 in the slices
+   * - 1
+     - ``scan_clk[1]``
+     - 64 to 95 (slices 2 and 3)
+     - 218 or 219
+   * - 2
+     - ``scan_clk[2]``
+     - 96 to 127 (slices 4 and 5)
+     - 218 or 219
+   * - 3
+     - ``scan_clk[3]``
+     - 128 to 159 (slices 6 and 7)
+     - 218 or 219
+
+The 160 chains hold 35,026 flops, and the longest has 226 (``make check-chains-LEVEL``).
+Every flop passes its bit on from QN, so a chain with an odd number of flops returns its
+data inverted. In the second pass that is every chain of 225 and 219 flops.
+
+.. list-table:: Chains with a falling-edge flop
+   :header-rows: 1
+
+   * - Chain
+     - Group
+     - Flops
+     - Falling-edge flop
+     - Last flop
+     - Shifts
+   * - 19 (the TAP's flops)
+     - 0
+     - 96
+     - the ``tdo`` flop, second in the chain
+     - a rising-edge flop of the TAP
+     - 95
+
+The ``tdo`` flop, on the falling edge of ``tck``, is the only falling-edge flop. It stands
+second in its chain, behind one rising-edge flop, so it takes its bit half a period after
+the first flop and the chain shifts one cycle fewer than it has flops. No other chain has
+a falling-edge flop.
+
+Shift protocol:
+
+#. Hold ``rst_n`` high. ``trst_n`` has no effect while ``test_mode`` is 1.
+#. With every clock low, set ``test_mode`` and ``scan_en`` to 1.
+#. Shift at 250 MHz on the four staggered clocks. Each ``scan_in`` may change up to 1.6 ns
+   after the rising edge of its group's clock, and each ``scan_out`` is valid from 2.4 ns
+   after that edge until the next. The functional inputs may move or stay, and change
+   nothing.
+#. With every clock low, set ``scan_en`` to 0 and give the capture pulses on
+   ``core_clk``. Then set ``scan_en`` back to 1 for the next shift.
+#. After the last unload apply ``rst_n`` and ``trst_n`` together.
+
+A pattern takes as many shifts as its longest chain, 226 in the second pass, which is
+904 ns at 250 MHz, with the unload of one pattern overlapping the load of the next. No
+ATPG patterns exist yet. The shift simulation of the final netlists shifts random data
+through every chain with the staggered clocks and random functional inputs, and in the
+second pass it read 0 of 47,534 bits wrong in 516 shifts (``make check-shift-sim``).
+
+Memory BIST
+-----------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register. Registers
+shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - ``0001``
+     - 32 bits, ``0x1B7A1DEB``. Selected in Test-Logic-Reset.
+   * - ``BIST_CTRL``
+     - ``1000``
+     - 2 bits: bit 0 ``select``, bit 1 ``run``. Captures its own value and loads in
+       Update-DR.
+   * - ``BIST_STATUS``
+     - ``1001``
+     - 67 bits, read only: bit 0 ``done``, bit 1 ``fail`` (any macro), bit 2
+       ``active``, bits 66:3 one fail bit for each macro.
+   * - ``BYPASS``
+     - ``1111`` and every unused code
+     - 1 bit, captures 0.
+
+Sequence:
+
+#. Reset the TAP with ``trst_n`` (or five ``tck`` cycles with ``tms`` high) and go to
+   Run-Test/Idle. The engine must be disabled, as it is after ``rst_n``.
+#. Load ``BIST_CTRL`` and shift in ``01`` (``select``). The core accepts it within a few
+   ``core_clk`` cycles, and ``BIST_STATUS.active`` and ``STATUS.bist_active`` read 1.
+   Enable writes are now refused.
+#. Shift in ``11`` (``run``). The pass starts when ``run`` has crossed into ``core_clk``.
+#. Stay in Run-Test/Idle so that the Capture-DR of the next step comes at least 32
+   ``tck`` cycles after the rising edge that loaded ``run``. Then load ``BIST_STATUS`` and
+   shift out 67 bits. ``done`` at 1 with ``fail`` at 0 is a pass.
+#. Shift ``01`` and then ``00`` into ``BIST_CTRL``. The core releases the macros within 8
+   ``core_clk`` cycles, and the next enable's initial clear removes the test patterns.
+
+The March C- pass makes 1,280 operations, one a cycle on all 64 macros at once. With 4
+idle cycles before each of its six elements, 16 after the last read and one cycle at
+each end, it lasts 1,322 ``core_clk`` cycles, and ``run`` takes 3 more to reach the
+sequencer: 1,325 cycles, or 1.113 us at 840 ps. ``done`` then passes a two-flop
+synchronizer on ``tck``, so it reads 1 from 30 ``tck`` cycles after ``run`` is loaded, and
+step 4 keeps two cycles in hand for the synchronizer and the phase of the two clocks.
+Steps 1 to 4 take 126 ``tck`` cycles in all (5.04 us at 25 MHz), and step 5 another 24.
+At a slower ``core_clk`` the wait of step 4 grows with it. These counts follow from the
+sequencer, the synchronizers and the TAP's states. ``make check-bist-sim`` runs the
+sequence on the final netlists and read ``done`` in its second poll, 3,420 ns after
+``run``, in the second pass.
+
+Bit 3 + 8\ *s* + *m* of ``BIST_STATUS`` is macro *m* of slice *s*. Macro 2\ *r* is the
+first of sketch row *r* (time slices 0 to 3) and 2\ *r* + 1 its second (4 to 7), that is
+``u_slice_s.g_row[r].u_row.u_first.u_macro`` and ``...u_second.u_macro``. Slice *s* stands
+in column *s* / 2 (rounded down, west to east), in the south row for even *s* and in the
+north row for odd *s*. In every slice the four rows' macro pairs stand west to east in
+row order, the first macro of a pair west of the second.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 26 30
+
+   * - Reset
+     - What it resets alone
+     - Ports while asserted
+     - First transfer after release
+   * - ``rst_n``
+     - The core and every slice: registers to their reset values, engine disabled,
+       timebase 0, FIFOs empty, drop counters 0, BIST sequencer idle, fail bits 0. The
+       TAP is not reset.
+     - ``cfg_ready``, ``rpt_valid`` and ``flag_valid`` are 0 from the fall of ``rst_n``,
+       without a clock edge. Descriptors and configuration beats are ignored.
+     - ``cfg_ready`` is 1 again within 8 cycles, and the first beat it takes is served
+       normally. Descriptors are taken once an enable's initial clear has ended, within
+       160 cycles of the accepted enable write. ``rpt_ready`` may be high at any time.
+   * - ``trst_n``
+     - The TAP only: Test-Logic-Reset, ``IDCODE`` selected, ``BIST_CTRL`` cleared, so
+       ``select`` and ``run`` fall and a running BIST pass stops.
+     - ``tdo`` is 0. The core's ports carry on, unless BIST held the macros.
+     - The first ``tck`` edge is a normal TAP step.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in the top.
+``trst_n`` clears the TAP with or without ``tck``. Each may be asserted alone and in
+mid-traffic, and the testbench covers both (``+test=reset_core``, ``+test=reset_tap``)
+and ``rst_n`` in test mode (``+test=reset_capture``), where ``flag_valid`` falls at the
+first clock edge with ``rst_n`` low rather than at once.
+
+Power
+-----
+
+The block has one supply, VDD, at 0.63 V at the slow corner, and one ground, VSS.
+
+Bump map
+~~~~~~~~
+
+The bumps stand on one array at a 50 um pitch, symmetric about the die centre, with
+16 um pads. In the second pass the rails took alternate columns, VDD in the centre
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns, x from the die centre (um)
+     - Rows, y from the die centre (um)
+     - Bumps
+   * - VDD
+     - -200, -100, 0, +100, +200
+     - -100, -50, 0, +50, +100
+     - 25
+   * - VSS
+     - -150, -50, +50, +150
+     - -100, -50, 0, +50, +100
+     - 20
+
+The die centre was at (238.14, 119.07) um in the second pass and is now at (235.44,
+117.72) um. Under each pad the block has 2.0 um M9 straps of the pad's rail, which run
+the height of the die. The floorplan asks for five under each pad, 3.5 um apart, and the
+second pass's routed grid has three, at -7, 0 and +7 um from the pad's centre.
+
+Current
+~~~~~~~
+
+.. list-table:: Power and current (estimates)
+   :header-rows: 1
+   :widths: 10 22 18 18 18 14
+
+   * - Mode
+     - Workload
+     - Block, 1.0 times
+     - Block, 1.25 times
+     - Slice, 1.0 and 1.25 times
+     - Run
+   * - ``func``
+     - all ports at minimum frames with slice clears (``+test=sustained``)
+     - 656.3 mW, 1.042 A
+     - 820.4 mW, 1.302 A
+     - 79.7 mW, 126.5 mA and 158.2 mA
+     - ``signoff run``
+   * - ``shift``
+     - full chains of random data
+     - 62.0 mW, 98.5 mA
+     - 77.5 mW, 123.1 mA
+     - 6.2 mW, 9.9 mA and 12.3 mA
+     - ``make check-shift-ir-LEVEL``
+   * - ``capture``
+     -
+     - not measured
+     - not measured
+     - not measured
+     -
+   * - ``bist``
+     -
+     - not measured
+     - not measured
+     - not measured
+     -
+
+Currents are the power at 0.63 V, at the slow corner. In ``func`` the slices draw 637.7 of
+the 656.3 mW. BIST works all 64 macros at once, and at the 2.0 mW per macro that the IR
+analysis takes for full rate the macros alone would draw 128 mW (203 mA).
+
+IR drop
+~~~~~~~
+
+The static drop may reach 3% at 1.25 times the worst power of each mode, which is 2.4%
+at the power itself. The two levels' drops add, and the 2.4% is shared as 2.1% at the top
+and 0.3% in the slice (13.2 mV and 1.9 mV at 0.63 V).
+
+.. list-table:: Static drop (estimates)
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Level
+     - Share
+     - ``func``, 1.0 times (``signoff run``)
+     - ``shift``, 1.25 times (``make check-shift-ir-LEVEL``)
+   * - Slice
+     - 0.3%
+     - 0.25% VDD (1.56 mV), 0.23% VSS (1.46 mV) at 79.7 mW
+     - 0.057% VDD, 0.054% VSS at 1.25 x 6.2 mW
+   * - Block, slices at their own power
+     - 2.1%
+     - not measured, because sign-off's feed points on the two missing straps of each
+       pad lie on no wire. The first pass dropped 7.56% VDD and 8.06% VSS.
+     - 1.045% VDD, 0.915% VSS at 1.25 x 62.0 mW, with the feed points off the routed
+       straps counted as fed
+
+The analysis holds each bump at its rail's voltage, as 15 points on the M9 straps of its
+rail under the pad, at three heights on each strap. The chip's package, bumps and
+anything above M9 therefore take none of the block's 3%, and the chip must keep their
+drop within its own budget. Every bump of the map must be present and connected.
+
+Estimates
+---------
+
+The PDK's register file has a timing view at the typical corner only, which is read at
+every corner with 10% derating each way, and no layout. These rest on it and are
+estimates:
+
+* every path that starts or ends at a register file, all inside the slice (the increment
+  loop, the read data and the BIST compare), and with them the slice's setup and hold at
+  SS and FF
+* the register files' input hold of 50 ps at every corner, which sets the clock lead of
+  their branch in each slice
+* the power of the 64 macros, and so every power, current and IR figure above
+* the layout, DRC and LVS of the macros, which the GDS holds as empty cells
+
+The slice's port arcs do not pass through a register file, since every slice input is
+registered before use and every output comes from a flop.

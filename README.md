@@ -98,6 +98,6 @@ is present.
 | `flow/` | Synthesis, floorplan, power grid, placement, clock tree, routing, ECO and view scripts |
 | `checks/` | The project's own sign-off scripts, for what `signoff` does not measure |
 | `signoff/` | Sign-off configurations, the locked limits, the bump points and the pending list |
-| `doc/` | Specification, interface, floorplan and clocking, design review |
+| `doc/` | Specification, interface, floorplan and clocking, design review, integration |
 | `runs/` | The run table, run records, sign-off figures and layout pictures |
 | `tests/` | Generated cases, the model's tests, the floorplan check and the CI script |

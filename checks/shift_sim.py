@@ -43,6 +43,17 @@ def inversions(design, bit):
             bit = connections[followed][0]
 
 
+# Yosys names a flop after its cell type, whose first polarity letter is the clock's.
+FALLING = re.compile(r"\$_[A-Z]*DFF[A-Z]*_N")
+
+
+def shift_cycles(flops):
+    """Shifts from scan_in to scan_out. A falling-edge flop ahead of a rising-edge one
+    passes its bit on within the same cycle, so only a last one counts."""
+    return sum(1 for position, name in enumerate(flops)
+               if not FALLING.search(name) or position == len(flops) - 1)
+
+
 def chain_table(modules, level, functions, storage):
     """Length, inversion and stagger group of each chain, and the faults that stop the trace."""
     design = chain_length.Design(modules, level, functions, storage)
@@ -61,7 +72,7 @@ def chain_table(modules, level, functions, storage):
             faults.append(f"scan_out[{index}] has {len(flops)} flops, more than the testbench keeps")
         else:
             group = chain_length.port_group(index) if level == "gyrolite_mba" else 0
-            chains.append((len(flops), inversions(design, bit) % 2, group))
+            chains.append((shift_cycles(flops), inversions(design, bit) % 2, group))
     return chains, faults
 
 

@@ -18,7 +18,7 @@ set_wire_rc -clock -layer M5
 
 # CLOCK TREE
 source flow/$level/clock.tcl
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 estimate_parasitics -placement
 report_tree tree
 report_regfile_lead tree
@@ -43,7 +43,7 @@ repair_hold $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -81,7 +81,7 @@ if {$mode in {func setup}} {
     repair_timing -setup -setup_margin 3 -repair_tns 100
 }
 repair_hold $hold_margin
-detailed_placement -max_displacement {20 10}
+legalize {20 10}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$stage.rpt
 global_connect

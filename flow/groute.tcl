@@ -34,13 +34,13 @@ report_regfile_lead groute
 set routed_setup_margin 20              ;# ps
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
 global_route -start_incremental
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_timing.rpt
 global_connect
 

@@ -38,14 +38,14 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_high_cell/H]
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_low_cell/L]
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 estimate_parasitics -placement
 report_stage_timing place_design
 
 # SETUP REPAIR
 # Hold is left to the stage after the clock tree, where the clock arrivals are real.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -282,7 +282,7 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing stitch

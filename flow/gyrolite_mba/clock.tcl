@@ -110,7 +110,7 @@ dict for {tree iterms} $tree_pins {
     }
     dict set tree_pins $tree $names
 }
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 foreach buffer $fixed_buffers {
     $buffer setPlacementStatus FIRM
 }
@@ -197,7 +197,7 @@ dict for {net_name count} $flop_nets {
 foreach net_name {spine_clock strip_clock} {
     [$block findNet $net_name] setSigType CLOCK
 }
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 foreach buffer $line_buffers {
     $buffer setPlacementStatus FIRM
 }
@@ -232,7 +232,7 @@ dict for {net_name pins} $groups {
         $iterm connect $previous
     }
 }
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -340,7 +340,7 @@ for {set round 0} {$round < 40} {incr round} {
         dict set tree_heads $tree [add_delay_stage [dict get $tree_heads $tree] clock_delay_$delay_stages]
         incr delay_stages
     }
-    detailed_placement -max_displacement {60 40}
+    legalize {60 40}
     estimate_parasitics -placement
 }
 if {[dict size $early] > 0} {
@@ -402,7 +402,7 @@ if {$falling_count == 0} {
     error "no falling-edge flop hangs ahead of the test access port's tree"
 }
 puts "test access port: $falling_count falling-edge flops moved onto the tree"
-detailed_placement -max_displacement {60 40}
+legalize {60 40}
 estimate_parasitics -placement
 
 # In shift the test access port takes scan_clk[0] through a mux of its own, and the
@@ -444,7 +444,7 @@ for {set round 0} {$round < 40} {incr round} {
     }
     set tap_head [add_delay_stage $tap_head clock_delay_$delay_stages]
     incr delay_stages
-    detailed_placement -max_displacement {60 40}
+    legalize {60 40}
     estimate_parasitics -placement
 }
 if {$lag > 0.5} {

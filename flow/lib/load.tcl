@@ -87,3 +87,49 @@ proc apply_dont_use {} {
         }
     }
 }
+
+# Repair can put a buffer on a wire that crosses a hardened block or a macro, where
+# no row lies within the legalizer's reach, and legalization then fails (DPL-0036 on
+# a top buffer over the middle of a slice). Such a cell first moves to the nearer
+# edge of the block inside the core, outside its halo, in the same column.
+proc legalize {displacement} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set halo [expr {round(1.0 * $dbu)}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set height [[$inst getMaster] getHeight]
+                set below [expr {$y0 - $height}]
+                set new_y [expr {$y - $y0 < $y1 - $y ? $below : $y1}]
+                if {$new_y < [$core yMin] || $new_y + $height > [$core yMax]} {
+                    set new_y [expr {$new_y == $below ? $y1 : $below}]
+                }
+                $inst setLocation [$box xMin] $new_y
+                incr moved
+                break
+            }
+        }
+    }
+    if {$moved > 0} {
+        puts "legalize: $moved cells moved off hardened blocks and macros"
+    }
+    detailed_placement -max_displacement $displacement
+}

@@ -165,7 +165,7 @@ signoff:
 		signoff run signoff/$$level.toml --out build/signoff/$$level | tee build/signoff/$$level.txt; \
 		grep -q '^SIGNOFF PASS' build/signoff/$$level.txt || failed=1; \
 	done; \
-	$(MAKE) -k VIEW_STAGE=final checks checks-final || failed=1; \
+	$(MAKE) -k VIEW_STAGE=final checks checks-final views-read || failed=1; \
 	exit $$failed
 
 # TESTS

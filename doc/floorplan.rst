@@ -247,7 +247,7 @@ Pins
      - M5, at the die centre
    * - West
      - ``cfg_*``, ``rpt_*``
-     - 131
+     - 133
      - M4, 0.144 um, 18.9 um centred on the spine
    * - North
      - ``scan_in``, ``scan_out`` of each slice
@@ -506,15 +506,19 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
      - ``route.odb``
      - ``flow/route.tcl``
    * - ``LEVEL-eco``
-     - ``eco_shift.odb``, ``eco_func.odb``
+     - ``eco_shift.odb``, ``eco_func.odb``, ``eco_setup.odb``
      - ``flow/eco.tcl``
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout
    * - ``LEVEL-views``
      - ``views/LEVEL.lef``, ``LEVEL_{SS,TT,FF}.lib``, and from ``final`` also
-       ``LEVEL.v``, ``LEVEL.sdc``, ``LEVEL_{SS,TT,FF}.spef``
-     - ``flow/views.tcl``, one corner a session
+       ``LEVEL.v``, ``LEVEL.sdc``, ``LEVEL_{SS,TT,FF}.spef``, ``LEVEL_{SS,TT,FF}.insertion``,
+       ``LEVEL_{func,shift,capture,bist}.sdc`` and ``LEVEL.gds``
+     - ``flow/views.tcl``, one corner or one mode a session
+   * - ``views``, ``views-read``
+     - both levels' views, read back against the routed levels
+     - ``flow/views.mk``, ``checks/views_read.tcl``
    * - ``LEVEL-ir``
      - ``ir.rpt``
      - ``flow/ir.tcl``

@@ -266,3 +266,6 @@ Records
    top_grid_ir
    top_first_full_pass
    second_full_pass
+   clock_alignment
+   top_ir_attempts
+   mutants_third_pass

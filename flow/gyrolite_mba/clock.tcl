@@ -277,8 +277,12 @@ proc tree_arrival {tree side} {
 # Each corner has its own target, the latest tree there as built, and a tree's lag is
 # counted in delay stages at each corner. Wire delay, which the fast corner does not
 # shorten, differs between the trees, so no one balance fits both corners. A stage
-# goes in where the mean of the two lags passes half a stage. The targets stay fixed,
-# so that a tree that passes one does not set off another round.
+# goes in where the mean of the two lags passes half a stage, or where a tree lags by
+# more than three quarters of a stage at one corner and leads by less than that at
+# the other. On the mean of the two lags the strip stood
+# 58 ps ahead of the spine at the slow corner and 24 ps at the fast one, and its
+# earliest flops passed sign-off's port-skew limit. The targets stay fixed, so that a
+# tree that passes one does not set off another round.
 #
 # The strip is held a planned lead ahead of the rest. Its flops take the descriptor
 # ports, whose hold is counted from the top flops' mean arrival with no delay outside,
@@ -314,14 +318,14 @@ proc tree_lags {latest} {
     set lags {}
     set report {}
     foreach tree [dict keys $tree_heads] {
-        set lag 0.0
+        set corner_lags {}
         foreach side {max min} {
-            set lag [expr {$lag + ([dict get $latest $side] - [dict get $targets $side $tree]) \
-                / $stage_delay($side) / 2.0}]
+            lappend corner_lags [expr {([dict get $latest $side] - [dict get $targets $side $tree]) \
+                / $stage_delay($side)}]
         }
-        dict set lags $tree $lag
-        lappend report [format "%s %.1f/%.1f (%.2f stages)" $tree [tree_arrival $tree max] \
-            [tree_arrival $tree min] $lag]
+        dict set lags $tree $corner_lags
+        lappend report [format "%s %.1f/%.1f (%.2f/%.2f stages)" $tree [tree_arrival $tree max] \
+            [tree_arrival $tree min] {*}$corner_lags]
     }
     puts "balance, slow/fast: [join $report ", "] ps"
     return $lags
@@ -332,7 +336,10 @@ set latest [dict create max [tcl::mathfunc::max {*}[dict values [dict get $targe
     min [tcl::mathfunc::max {*}[dict values [dict get $targets min]]]]
 set delay_stages 0
 for {set round 0} {$round < 40} {incr round} {
-    set early [dict filter [tree_lags $latest] script {tree lag} {expr {$lag > 0.5}}]
+    set early [dict filter [tree_lags $latest] script {tree lag} {
+        expr {[tcl::mathop::+ {*}$lag] / 2.0 > 0.5
+            || ([tcl::mathfunc::max {*}$lag] > 0.75 && [tcl::mathfunc::min {*}$lag] > -0.75)}
+    }]
     if {[dict size $early] == 0} {
         break
     }

@@ -354,6 +354,24 @@ if {[dict size $early] > 0} {
     error "clock trees not balanced after $delay_stages delay stages"
 }
 
+# The strip's lead over the spine is then trimmed on its own, so that its earliest
+# flops stay within the port-skew limit of the mean at the slow corner. Balanced with
+# the rest, it stood 58 ps ahead of the spine at the slow corner and 24 ps at the
+# fast one.
+for {set round 0} {$round < 10} {incr round} {
+    set slow_lead [expr {[tree_arrival spine max] - [tree_arrival strip max]}]
+    set fast_lead [expr {[tree_arrival spine min] - [tree_arrival strip min]}]
+    puts [format "strip lead over the spine: %.1f ps at slow, %.1f ps at fast" $slow_lead $fast_lead]
+    if {$slow_lead <= $strip_lead(max) + $stage_delay(max) / 2.0
+        || $fast_lead <= $strip_lead(min) - $stage_delay(min) / 2.0} {
+        break
+    }
+    dict set tree_heads strip [add_delay_stage [dict get $tree_heads strip] clock_delay_$delay_stages]
+    incr delay_stages
+    legalize {60 40}
+    estimate_parasitics -placement
+}
+
 # TEST ACCESS PORT
 proc tree_root {pin} {
     set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]

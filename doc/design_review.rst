@@ -197,3 +197,40 @@ Found during design
      - Flow drop runs at sign-off's power and resistances, 0.97% and 1.31% (run record
        of the top grid at sign-off's power), the floorplan's grid check, then the
        sign-off ``ir`` check.
+   * - D3
+     - The top's delay stages scale alike at both corners, so the strip's planned lead of
+       20 ps at SS and 30 ps at FF cannot both be built. On fixed targets the strip came
+       out 38 to 58 ps ahead at SS, with its earliest flops 43 to 60 ps from the mean
+       against sign-off's 42 ps port-skew limit, and 15 to 24 ps ahead at FF, where the
+       descriptor ports then need about three hold buffers a bit.
+     - serious
+     - After the balance the flow adds stages at the strip's head alone until its lead at
+       SS is within half a stage of 20 ps, and prints the leads. The descriptor ports'
+       remaining hold takes buffers.
+     - The third full pass's tree report, sign-off's ``clocks`` check at the top, and the
+       hold-buffer area script.
+   * - D4
+     - The slice's abstract gives each rail eight pins (``VDD_0`` to ``VDD_7``), while its
+       Liberty, DEF and GDS have one ``VDD`` and one ``VSS``. A chip that reads the
+       abstract with the GDS sees sixteen pins without labels, and no check compares
+       supply pins.
+     - moderate
+     - None yet. The integration note states it, and the slice's database is to carry
+       eight pins a rail on the one net.
+     - Open, listed in the README and the integration note.
+   * - D5
+     - A lead that helps the descriptor inputs' hold costs the 72 flag outputs in the
+       strip the same amount at FF, where clock-to-output and path must reach about
+       60 ps after the mean.
+     - minor
+     - The flag outputs take hold buffers, which the ECO rounds place on extraction.
+     - Sign-off's ``output_hold`` items at the top.
+   * - D6
+     - Band edges of the slice's supply pins that fall under an M7 strap of the top turn
+       552 of its 17,664 full-width V6 vias a rail into narrower ones with three cuts, and
+       the grid check never looks at V6. The pad via test also passes with one via left
+       on a strap under a pad.
+     - minor
+     - None yet: the edges are to move to the gaps between M7 pairs, and the check is to
+       ask for a via at every M8 crossing under each pad.
+     - Sign-off's ``ir`` and ``drc`` checks at the top.

@@ -111,7 +111,8 @@ Fixes
   99.5 ps early at FF on the second pass's slice). The top balances against those.
 * Each corner has its own balance target, and a tree's lag is counted in delay stages
   at each corner.
-* The strip's lead is 30 ps at both corners. A lead of 60 ps at FF removed most of the
+* The strip's lead is planned at 20 ps at SS and 30 ps at FF, and trimmed after the
+  balance by stages at its own head. A lead of 60 ps at FF removed most of the
   descriptor ports' hold buffers in the trials below, but sign-off holds every register
   on a port path within 42 ps of the mean, and the strip's flops are a fifth of it.
 * The strip and the test access port get trees built by the flow, in which every sink
@@ -149,7 +150,7 @@ the new view script. The figures are the flow's own, on placement estimates.
 
 In the last trial 403 buffers remained on the descriptor ports, 309 on scan hops and
 227 on the west ports, but its strip then stood about 70 ps from the mean at SS, past
-sign-off's port-skew limit, so the full run takes the 30 ps lead and more buffers. The balance put the slices within 0.4 stages of the spine at
+sign-off's port-skew limit, so the full run takes a smaller lead and more buffers. The balance put the slices within 0.4 stages of the spine at
 both corners. The trial's whole tree ran later than before (spine about 716 ps at SS),
 because the strip's tree is the deepest and every other tree waits for its lead. Its
 strip chain also hung from the mux ahead of the root buffer, which slowed the mux for

@@ -61,6 +61,9 @@ set tree_pins {}
 foreach iterm [$core_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
         set tree [expr {[lindex [inst_centre [$iterm getInst]] 1] < $south_row ? "strip" : "spine"}]
+        if {$tree eq "strip" && [string match flag_* [[$iterm getInst] getName]]} {
+            set tree flag
+        }
         dict lappend tree_pins $tree $iterm
     }
 }
@@ -77,9 +80,11 @@ set fixed_buffers {}
 # The strip's last stage is its own buffer, because the strip's tree is the deepest
 # and sets the insertion of every other tree. Hung on the mux ahead of the root
 # buffer, the chain slowed the weak mux for every tree by 40 ps at the slow corner.
-foreach tree {spine strip} {
+# The flag registers in the strip drive the flag outputs and take no lead, so they
+# get a chain and a tree of their own.
+foreach tree {spine strip flag} {
     set location [list $mux_x $mux_y]
-    set stages [expr {$tree eq "strip" ? $strip_stages - 1 : 0}]
+    set stages [expr {$tree eq "spine" ? 0 : $strip_stages - 1}]
     set previous $root_net
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set y [expr {$mux_y - ($mux_y - $strip_y) * $stage / $strip_stages}]
@@ -188,13 +193,14 @@ proc line_tree {net_name leaf_size {own_root 1}} {
 # them against the trees with chains of delay buffers and take no account of the
 # slices.
 set line_buffers [line_tree strip_clock 48 0]
+lappend line_buffers {*}[line_tree flag_clock 12 0]
 lappend line_buffers {*}[line_tree spine_clock 48 0]
 dict for {net_name count} $flop_nets {
     if {$count > 10 && [$block findNet $net_name] ne $core_net} {
         lappend line_buffers {*}[line_tree $net_name 12]
     }
 }
-foreach net_name {spine_clock strip_clock} {
+foreach net_name {spine_clock strip_clock flag_clock} {
     [$block findNet $net_name] setSigType CLOCK
 }
 legalize {60 40}
@@ -284,19 +290,21 @@ proc tree_arrival {tree side} {
 # earliest flops passed sign-off's port-skew limit. The targets stay fixed, so that a
 # tree that passes one does not set off another round.
 #
-# The strip is held a planned lead ahead of the rest. Its flops take the descriptor
-# ports, whose hold is counted from the top flops' mean arrival with no delay outside,
-# and the check sets the capture's late arrival against the reference flop's early
-# one, 10% of the insertion apart. A lead of 60 ps at the fast corner left 403 hold
-# buffers on those ports in a trial tree, against 4,269 in the second pass at 9 ps.
-# Sign-off holds every register on a port path within 42 ps of the mean, though. The
-# strip's own flops are a fifth of that mean, and its earliest flops stood 14 ps ahead
-# of its mean at the slow corner and 7 ps at the fast one in a trial tree, so the lead
-# stops at 20 ps and 30 ps, and the rest of the ports' hold is repaired with buffers.
+# The strip's edge registers are held a planned lead ahead of the rest. They take
+# the descriptor ports, whose hold is counted from the top flops' mean arrival with no
+# delay outside, and the check sets the capture's late arrival against the reference
+# flop's early one, 10% of the insertion apart, with the flop's hold time and the
+# uncertainty on top, about 45 ps at the fast corner. Sign-off lists these registers
+# as clocked apart for the ports' timing. The spine's flops then need the same hold
+# delay on the edge registers' outputs, where setup has most of the cycle to spare,
+# while at the ports it had only 130 ps at the slow corner: with the lead at 11 ps
+# there, five hold buffers a bit missed setup by 63 ps on global-route estimates.
+# The lead is held to 55 ps at the slow corner, since the top's skew over all its
+# flops must stay within 100 ps, and the fast corner's lead follows at about 25 ps.
 set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
 set stage_delay(min) 14.0               ;# ps, at the fast corner
-set strip_lead(max) 20.0                ;# ps
-set strip_lead(min) 30.0
+set strip_lead(max) 55.0                ;# ps
+set strip_lead(min) 25.0
 proc tree_targets {} {
     global tree_heads strip_lead
     set targets {}
@@ -354,16 +362,15 @@ if {[dict size $early] > 0} {
     error "clock trees not balanced after $delay_stages delay stages"
 }
 
-# The strip's lead over the spine is then trimmed on its own, so that its earliest
-# flops stay within the port-skew limit of the mean at the slow corner. Balanced with
-# the rest, it stood 58 ps ahead of the spine at the slow corner and 24 ps at the
-# fast one.
+# The strip's lead over the spine is then trimmed on its own at the fast corner. The
+# delay stages scale alike at both corners, so the two leads cannot be set apart, and
+# balanced with the rest the strip stood 58 ps ahead at the slow corner and 24 ps at
+# the fast one.
 for {set round 0} {$round < 10} {incr round} {
     set slow_lead [expr {[tree_arrival spine max] - [tree_arrival strip max]}]
     set fast_lead [expr {[tree_arrival spine min] - [tree_arrival strip min]}]
     puts [format "strip lead over the spine: %.1f ps at slow, %.1f ps at fast" $slow_lead $fast_lead]
-    if {$slow_lead <= $strip_lead(max) + $stage_delay(max) / 2.0
-        || $fast_lead <= $strip_lead(min) - $stage_delay(min) / 2.0} {
+    if {$fast_lead <= $strip_lead(min) + $stage_delay(min) / 2.0} {
         break
     }
     dict set tree_heads strip [add_delay_stage [dict get $tree_heads strip] clock_delay_$delay_stages]

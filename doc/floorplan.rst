@@ -107,6 +107,11 @@ tree, the hold buffers and repair added 161 um2 in the second pass, and the floo
 check reserves that growth: the placed slice may fill at most 53.0 - 1.5 = 51.5% of the
 core. The first placement at the new outline reads 51.1%.
 
+The placed slice of the third full pass, cells coloured by unit (``make pictures``):
+
+.. image:: ../runs/pictures/port_slice_final.png
+   :width: 500
+
 Macro band
 ~~~~~~~~~~
 

@@ -303,15 +303,18 @@ proc tree_arrival {tree side} {
 # flops must stay within 100 ps, and the fast corner's lead follows at about 25 ps.
 set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
 set stage_delay(min) 14.0               ;# ps, at the fast corner
-set strip_lead 55.0                     ;# ps, at the slow corner
+set strip_lead(max) 55.0                ;# ps
+set strip_lead(min) 25.0
 proc tree_targets {} {
-    global tree_heads
+    global tree_heads strip_lead
     set targets {}
     foreach side {max min} {
         foreach tree [dict keys $tree_heads] {
-            if {$tree ne "strip"} {
-                dict set targets $side $tree [tree_arrival $tree $side]
+            set arrival [tree_arrival $tree $side]
+            if {$tree eq "strip"} {
+                set arrival [expr {$arrival + $strip_lead($side)}]
             }
+            dict set targets $side $tree $arrival
         }
     }
     return $targets
@@ -322,7 +325,7 @@ proc tree_lags {latest} {
     set targets [tree_targets]
     set lags {}
     set report {}
-    foreach tree [dict keys [dict get $targets max]] {
+    foreach tree [dict keys $tree_heads] {
         set corner_lags {}
         foreach side {max min} {
             lappend corner_lags [expr {([dict get $latest $side] - [dict get $targets $side $tree]) \
@@ -359,15 +362,15 @@ if {[dict size $early] > 0} {
     error "clock trees not balanced after $delay_stages delay stages"
 }
 
-# The strip, the deepest tree, takes no part in that balance, and its lead over the
-# spine is then trimmed on its own at the slow corner. The delay stages scale alike at
-# both corners, so the two leads cannot be set apart: left as built, the strip stood
-# 58 ps ahead at the slow corner and 24 ps at the fast one.
+# The strip's lead over the spine is then trimmed on its own at the slow corner. The
+# delay stages scale alike at both corners, so the two leads cannot be set apart:
+# balanced with a lead of 20 and 30 ps, the strip stood 58 ps ahead at the slow corner
+# and 24 ps at the fast one.
 for {set round 0} {$round < 10} {incr round} {
     set slow_lead [expr {[tree_arrival spine max] - [tree_arrival strip max]}]
     set fast_lead [expr {[tree_arrival spine min] - [tree_arrival strip min]}]
     puts [format "strip lead over the spine: %.1f ps at slow, %.1f ps at fast" $slow_lead $fast_lead]
-    if {$slow_lead <= $strip_lead + $stage_delay(max) / 2.0} {
+    if {$slow_lead <= $strip_lead(max) + $stage_delay(max) / 2.0} {
         break
     }
     dict set tree_heads strip [add_delay_stage [dict get $tree_heads strip] clock_delay_$delay_stages]

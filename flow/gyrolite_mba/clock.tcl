@@ -303,8 +303,12 @@ proc tree_arrival {tree side} {
 # flops must stay within 100 ps, and the fast corner's lead follows at about 25 ps.
 set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
 set stage_delay(min) 14.0               ;# ps, at the fast corner
-set strip_lead(max) 55.0                ;# ps
-set strip_lead(min) 25.0
+# The targets carry more lead than the strip keeps: the other trees stop up to half
+# a stage short of them, and the delay stages that load the root buffer make the strip
+# itself later. With 55 and 25 ps here the strip kept 31 and 10 ps.
+set strip_lead(max) 80.0                ;# ps
+set strip_lead(min) 45.0
+set strip_lead_limit 55.0               ;# ps at the slow corner, for the top's skew
 proc tree_targets {} {
     global tree_heads strip_lead
     set targets {}
@@ -370,7 +374,7 @@ for {set round 0} {$round < 10} {incr round} {
     set slow_lead [expr {[tree_arrival spine max] - [tree_arrival strip max]}]
     set fast_lead [expr {[tree_arrival spine min] - [tree_arrival strip min]}]
     puts [format "strip lead over the spine: %.1f ps at slow, %.1f ps at fast" $slow_lead $fast_lead]
-    if {$slow_lead <= $strip_lead(max) + $stage_delay(max) / 2.0} {
+    if {$slow_lead <= $strip_lead_limit + $stage_delay(max) / 2.0} {
         break
     }
     dict set tree_heads strip [add_delay_stage [dict get $tree_heads strip] clock_delay_$delay_stages]

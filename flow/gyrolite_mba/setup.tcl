@@ -45,8 +45,11 @@ set slice_m7_pitch 1.08
 # CLOCK
 # Hold is repaired on placement estimates after the tree, and the ECO rounds repair
 # what extraction finds. A margin of 15 ps put a hold buffer on most scan hops of the
-# spine in a trial tree (1,305), where the slice's estimates were 3 ps from routing.
-set hold_margin 5                       ;# ps
+# spine in a trial tree (1,305). At the descriptor ports hold and setup share a window
+# of about 140 ps at the slow corner, where each hold buffer costs 33 ps, and at 5 ps
+# four buffers a bit missed setup by 40 ps on global-route estimates, so the top takes
+# no margin.
+set hold_margin 0                       ;# ps
 
 # PLACEMENT
 set place_density 0.55

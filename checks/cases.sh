@@ -48,7 +48,7 @@ expect FAIL chain_long "scan_out\[1\] has 2 flops" \
     $chains --limit 1 --work "$work/chain_long" $cases/chain_good.v $cases/chain_slice.v
 
 # UTILIZATION AND CHANNELS
-expect FAIL slice_overfull "60.0%" env LEVEL=port_slice DATABASE=$cases/slice_overfull.def \
+expect FAIL slice_overfull "utilization 60.0%" env LEVEL=port_slice DATABASE=$cases/slice_overfull.def \
     $openroad checks/utilization_channels.tcl
 expect FAIL top_wide_channel "u_slice_2-u_slice_4 12.00 um" env LEVEL=gyrolite_mba \
     LEFS=$cases/port_slice_outline.lef DATABASE=$cases/top_wide_channel.def $openroad checks/utilization_channels.tcl

@@ -3,12 +3,19 @@ source checks/load.tcl
 set level $::env(LEVEL)
 set database $::env(DATABASE)
 
-# SLICE UTILIZATION
-# Standard cells, taps and macros over the core. Fillers and decaps only take up
-# what is left, so they are not counted.
+# SLICE OUTLINE AND UTILIZATION
+# The outline was fixed at RTL freeze from 53% utilization, and closure adds cells
+# after it, so the outline is held to the locked die area and the utilization is only
+# reported. Standard cells, taps and macros count. Fillers and decaps only take up
+# what is left.
 if {$level eq "port_slice"} {
     set name utilization.$level
-    set limit 53.0                      ;# percent
+    set channel [open signoff/$level.limits.toml]
+    set limits [read $channel]
+    close $channel
+    if {![regexp {figure = "die_area_um2"\s*\nmin = ([0-9.]+)\s*\nmax = ([0-9.]+)} $limits -> area_min area_max]} {
+        verdict $name 0 "no die_area_um2 goal in signoff/$level.limits.toml"
+    }
     load_design $name $database
     set block [ord::get_db_block]
     set used 0.0
@@ -18,15 +25,19 @@ if {$level eq "port_slice"} {
             set used [expr {$used + [area_um2 $master]}]
         }
     }
-    set core [$block getCoreArea]
     set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
     if {$core_area == 0} {
         verdict $name 0 "no core rows in $database"
     }
     set utilization [expr {100.0 * $used / $core_area}]
-    verdict $name [expr {$utilization <= $limit}] [format "%.1f%% (%.1f of %.1f um2, limit %.0f%%)" \
-        $utilization $used $core_area $limit]
+    verdict $name [expr {$die_area >= $area_min && $die_area <= $area_max}] [format \
+        "die %.3f x %.3f um (%.1f um2, locked %.0f to %.0f), utilization %.1f%% (%.1f of %.1f um2)" \
+        [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $die_area $area_min \
+        $area_max $utilization $used $core_area]
 }
 
 # CHANNELS BETWEEN SLICES

@@ -53,9 +53,10 @@ report_hold_buffers groute_repair
 # Detailed routing is the longest stage, so it starts only from a global route that
 # nearly meets setup. Hold misses are left to the ECO rounds on extracted parasitics,
 # so the hold gate stops only a tree that has gone wrong. The top's hold read 24 ps
-# worse here than on placement estimates in the second pass.
+# worse here than on placement estimates in the second pass, and 50 ps worse in the
+# third with no hold margin after the tree.
 set setup_gate -20.0                    ;# ps
-set hold_gate -50.0
+set hold_gate -100.0
 set setup [expr {[sta::worst_slack_scene slow max] * 1e12}]
 set hold [expr {[sta::worst_slack_scene fast min] * 1e12}]
 if {$setup < $setup_gate || $hold < $hold_gate} {

@@ -8,58 +8,85 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Routed top level](runs/pictures/gyrolite_mba_final.png)
+![Placed top level, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
-The design is **not signed off**. Both levels have been through two full passes, from
-RTL to GDS and a full `signoff run` in all four modes. The slice signs off (SIGNOFF PASS
-in the second pass). The top's misses are listed in `signoff/pending` and below.
+The design is **not signed off**. The slice signs off at its locked outline (SIGNOFF
+PASS, 28 checks, third full pass). The top has not yet been through a full sign-off at
+its new outline: its last complete pass is the second, whose misses stand in
+`signoff/pending`, and the third pass's top reached the stages given below.
 
 ## RTL freeze
 
 The RTL is frozen as of commit `9a57307`. From then on an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit message.
+a report, a review finding or a failing test, named in its commit message. One change
+has followed: the report channel's ready is registered behind a one-beat skid register
+(commit `c1b4f31`), because `rpt_ready` reached 640 endpoints combinationally (setup
+-117.1 ps at SS in the second pass).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, all of the second full pass (run
-record of the second full pass): the slice built at commit `3941034` and signed off at
-`8a84f01`, the top built at commit `a66d517`. Paths that touch a register file
-are estimates, because the register file has only a typical timing view, and so are the
-power and IR figures.
+The slice's figures come from the third full pass (run record of the third full pass):
+built at commit `959c972` with its setup ECO round from `a9ce8e1`, signed off with
+`signoff run signoff/port_slice.toml --record`. The top's figures are those of the second
+full pass (run record of the second full pass, top built at commit `a66d517`) unless a
+cell names the third. Paths that touch a register file are estimates, because the
+register file has only a typical timing view, and so are the power and IR figures.
 
-| Target | Limit | port_slice | gyrolite_mba | Run |
+| Target | Limit | port_slice (third pass) | gyrolite_mba (second pass) | Run |
 |---|---|---|---|---|
 | Throughput per port | at least 595 Mpps | 595.24 Mpps | (same bench) | bench `+test=sustained` |
 | Flag latency | at most 14 cycles | 12 | (same bench) | bench, asserted on every dequeue |
-| Setup at SS, worst mode | 0 | +19.7 ps (func, capture, bist) | -117.1 ps func, capture and bist; -111.5 ps shift, -272.3 ps at the tdo output in shift | `signoff run` |
-| Hold, worst corner and mode | 0 | +5.3 ps (FF) | +0.3 ps func, capture and bist (FF); -88.9 ps shift (SS) | `signoff run` |
-| SLVT share | at most 25% | 3.5% | 7.2% | `make check-slvt-LEVEL` |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.25% VDD, 0.23% VSS at 79.7 mW | not measured: sign-off's feed points lie on M9 straps that the routed grid lacks; 7.56% and 8.06% in the first pass | `signoff run` |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 42.9 ps, 42.9 ps | 104.2 ps, 173.7 ps (group 0) on the top's own flops; 172.7 ps, 242.3 ps flat | `make check-skew-func-LEVEL`, `make check-skew-shift-LEVEL`, `make check-flat-skew` |
-| Hold buffers | under 8% of cell area | 1.00% | 8.64% | `make check-hold-buffers-LEVEL` |
+| Setup at SS, worst mode | 0 | +20.0 ps | -117.1 ps func, capture and bist; -111.5 ps shift, -272.3 ps at the tdo output in shift | `signoff run` |
+| Hold, worst corner and mode | 0 | +9.2 ps (FF) | +0.3 ps func, capture and bist (FF); -88.9 ps shift (SS) | `signoff run` |
+| SLVT share | at most 25% | 6.3% | 7.2% | `make check-slvt-LEVEL` |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW | not measured: sign-off's feed points lay on M9 straps that the routed grid lacked; 0.97% VDD and 1.31% VSS in the flow's own analysis of the third pass's grid at sign-off's 656 mW (estimate) | `signoff run`, run record of the top grid at sign-off's power |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 19.2 ps, 19.2 ps | 104.2 ps, 173.7 ps (group 0) on the top's own flops; 172.7 ps, 242.3 ps flat | `make check-skew-func-LEVEL`, `make check-skew-shift-LEVEL`, `make check-flat-skew` |
+| Hold buffers | under 8% of cell area | 1.37% | 8.64% | `make check-hold-buffers-LEVEL` |
 | Scan chain length | at most 256 flops | 219, on 16 chains | 226, on 160 chains through the block | `make check-chains-LEVEL` |
-| Cells after routing | estimate 22,000 and 15,000 | 22,297 | 37,787 | `make LEVEL-gds` |
-| Utilization | 53% at the end | 51.4% | | `make check-utilization-channels-port_slice` |
-| Outline | | 108.0 x 103.68 um | 476.28 x 238.14 um | `make LEVEL-floorplan` |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.057% at 6.2 mW | 1.045% at 62.0 mW (feed points off the routed straps counted as fed) | `make check-shift-ir-LEVEL` |
+| Cells after routing | estimate 22,000 and 15,000 | 22,143 | 37,787 | `make LEVEL-gds` |
+| Outline | locked die area | 106.272 x 102.33 um (10,874.8 um2, locked 10,760 to 10,875), 52.7% utilization | 470.88 x 235.44 um in the third pass (476.28 x 238.14 um in the second) | `make check-utilization-channels-port_slice` |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.057% at 6.2 mW (second pass) | 1.045% at 62.0 mW (feed points off the routed straps counted as fed) | `make check-shift-ir-LEVEL` |
 | DRC, LVS, routing | clean | pass | pass (DRC on 231 of 1,152 windows, as sign-off draws them) | `signoff run` |
 | Shift simulation of the final netlists | passes | (at the top) | passes, 0 of 47,534 bits wrong in 160 chains | `make check-shift-sim` |
 | BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones, and sign-off's gate-level runs pass | `make check-bist-sim`, `signoff run --only bench,gatesim` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.2%, 94.6% | `signoff run --only coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 18 of 20 at the registered-ready RTL | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.2%, 94.7% at the registered-ready RTL | `signoff run --only coverage` |
 
-`ROWS` is 4, which gives the 64 macros. The block holds 8 x 22,297 + 37,787 =
-216,163 cells after routing. The top is larger than its first estimate of 15,000,
-mostly because of the eight four-record FIFOs of the merge (4,096 flops), so its planned
-size is corrected to about 28,000 cells before repair in the floorplan note.
+`ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
+15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
+so its planned size is corrected to about 28,000 cells before repair in the floorplan
+note.
 
-Open items are listed in `signoff/pending` and in the run records. The top misses setup
-in every mode, shift hold, clock slew and port skew, signal slew, its skew targets, flat
-timing and the hold-buffer area. Its IR drop was not measured in the second pass,
-because the routed grid has three of the five M9 straps under each bump that the
-floorplan asks for and that sign-off's feed points assume. In the second pass's full
-sign-off run the gate-level BIST run failed on a testbench check after the scan shift;
-the testbench was corrected and `signoff run --only bench,gatesim` passes.
+### Closed in the third pass
+
+* The slice at its locked outline: SIGNOFF PASS, and every own check of the slice passes
+  (four-state RTL and netlist, SLVT, hold-buffer area, chains, outline and utilization,
+  skew in func and shift).
+* The report channel's `rpt_ready` no longer reaches the merge (RTL change above, with
+  bench cases for ready toggling, a 290-cycle stall with exact drop counts, a read under
+  the stall and ready in the first cycle after each reset).
+* The cross-group functional paths in shift are timed at the groups' own edges, and the
+  `tdo` flop no longer ends its chain (setup -111.5 ps and -272.3 ps in the second pass).
+* The M9 straps that pdngen left out without a message, the grid check by query, and
+  feed points generated from the bump map alone.
+* The clock plan's cause: the slice's views carried a driving cell on `clk` (run record
+  of the clock alignment).
+
+### Open
+
+* The top has no sign-off run at its new outline. The third pass's top tree and global
+  route are in the run record of the third full pass. The figures of the rows in
+  `signoff/pending` are the second pass's.
+* The top's IR drop at sign-off's power rests on the slice's abstract with eight supply
+  pins a rail, whose Liberty, DEF and GDS keep one (design review row D4), and on the
+  flow's solver only.
+* The descriptor ports' hold and setup share a window of about 140 ps at SS (design
+  review row D3), and they take two to four hold buffers a bit.
+* Three mutant survivors at the top, none visible at the ports (run record of the third
+  mutant pass); the March test's polarity is unchecked by the bench.
+* The project's check cases for the skew script fail on their own constraints (the
+  constraint reader rejects the cases' unconstrained data pins), so that script is not
+  shown failing on a bad input in this pass.
 
 ## Using the repository
 

@@ -130,13 +130,18 @@ floorplan-check-bad: build/port_slice/place.odb
 FORCE:
 
 # PICTURES
-# The final placement of each level by RTL unit, committed under runs/pictures with this
-# target as its generator.
+# The placement of each level by RTL unit, committed under runs/pictures with this
+# target as its generator. PICTURE_STAGE picks the database, final by default.
+PICTURE_STAGE ?= final
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),build/$(level)/final.odb)
-	python3 flow/picture.py build/port_slice/final.def runs/pictures/port_slice_final.png \
+pictures: $(foreach level,$(LEVELS),build/$(level)/$(PICTURE_STAGE).odb)
+	for level in $(LEVELS); do \
+		DB=build/$$level/$(PICTURE_STAGE).odb DEF=build/$$level/picture.def \
+			$(OPENROAD) flow/write_def.tcl > build/$$level/logs/picture.log || exit 1; \
+	done
+	python3 flow/picture.py build/port_slice/picture.def runs/pictures/port_slice_$(PICTURE_STAGE).png \
 		--width 500 --rtl $(port_slice_RTL)
-	python3 flow/picture.py build/gyrolite_mba/final.def runs/pictures/gyrolite_mba_final.png \
+	python3 flow/picture.py build/gyrolite_mba/picture.def runs/pictures/gyrolite_mba_$(PICTURE_STAGE).png \
 		--width 800 --lef build/port_slice/views/port_slice.lef --rtl $(gyrolite_mba_RTL)
 
 # POWER SOURCES

@@ -1,0 +1,128 @@
+Third full pass
+===============
+
+Both levels were built again at the outlines that the locked limits now carry, the slice
+at 106.272 x 102.33 um and the block at 470.88 x 235.44 um, with the report channel's
+registered ready, the clock plan of the clock alignment record and the grid of the top's
+IR attempts. The slice was built in ``build/`` with ``make VIEW_STAGE=final
+port_slice-gds port_slice-views`` (eight threads), the top in a checkout of its own at
+each commit named below with ``make VIEW_STAGE=final -o build/port_slice/final.odb
+gyrolite_mba-gds gyrolite_mba-views`` on a copy of that slice.
+
+Slice
+-----
+
+The slice was built at commit ``959c972`` and its last ECO round added at ``a9ce8e1``.
+Stage figures from the flow (setup at SS, hold at FF, estimates before routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers
+   * - place
+     - +1.4
+     - -0.3
+     -
+   * - cts (hold repaired to 10 ps)
+     - 0.0
+     - +9.6
+     - 535, 1.23%
+   * - groute (repair of slew and setup only, 4 minutes)
+     - +18.4
+     - +8.6
+     - 535
+   * - route
+     - +7.4
+     - +6.5
+     -
+   * - eco_func (slew, setup and hold)
+     - -2.1
+     - +9.4
+     - 597
+   * - eco_setup
+     - +20.0
+     - +10.1
+     - 599, 1.37%
+
+The ``func`` ECO round ended at -2.1 ps on one endpoint (``g_row[2]``
+``current_count[8]``), with the next at +19.0 ps, after its hold buffers and second route.
+A last setup round now runs on the routed database and passes it on unchanged where setup
+is met; here it resized three cells and routed them with no violation.
+
+``signoff run signoff/port_slice.toml --record``::
+
+    SIGNOFF PASS port_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... die_area_um2=10875 core_area_um2=10429 cell_area_um2=3195.6 ... power_mw=79.744
+             period_ns=0.84 setup_slack_ns=0.01996 hold_slack_ns=0.009224 ...
+
+The slice's hand-off abstract now gives each rail as eight pins, one band for each
+register-file column (see the review rows D4 and D6). The timing views had carried the
+slice constraints' BUFx4 driving cell on ``clk`` (the latency arc read 216 ps at SS
+against 174 ps flat), and their clock-to-output arcs took the output load twice while
+the insertion was measured ahead of the model. Both are fixed, and each corner's view
+session writes the slice's mean flop insertion: 182.2 ps late at SS and 99.8 ps early at
+FF.
+
+Top
+---
+
+The first top run at the new outline (commit ``5741b1f``) stopped in global route on a
+repair buffer over the middle of a slice that the legalizer could not reach (DPL-0036).
+Cells that repair leaves over a hardened block now move to its nearer edge inside the
+core before each legalization.
+
+The top's tree went through five versions on the same stitched placement before global
+route, each judged after the tree. Figures are the flow's own, on placement estimates,
+at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew of the top's flops (ps)
+     - Strip ahead of the spine (ps)
+     - Hold buffers after the tree
+   * - Tree builder for the spine, strip by halves, lead 20/30 ps on the mean of lags
+     - 131.3 / 72.0
+     - not printed
+     - 3,553, 4.99%
+   * - Spine by halves as well
+     - 64.8 / 36.9
+     - 30.8 / 10.1
+     - 3,486, 4.97%
+   * - Strip left out of the balance
+     - 96.9 / 57.0
+     - -19.6 / -16.4
+     - 4,613, 6.48%
+   * - Strip lead targets 80/45 ps, trimmed at SS to 55 ps, margin 5 ps
+     - 90.4 / 42.9
+     - 56.7 / 23.6
+     - 2,833, 4.08%
+   * - The same with no hold margin
+     - 89.4 / 42.6
+     - 56.7 / 23.6
+     - 2,492, 3.61%
+
+In every version most hold buffers sat on the descriptor ports: the ports' hold counts
+from the top flops' mean arrival with no delay outside, and the check sets the strip
+flop's late arrival against the reference flop's early one, 10% of the insertion (about
+640 ps at SS) apart. The same window gives the ports' setup about 140 ps at SS, where a
+hold buffer costs 33 ps. With the 5 ps margin, global route read -39.6 ps at those
+ports with four buffers a bit::
+
+    tap_desc[361] (in)                      3.11 1216.54
+    hold9216/Y (BUFx2_ASAP7_75t_R)         34.77 1251.32
+    hold7365/Y (BUFx2_ASAP7_75t_R)         34.86 1286.17
+    hold9217/Y (BUFx2_ASAP7_75t_R)         32.19 1318.37
+    input5580/Y (BUFx2_ASAP7_75t_L)        22.63 1341.00
+    hold7366/Y (BUFx2_ASAP7_75t_R)         29.88 1370.87
+    ...                                          -39.63 slack (VIOLATED)
+
+The strip's edge registers are now listed under ``[[timing.offset]]`` as clocked apart
+for the ports' timing, so that sign-off's port-skew limit does not bind them, and the
+flag registers in the strip have a tree of their own with no lead. The test access
+port's tree balanced in shift to 747.7 ps against the top's 728.4 ps at SS and 370.7
+against 371.1 ps at FF.

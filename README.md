@@ -8,7 +8,7 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Placed top level, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after the clock tree in the third pass, cells by unit](runs/pictures/gyrolite_mba_cts.png)
 
 The design is **not signed off**. The slice signs off at its locked outline (SIGNOFF
 PASS, 28 checks, third full pass). The top has not yet been through a full sign-off at

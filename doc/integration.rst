@@ -674,30 +674,30 @@ The block has one supply, VDD, at 0.63 V at the slow corner, and one ground, VSS
 Bump map
 ~~~~~~~~
 
-The bumps stand on one array at a 50 um pitch, symmetric about the die centre, with
-16 um pads. In the second pass the rails took alternate columns, VDD in the centre
-column.
+The bumps stand on one array at a 50 um pitch, symmetric about the die centre at
+(235.44, 117.72) um, with 16 um pads. The rails alternate by position, VDD at the centre,
+so every column and every row holds both rails.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Columns, x from the die centre (um)
-     - Rows, y from the die centre (um)
+     - Positions, from the die centre (um)
      - Bumps
    * - VDD
-     - -200, -100, 0, +100, +200
-     - -100, -50, 0, +50, +100
-     - 25
+     - x and y on the 50 um array with an even sum of column and row index
+     - 23
    * - VSS
-     - -150, -50, +50, +150
-     - -100, -50, 0, +50, +100
-     - 20
+     - the same array with an odd sum
+     - 22
 
-The die centre was at (238.14, 119.07) um in the second pass and is now at (235.44,
-117.72) um. Under each pad the block has 2.0 um M9 straps of the pad's rail, which run
-the height of the die. The floorplan asks for five under each pad, 3.5 um apart, and the
-second pass's routed grid has three, at -7, 0 and +7 um from the pad's centre.
+The columns stand at -200 to +200 um and the rows at -100 to +100 um from the centre.
+M9 carries VDD and VSS in alternating straps of 2.332 um on a 6.664 um pitch over the
+whole core, and each pad lies over two or three straps of its rail, on which sign-off's
+351 feed points stand (``signoff/gyrolite_mba.sources.toml``, from ``make
+power-sources``). In the second pass the rails took alternate columns and the routed
+grid lacked two of the five M9 straps under each pad; the figures below that are the
+second pass's come from that grid.
 
 Current
 ~~~~~~~

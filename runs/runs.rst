@@ -250,6 +250,66 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,414
      - 37,787
+   * - third pass, placement
+     - port_slice
+     - placement
+     - +1.4
+     - 0
+     - -0.3
+     -
+     -
+     - 3,024
+     - 20,873
+   * - third pass, eco_setup, final
+     - port_slice
+     - final
+     - +20.0
+     - 0
+     - +10.1
+     -
+     - 0
+     - 3,196
+     - 22,143
+   * - third pass, sign-off, every mode
+     - port_slice
+     - sign-off
+     - +20.0
+     - 0
+     - +9.2
+     -
+     - 0
+     - 3,196
+     - 22,143
+   * - third pass, placement
+     - gyrolite_mba
+     - placement
+     - +7.2
+     - 0
+     - -0.3
+     -
+     -
+     - 4,669
+     - 30,356
+   * - third pass, clock tree, no hold margin
+     - gyrolite_mba
+     - clock tree
+     - -9.0
+     - -82
+     - -1.1
+     -
+     -
+     - 5,037
+     - 33,730
+   * - third pass, global route and repair
+     - gyrolite_mba
+     - global route
+     - -12.8
+     - -1,462
+     - -54.4
+     - 0
+     -
+     - 5,237
+     - 34,318
 
 Records
 -------
@@ -269,3 +329,4 @@ Records
    clock_alignment
    top_ir_attempts
    mutants_third_pass
+   third_full_pass

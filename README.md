@@ -95,7 +95,9 @@ note.
 | `make test` | The landing checks that CI runs (see below) |
 | `make port_slice-place`, `make gyrolite_mba-place` | Synthesis, floorplan and placement of a level |
 | `make LEVEL-gds` | Scan stitching, clock tree, routing, the ECO rounds, fill and GDS |
-| `make VIEW_STAGE=final LEVEL-views` | Hand-off views from the routed level: LEF, Liberty for each corner, netlist, SPEF for each corner, SDC |
+| `make VIEW_STAGE=final LEVEL-views` | Hand-off views from the routed level: GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, SDC for each mode, the mean clock insertion for each corner |
+| `make views` | Both levels' views, then `views-read`, which places each block from its views in a test design and compares their port timing with the routed level's |
+| `make pictures` | The placement of each level by RTL unit into `runs/pictures/` (`PICTURE_STAGE=cts` for the database after the tree) |
 | `make LEVEL-ir` | IR drop of the placed level from its bumps or pins |
 | `make power-sources` | The top's bump points for sign-off, `signoff/gyrolite_mba.sources.toml` |
 | `make signoff` | Every level to GDS and views, then `signoff run` of each level and the project's own checks |
@@ -103,14 +105,16 @@ note.
 | `make model-check` | The reference model's unit tests and the freshness of the generated cases |
 
 `make test` runs, in this order: the model's unit tests; `signoff run --only
-lock,design,bench,mutants` at both levels; the slice's flow through placement and the
+lock,design,bench,mutants,coverage` at both levels; the slice's flow through placement and the
 top's synthesis; the floorplan and scan check on the placed slice and on broken copies of
 it; and `signoff run --early` on the placed slice and on the top's netlist. It closes with
 a count of passed and failed steps.
 
-The tools it needs are Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
-KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), as installed on
-the build machine, and the sign-off command `signoff`, which judges every level. Python
+The tools it needs are Yosys with `read_slang` (0.69+post), OpenROAD (26Q2) with
+OpenSTA (3.1.0), Verilator (5.046), Icarus Verilog (13.0), KLayout (0.30.8) and the ASAP7
+platform of OpenROAD-flow-scripts (`$FLOW_HOME`), as installed on the build machine, and
+the sign-off command `signoff` (1.6d), which judges every level and is the project's
+sign-off: only its SIGNOFF PASS signs a level off. Python
 3.11 with pytest runs the model's tests. `.ci/run` installs pytest and checks that the rest
 is present.
 

@@ -140,3 +140,43 @@ remaining setup misses lie at the descriptor ports. Repair of slew and setup on 
 route estimates took about 25 minutes, where hold repair there had taken two hours in
 the second pass. On global-route estimates the top's own skew read 124.7 ps at SS,
 against 89.4 ps on placement estimates after the tree.
+
+Detailed route (commit ``96c3b07``), on extraction::
+
+    route: setup WNS -28.5 ps, TNS -4727 ps at slow, hold WNS -30.0 ps at fast
+    route: core_clk flops 532.7 to 673.8 ps, skew 141.2 ps at slow, 273.7 to 352.4 ps, skew 78.7 ps at fast
+    detailed route: 0 violations
+    eco_shift_before: setup WNS 193.5 ps, TNS 0 ps at slow, hold WNS -39.1 ps at fast
+    eco_shift: setup WNS 234.2 ps, TNS 0 ps at slow, hold WNS -21.3 ps at fast
+    eco_shift: 2641 hold buffers, 219.0 um2, 4.17% of cell area
+
+In shift the cross-group paths and ``tdo`` now have their natural edges, and setup
+holds by 193.5 ps before the round (the second pass: -111.5 ps and -272.3 ps at
+``tdo``). The skew script on the routed top with its extraction reads 141.2 ps on
+``core_clk`` and 150.3 ps on ``scan_clk_0`` in shift (second pass: 104.2 and 173.7 ps).
+By group, at SS on extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Clock arrival at SS (ps)
+   * - Spine, by 60 um column
+     - 5,597
+     - 634.9 to 673.8, each column within 39 ps
+   * - Strip edge registers
+     - 1,376
+     - 532.7 to 580.8
+   * - Flag registers
+     - 72
+     - 561.1 to 598.6
+
+The spine's and the strip's trees each spread about 40 to 50 ps once routed, against 25
+to 30 ps on placement estimates, and the strip stands about 95 ps ahead of the spine's
+mean at SS, so the top's skew over all its flops exceeds 100 ps by the strip's lead
+alone. The skew target over all flops and the descriptor ports' hold pull the strip's
+lead in opposite directions at an insertion of about 640 ps at SS, since the ports'
+hold window is 10% of the insertion wide. The next step is a shorter insertion (the
+strip's tree, the deepest, sets it for every other tree) with the lead held within the
+skew target and the ports' hold taken by delay cells sized for the slow corner.

@@ -74,9 +74,17 @@ note.
 
 ### Open
 
-* The top has no sign-off run at its new outline. The third pass's top tree and global
-  route are in the run record of the third full pass. The figures of the rows in
-  `signoff/pending` are the second pass's.
+* The top has no sign-off run at its new outline. The third pass's top (commit
+  `96c3b07`) was routed with no router violation, and the flow's own figures on
+  extraction after the shift ECO round are: func setup -26.1 ps at SS, at the descriptor
+  ports, and hold -29.7 ps at FF; shift setup +234.2 ps and hold -21.3 ps; hold buffers
+  4.17% of cell area; skew 141.2 ps on `core_clk` and 150.3 ps on `scan_clk_0` in shift
+  (`checks/skew.tcl` on the routed database). Details are in the run record of the third
+  full pass, and `signoff/pending` gives these beside the second pass's sign-off
+  figures.
+* The top's skew over all its flops exceeds 100 ps by the lead of the strip's edge
+  registers, which the descriptor ports' hold needs at an insertion of about 640 ps at
+  SS. A shorter insertion is the next step.
 * The top's IR drop at sign-off's power rests on the slice's abstract with eight supply
   pins a rail, whose Liberty, DEF and GDS keep one (design review row D4), and on the
   flow's solver only.

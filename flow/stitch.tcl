@@ -18,7 +18,7 @@ set scan_enable [$block findNet scan_en]
 # buffers for that lead.
 set strip_top -1.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
         set bottom [expr {[[$inst getBBox] yMin] / double([$block getDefUnits])}]
         if {$strip_top < 0 || $bottom < $strip_top} {
             set strip_top $bottom

@@ -12,7 +12,7 @@ gyrolite_mba-gds gyrolite_mba-views`` on a copy of that slice.
 Slice
 -----
 
-The slice was built at commit ``959c972`` and its last ECO round added at ``a9ce8e1``.
+The slice was built with the flow of commit ``fe4ebd0`` through the func ECO round, and its setup round and views with that of ``a9ce8e1``.
 Stage figures from the flow (setup at SS, hold at FF, estimates before routing):
 
 .. list-table::

@@ -26,7 +26,7 @@ has followed: the report channel's ready is registered behind a one-beat skid re
 ## Targets and results
 
 The slice's figures come from the third full pass (run record of the third full pass):
-built at commit `959c972` with its setup ECO round from `a9ce8e1`, signed off with
+built with the flow of commit `fe4ebd0` through the func ECO round and that of `a9ce8e1` for its setup round and views, signed off with
 `signoff run signoff/port_slice.toml --record`. The top's figures are those of the second
 full pass (run record of the second full pass, top built at commit `a66d517`) unless a
 cell names the third. Paths that touch a register file are estimates, because the

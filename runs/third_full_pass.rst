@@ -180,3 +180,16 @@ lead in opposite directions at an insertion of about 640 ps at SS, since the por
 hold window is 10% of the insertion wide. The next step is a shorter insertion (the
 strip's tree, the deepest, sets it for every other tree) with the lead held within the
 skew target and the ports' hold taken by delay cells sized for the slow corner.
+
+The ``func`` round, with slew repair now in it::
+
+    eco_func_before: setup WNS -26.1 ps, TNS -2780 ps at slow, hold WNS -29.7 ps at fast
+    eco_func: 4780 cells added, resized or moved
+    eco_func detailed route: 0 violations
+    eco_func: setup WNS -40.1 ps, TNS -6424 ps at slow, hold WNS -19.4 ps at fast
+    eco_func: 3756 hold buffers, 375.9 um2, 6.90% of cell area
+
+The round's hold buffers, most of them again on the descriptor ports, cost setup there,
+and it ended worse in setup than it began. The setup round that follows was still
+running at the end of this record, so the top has no final database, sign-off run or
+final-netlist check in this pass.

@@ -75,11 +75,11 @@ note.
 ### Open
 
 * The top has no sign-off run at its new outline. The third pass's top (commit
-  `96c3b07`) was routed with no router violation, and the flow's own figures on
-  extraction after the shift ECO round are: func setup -26.1 ps at SS, at the descriptor
-  ports, and hold -29.7 ps at FF; shift setup +234.2 ps and hold -21.3 ps; hold buffers
-  4.17% of cell area; skew 141.2 ps on `core_clk` and 150.3 ps on `scan_clk_0` in shift
-  (`checks/skew.tcl` on the routed database). Details are in the run record of the third
+  `96c3b07`) was routed with no router violation. The flow's own figures on extraction
+  after the shift ECO round are: shift setup +234.2 ps and hold -21.3 ps; skew 141.2 ps
+  on `core_clk` and 150.3 ps on `scan_clk_0` in shift (`checks/skew.tcl` on the routed
+  database). After the func round: setup -40.1 ps at SS, at the descriptor ports, hold
+  -19.4 ps at FF, hold buffers 6.90% of cell area. Its last setup round had not ended. Details are in the run record of the third
   full pass, and `signoff/pending` gives these beside the second pass's sign-off
   figures.
 * The top's skew over all its flops exceeds 100 ps by the lead of the strip's edge

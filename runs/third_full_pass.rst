@@ -193,3 +193,15 @@ The round's hold buffers, most of them again on the descriptor ports, cost setup
 and it ended worse in setup than it began. The setup round that follows was still
 running at the end of this record, so the top has no final database, sign-off run or
 final-netlist check in this pass.
+
+Not run or not checked in this pass
+-----------------------------------
+
+* The top's final stages, its sign-off run, its views and their read-back, and the
+  final-netlist checks (shift and BIST simulations, flat timing and skew, shift IR, the
+  top's hold-buffer area, SLVT and chains).
+* Sign-off's ``ir``, ``drc`` and ``lvs`` on the new grid and the slice's banded abstract.
+* The slice's shift-mode IR at the new outline (the script needs the top's shift run).
+* ``make checks-cases``: every case passed except the skew script's two, which stop on
+  their own constraints (the constraint reader rejects the cases' unconstrained data
+  pins, as it did before this pass).

@@ -11,7 +11,7 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 ![Top level after the clock tree in the third pass, cells by unit](runs/pictures/gyrolite_mba_cts.png)
 
 The design is **not signed off**. The slice signs off at its locked outline (SIGNOFF
-PASS, 28 checks, third full pass). The top has not yet been through a full sign-off at
+PASS, 28 checks [S3]). The top has not yet been through a full sign-off at
 its new outline: its last complete pass is the second, whose misses stand in
 `signoff/pending`, and the third pass's top reached the stages given below.
 
@@ -21,36 +21,42 @@ The RTL is frozen as of commit `9a57307`. From then on an RTL change needs a rea
 a report, a review finding or a failing test, named in its commit message. One change
 has followed: the report channel's ready is registered behind a one-beat skid register
 (commit `c1b4f31`), because `rpt_ready` reached 640 endpoints combinationally (setup
--117.1 ps at SS in the second pass).
+-117.1 ps at SS [S2]; its worst setup on the synthesized netlist went from 100.7 to 198.2 ps, ideal clocks, at `c1b4f31`).
 
 ## Targets and results
 
-The slice's figures come from the third full pass (run record of the third full pass):
-built with the flow of commit `fe4ebd0` through the func ECO round and that of `a9ce8e1` for its setup round and views, signed off with
-`signoff run signoff/port_slice.toml --record`. The top's figures are those of the second
-full pass (run record of the second full pass, top built at commit `a66d517`) unless a
-cell names the third. Paths that touch a register file are estimates, because the
-register file has only a typical timing view, and so are the power and IR figures.
+Each figure names its run in brackets. Paths that touch a register file are estimates,
+because the register file has only a typical timing view, and so are the power and IR
+figures.
 
-| Target | Limit | port_slice (third pass) | gyrolite_mba (second pass) | Run |
-|---|---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps | (same bench) | bench `+test=sustained` |
-| Flag latency | at most 14 cycles | 12 | (same bench) | bench, asserted on every dequeue |
-| Setup at SS, worst mode | 0 | +20.0 ps | -117.1 ps func, capture and bist; -111.5 ps shift, -272.3 ps at the tdo output in shift | `signoff run` |
-| Hold, worst corner and mode | 0 | +9.2 ps (FF) | +0.3 ps func, capture and bist (FF); -88.9 ps shift (SS) | `signoff run` |
-| SLVT share | at most 25% | 6.3% | 7.2% | `make check-slvt-LEVEL` |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW | not measured: sign-off's feed points lay on M9 straps that the routed grid lacked; 0.97% VDD and 1.31% VSS in the flow's own analysis of the third pass's grid at sign-off's 656 mW (estimate) | `signoff run`, run record of the top grid at sign-off's power |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 19.2 ps, 19.2 ps | 104.2 ps, 173.7 ps (group 0) on the top's own flops; 172.7 ps, 242.3 ps flat | `make check-skew-func-LEVEL`, `make check-skew-shift-LEVEL`, `make check-flat-skew` |
-| Hold buffers | under 8% of cell area | 1.37% | 8.64% | `make check-hold-buffers-LEVEL` |
-| Scan chain length | at most 256 flops | 219, on 16 chains | 226, on 160 chains through the block | `make check-chains-LEVEL` |
-| Cells after routing | estimate 22,000 and 15,000 | 22,143 | 37,787 | `make LEVEL-gds` |
-| Outline | locked die area | 106.272 x 102.33 um (10,874.8 um2, locked 10,760 to 10,875), 52.7% utilization | 470.88 x 235.44 um in the third pass (476.28 x 238.14 um in the second) | `make check-utilization-channels-port_slice` |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.057% at 6.2 mW (second pass) | 1.045% at 62.0 mW (feed points off the routed straps counted as fed) | `make check-shift-ir-LEVEL` |
-| DRC, LVS, routing | clean | pass | pass (DRC on 231 of 1,152 windows, as sign-off draws them) | `signoff run` |
-| Shift simulation of the final netlists | passes | (at the top) | passes, 0 of 47,534 bits wrong in 160 chains | `make check-shift-sim` |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones, and sign-off's gate-level runs pass | `make check-bist-sim`, `signoff run --only bench,gatesim` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | 28 of 30, 18 of 20 at the registered-ready RTL | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.2%, 94.7% at the registered-ready RTL | `signoff run --only coverage` |
+| Run | What ran | Commit |
+|---|---|---|
+| S3 | `signoff run signoff/port_slice.toml --record` (SIGNOFF PASS), on the third pass's slice | configuration at `fe6b457`; slice built with the flow of `fe4ebd0` through the func ECO round and of `a9ce8e1` for its setup round and views |
+| K3 | `make check-*-port_slice` on that slice's final database | `100ae6e` (utilization at `97b2b1e`) |
+| M3 | `signoff run signoff/gyrolite_mba.toml --only lock,design,bench,mutants,coverage` | `c1b4f31` |
+| T3 | the third pass's top, the flow's own reports on extraction (run record of the third full pass); `checks/skew.tcl` on its routed database | placement and tree at `100ae6e`, global route onward at `96c3b07`; skew at `910f095` |
+| I3 | the flow's drop solver at sign-off's resistances and 656 mW on the placed top (run record of the top grid at sign-off's power) | `ce172d0` |
+| S2 | the second full pass: `signoff run` of the top in all four modes and the own checks (run record of the second full pass) | top built at `a66d517`, slice at `3941034` |
+
+| Target | Limit | port_slice | gyrolite_mba |
+|---|---|---|---|
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S3] | 595.24 Mpps [M3] |
+| Flag latency | at most 14 cycles | 12 [S3] | 12 [M3] |
+| Setup at SS, worst mode | 0 | +20.0 ps [S3] | -117.1 ps func, capture and bist; -111.5 ps shift; -272.3 ps at `tdo` in shift [S2]. Third pass after the func ECO round: -40.1 ps func, at the descriptor ports; +234.2 ps shift after the shift round [T3] |
+| Hold, worst corner and mode | 0 | +9.2 ps (FF) [S3] | +0.3 ps func (FF), -88.9 ps shift (SS) [S2]. Third pass: -19.4 ps func (FF), -21.3 ps shift [T3] |
+| SLVT share | at most 25% | 6.3% [K3] | 7.2% [S2] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S3] | not measured by sign-off: its feed points lay on M9 straps that the routed grid lacked [S2]; 0.97% VDD, 1.31% VSS on the third pass's grid, estimate [I3] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 19.2 ps, 19.2 ps [K3] | 104.2 ps, 173.7 ps on the top's own flops; 172.7 ps, 242.3 ps flat [S2]. Third pass routed: 141.2 ps, 150.3 ps on the top's own flops [T3] |
+| Hold buffers | under 8% of cell area | 1.37% [K3] | 8.64% [S2]; 6.90% after the third pass's func ECO round [T3] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K3] | 226, on 160 chains through the block [S2] |
+| Cells after routing | estimate 22,000 and 15,000 | 22,143 [S3] | 37,787 [S2] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K3] | 470.88 x 235.44 um [T3] (476.28 x 238.14 um [S2]) |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.057% at 6.2 mW [S2] | 1.045% at 62.0 mW, feed points off the routed straps counted as fed [S2] |
+| DRC, LVS, routing | clean | pass [S3] | pass, DRC on 231 of 1,152 windows [S2]; third pass routed with 0 router violations [T3] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 47,534 bits wrong in 160 chains [S2] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [S2] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S3] | 28 of 30, 18 of 20 [M3] |
+| Coverage, lines and branches | 90% | 100%, 100% [S3] | 99.2%, 94.7% [M3] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
@@ -59,42 +65,42 @@ note.
 
 ### Closed in the third pass
 
-* The slice at its locked outline: SIGNOFF PASS, and every own check of the slice passes
+* The slice at its locked outline: SIGNOFF PASS [S3], and every own check of the slice passes [K3]
   (four-state RTL and netlist, SLVT, hold-buffer area, chains, outline and utilization,
   skew in func and shift).
 * The report channel's `rpt_ready` no longer reaches the merge (RTL change above, with
   bench cases for ready toggling, a 290-cycle stall with exact drop counts, a read under
   the stall and ready in the first cycle after each reset).
 * The cross-group functional paths in shift are timed at the groups' own edges, and the
-  `tdo` flop no longer ends its chain (setup -111.5 ps and -272.3 ps in the second pass).
+  `tdo` flop no longer ends its chain: shift setup +234.2 ps [T3], against -111.5 ps and -272.3 ps at `tdo` [S2].
 * The M9 straps that pdngen left out without a message, the grid check by query, and
   feed points generated from the bump map alone.
-* The clock plan's cause: the slice's views carried a driving cell on `clk` (run record
-  of the clock alignment).
+* The clock plan's cause: the slice's views carried a driving cell on `clk`, a latency arc
+  of 216 ps against 174 ps flat at SS (run record of the clock alignment, on the second
+  pass's databases at `1f88f40`).
 
 ### Open
 
-* The top has no sign-off run at its new outline. The third pass's top (commit
-  `96c3b07`) was routed with no router violation. The flow's own figures on extraction
-  after the shift ECO round are: shift setup +234.2 ps and hold -21.3 ps; skew 141.2 ps
-  on `core_clk` and 150.3 ps on `scan_clk_0` in shift (`checks/skew.tcl` on the routed
-  database). After the func round: setup -40.1 ps at SS, at the descriptor ports, hold
-  -19.4 ps at FF, hold buffers 6.90% of cell area. Its last setup round had not ended. Details are in the run record of the third
-  full pass, and `signoff/pending` gives these beside the second pass's sign-off
-  figures.
-* The top's skew over all its flops exceeds 100 ps by the lead of the strip's edge
-  registers, which the descriptor ports' hold needs at an insertion of about 640 ps at
-  SS. A shorter insertion is the next step.
-* The top's IR drop at sign-off's power rests on the slice's abstract with eight supply
-  pins a rail, whose Liberty, DEF and GDS keep one (design review row D4), and on the
-  flow's solver only.
+* The top has no sign-off run at its new outline: the third pass's top [T3] was in its
+  last setup ECO round at the end of this session. Its figures in the table are the
+  flow's own, and `signoff/pending` gives them beside the second pass's sign-off
+  figures [S2].
+* The top's skew over all its flops, 141.2 ps [T3], exceeds 100 ps by the lead of the
+  strip's edge registers (about 95 ps ahead of the spine's mean at SS), which the
+  descriptor ports' hold needs at an insertion of about 640 ps at SS. A shorter
+  insertion is the next step.
+* The top's IR drop at sign-off's power, 0.97% and 1.31% [I3], rests on the slice's
+  abstract with eight supply pins a rail, whose Liberty, DEF and GDS keep one (design
+  review row D4), and on the flow's solver only.
 * The descriptor ports' hold and setup share a window of about 140 ps at SS (design
-  review row D3), and they take two to four hold buffers a bit.
-* Three mutant survivors at the top, none visible at the ports (run record of the third
-  mutant pass); the March test's polarity is unchecked by the bench.
+  review row D3): they take two to four hold buffers a bit, and setup there is -40.1 ps
+  after the func ECO round [T3].
+* Three mutant survivors at the top [M3], none visible at the ports (run record of the
+  third mutant pass); the March test's polarity is unchecked by the bench.
 * The project's check cases for the skew script fail on their own constraints (the
   constraint reader rejects the cases' unconstrained data pins), so that script is not
-  shown failing on a bad input in this pass.
+  shown failing on a bad input (`make checks-cases` at `97b2b1e`, 10 of 12 cases as
+  expected; `check_cases_skew` in `signoff/pending`).
 
 ## Using the repository
 

@@ -14,15 +14,19 @@ COMPONENTS 6 ;
 - u_flop_late DFFHQNx1_ASAP7_75t_L + PLACED ( 26000 21060 ) N ;
 END COMPONENTS
 
-PINS 1 ;
+PINS 2 ;
 - clk + NET clk + DIRECTION INPUT + USE CLOCK
   + LAYER M4 ( -12 0 ) ( 12 48 )
   + PLACED ( 20000 0 ) N ;
+- d + NET d + DIRECTION INPUT + USE SIGNAL
+  + LAYER M4 ( -12 0 ) ( 12 48 )
+  + PLACED ( 22000 0 ) N ;
 END PINS
 
-NETS 2 ;
+NETS 3 ;
 - clk ( PIN clk ) ( u_root A ) ;
 - clk_root ( u_root Y ) ( u_flop_0 CLK ) ( u_flop_1 CLK ) ( u_flop_2 CLK ) ( u_flop_3 CLK ) ( u_flop_late CLK ) ;
+- d ( PIN d ) ( u_flop_0 D ) ( u_flop_1 D ) ( u_flop_2 D ) ( u_flop_3 D ) ( u_flop_late D ) ;
 END NETS
 
 END DESIGN

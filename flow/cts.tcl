@@ -39,6 +39,10 @@ report_stage_timing cts_tree
 # over its nets.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[info exists port_delay_ports]} {
+    insert_port_delays $port_delay_ports
+    estimate_parasitics -placement
+}
 repair_hold $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 global_connect

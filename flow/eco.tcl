@@ -77,8 +77,10 @@ global_route -start_incremental
 if {$mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10
 }
+# Buffer removal is left out, because the buffers on these paths are the tree's hold
+# repair, and on the top it crashed in the resizer (signal 11 in stitchTrees).
 if {$mode in {func setup}} {
-    repair_timing -setup -setup_margin 3 -repair_tns 100
+    repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal
 }
 repair_hold $hold_margin
 legalize {20 10}

@@ -37,8 +37,9 @@ global_route -start_incremental
 legalize {60 40}
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_design.rpt
 
+# Buffer removal is left out, since it would take back the tree's hold repair.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffer_removal
 global_route -start_incremental
 legalize {60 40}
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_timing.rpt

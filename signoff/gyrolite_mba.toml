@@ -17,14 +17,6 @@ name = ["scan_in*"]
 modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.0]
 
-# The strip's descriptor edge registers run ahead of the spine (about 55 ps at SS and
-# 25 ps at FF), so that the descriptor ports, whose hold counts from the mean with no
-# delay outside, meet hold without delay at the pins, where setup leaves only 130 ps.
-# The spine's registers behind them take that hold delay, with most of a cycle spare.
-[[timing.offset]]
-name = ["u_descriptor_fanout.edge_desc_q*", "u_descriptor_fanout.edge_valid_q*"]
-reason = "clocked ahead of the mean so that the descriptor ports meet hold without delay at the pins; the hold delay sits on the edge registers' outputs"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -80,8 +80,8 @@ set fixed_buffers {}
 # The strip's last stage is its own buffer, because the strip's tree is the deepest
 # and sets the insertion of every other tree. Hung on the mux ahead of the root
 # buffer, the chain slowed the weak mux for every tree by 40 ps at the slow corner.
-# The flag registers in the strip drive the flag outputs and take no lead, so they
-# get a chain and a tree of their own.
+# The flag registers in the strip drive the flag outputs, and they get a chain and a
+# tree of their own, balanced apart from the strip's.
 foreach tree {spine strip flag} {
     set location [list $mux_x $mux_y]
     set stages [expr {$tree eq "spine" ? 0 : $strip_stages - 1}]
@@ -285,40 +285,22 @@ proc tree_arrival {tree side} {
 # shorten, differs between the trees, so no one balance fits both corners. A stage
 # goes in where the mean of the two lags passes half a stage, or where a tree lags by
 # more than three quarters of a stage at one corner and leads by less than that at
-# the other. On the mean of the two lags the strip stood
-# 58 ps ahead of the spine at the slow corner and 24 ps at the fast one, and its
-# earliest flops passed sign-off's port-skew limit. The targets stay fixed, so that a
-# tree that passes one does not set off another round.
+# the other. The targets stay fixed, so that a tree that passes one does not set off
+# another round.
 #
-# The strip's edge registers are held a planned lead ahead of the rest. They take
-# the descriptor ports, whose hold is counted from the top flops' mean arrival with no
-# delay outside, and the check sets the capture's late arrival against the reference
-# flop's early one, 10% of the insertion apart, with the flop's hold time and the
-# uncertainty on top, about 45 ps at the fast corner. Sign-off lists these registers
-# as clocked apart for the ports' timing. The spine's flops then need the same hold
-# delay on the edge registers' outputs, where setup has most of the cycle to spare,
-# while at the ports it had only 130 ps at the slow corner: with the lead at 11 ps
-# there, five hold buffers a bit missed setup by 63 ps on global-route estimates.
-# The lead is held to 55 ps at the slow corner, since the top's skew over all its
-# flops must stay within 100 ps, and the fast corner's lead follows at about 25 ps.
+# The strip's edge registers are balanced with the rest. Held ahead of the spine for
+# the descriptor ports' hold, the strip moved further ahead once routed (from 57 to
+# about 95 ps at the slow corner), the top's skew reached 141 ps, and the lead, which
+# the setup check takes at the slow corner, left the ports' setup 40 ps short. The
+# ports now take their hold delay in delay cells after the tree.
 set stage_delay(max) 26.0               ;# ps, a BUFx4 stage at the slow corner
 set stage_delay(min) 14.0               ;# ps, at the fast corner
-# The targets carry more lead than the strip keeps: the other trees stop up to half
-# a stage short of them, and the delay stages that load the root buffer make the strip
-# itself later. With 55 and 25 ps here the strip kept 31 and 10 ps.
-set strip_lead(max) 80.0                ;# ps
-set strip_lead(min) 45.0
-set strip_lead_limit 55.0               ;# ps at the slow corner, for the top's skew
 proc tree_targets {} {
-    global tree_heads strip_lead
+    global tree_heads
     set targets {}
     foreach side {max min} {
         foreach tree [dict keys $tree_heads] {
-            set arrival [tree_arrival $tree $side]
-            if {$tree eq "strip"} {
-                set arrival [expr {$arrival + $strip_lead($side)}]
-            }
-            dict set targets $side $tree $arrival
+            dict set targets $side $tree [tree_arrival $tree $side]
         }
     }
     return $targets
@@ -364,23 +346,6 @@ for {set round 0} {$round < 40} {incr round} {
 }
 if {[dict size $early] > 0} {
     error "clock trees not balanced after $delay_stages delay stages"
-}
-
-# The strip's lead over the spine is then trimmed on its own at the slow corner. The
-# delay stages scale alike at both corners, so the two leads cannot be set apart:
-# balanced with a lead of 20 and 30 ps, the strip stood 58 ps ahead at the slow corner
-# and 24 ps at the fast one.
-for {set round 0} {$round < 10} {incr round} {
-    set slow_lead [expr {[tree_arrival spine max] - [tree_arrival strip max]}]
-    set fast_lead [expr {[tree_arrival spine min] - [tree_arrival strip min]}]
-    puts [format "strip lead over the spine: %.1f ps at slow, %.1f ps at fast" $slow_lead $fast_lead]
-    if {$slow_lead <= $strip_lead_limit + $stage_delay(max) / 2.0} {
-        break
-    }
-    dict set tree_heads strip [add_delay_stage [dict get $tree_heads strip] clock_delay_$delay_stages]
-    incr delay_stages
-    legalize {60 40}
-    estimate_parasitics -placement
 }
 
 # TEST ACCESS PORT
@@ -489,3 +454,11 @@ if {$lag > 0.5} {
 if {$lag < -1.0} {
     puts "the test access port's tree is [format %.1f [expr {-$lag}]] stages late in shift with no delay stage"
 }
+
+# DESCRIPTOR PORTS
+# Their hold is counted from the top flops' mean arrival with no delay outside, and the
+# check sets the edge register's late arrival against the reference flop's early one,
+# 10% of the insertion apart. With the strip balanced that asks about 45 ps at the fast
+# corner and 70 ps at the slow one, which the timing repair after the tree places as
+# delay cells at these ports.
+set port_delay_ports {tap_valid* tap_desc*}

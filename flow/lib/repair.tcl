@@ -1,4 +1,5 @@
-# Cell area, and the area and count of repair_timing's hold buffers (holdN), in um2.
+# Cell area, and the area and count of repair_timing's hold buffers (holdN) and of the
+# delay cells (HB*), in um2.
 proc hold_buffer_area {} {
     set cell_area 0.0
     set hold_area 0.0
@@ -10,7 +11,7 @@ proc hold_buffer_area {} {
         }
         set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
         set cell_area [expr {$cell_area + $area}]
-        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
             set hold_area [expr {$hold_area + $area}]
             incr hold_count
         }
@@ -36,4 +37,75 @@ proc repair_hold {margin} {
         }
         puts "hold repair stopped at its budget of [format %.0f $budget] buffers"
     }
+}
+
+# DELAY CELLS AT PORTS
+# A port whose hold needs tens of picoseconds gets delay cells ahead of each of its
+# registers, before repair adds buffers for the rest. Every picosecond of hold at the
+# fast corner costs setup at the slow one, 2.0 ps in an RVT BUFx2 (the repair's own
+# choice) and 1.7 ps in an SLVT one, and the top's descriptor ports have no more to
+# spare. An SLVT HB4xp67 costs 2.1 ps but gives 28 ps for 0.102 um2, against 12.5 ps
+# for 0.073 um2, so each register takes one of those first and SLVT BUFx2 for the
+# rest of its hold need at the fast corner, as far as setup at the slow corner keeps
+# the reserve that the routed wires draw on. The platform bars the xp sizes for pin
+# access, so they stay barred for repair, and every pin of these cells found an access
+# point on the top.
+set delay_cells {
+    HB4xp67_ASAP7_75t_SL 28.0 65.0 1
+    BUFx2_ASAP7_75t_SL 13.0 25.0 8
+}                                       ;# cell, fast, slow (ps), at most a register
+set delay_setup_reserve 20.0            ;# ps
+
+# Input pins that a port reaches through buffers only.
+proc port_sinks {port_name} {
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    set nets [list [$bterm getNet]]
+    set sinks {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUFx* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc pin_slack {pin side corner} {
+    set slack [get_property [find_timing_paths -to $pin -path_delay $side -corner $corner] slack]
+    if {![string is double -strict $slack]} {
+        error "no $side slack at [get_full_name $pin] at the $corner corner"
+    }
+    return $slack
+}
+
+proc insert_port_delays {patterns} {
+    global delay_cells delay_setup_reserve
+    set counts {}
+    set count 0
+    foreach port [get_ports $patterns] {
+        foreach iterm [port_sinks [get_full_name $port]] {
+            set pin [sta_pin $iterm]
+            set need [expr {-[pin_slack $pin min fast]}]
+            set spare [expr {[pin_slack $pin max slow] - $delay_setup_reserve}]
+            foreach {cell fast slow most} $delay_cells {
+                for {set cells 0} {$cells < $most && $fast <= $need && $slow <= $spare} {incr cells} {
+                    insert_buffer -buffer_cell $cell -load_pins $pin -location [iterm_centre $iterm] \
+                        -buffer_name port_delay_$count -net_name port_delay_$count
+                    set need [expr {$need - $fast}]
+                    set spare [expr {$spare - $slow}]
+                    dict incr counts $cell
+                    incr count
+                }
+            }
+        }
+    }
+    puts "port delays on [llength [get_ports $patterns]] ports: [join [lmap {cell number} $counts {list $number $cell}] {, }]"
 }

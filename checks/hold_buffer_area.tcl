@@ -6,8 +6,9 @@ load_design $name $database
 set limit 8.0                           ;# percent of cell area, exclusive
 
 # HOLD CELLS
-# repair_timing names its hold buffers holdN. Delay cells (HB*) count wherever they
-# stand, since the flow uses them for hold alone.
+# repair_timing names its hold buffers holdN, and the flow's port delay cells are
+# port_delay_N. Delay cells (HB*) count wherever they stand, since the flow uses them
+# for hold alone.
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
@@ -18,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set area [area_um2 $master]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {(^|/)hold_?[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
+    if {[regexp {(^|/)(hold_?|port_delay_)[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_cells
     }

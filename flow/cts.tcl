@@ -44,6 +44,9 @@ if {[info exists port_delay_ports]} {
     estimate_parasitics -placement
 }
 repair_hold $hold_margin
+if {[info exists port_delay_ports]} {
+    keep_port_delays
+}
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 

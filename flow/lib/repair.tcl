@@ -1,5 +1,5 @@
-# Cell area, and the area and count of repair_timing's hold buffers (holdN) and of the
-# delay cells (HB*), in um2.
+# Cell area, and the area and count of repair_timing's hold buffers (holdN), of the
+# port delay cells (port_delay_N) and of any other delay cell (HB*), in um2.
 proc hold_buffer_area {} {
     set cell_area 0.0
     set hold_area 0.0
@@ -11,7 +11,7 @@ proc hold_buffer_area {} {
         }
         set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
         set cell_area [expr {$cell_area + $area}]
-        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
+        if {[regexp {(^|/)(hold|port_delay_)[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
             set hold_area [expr {$hold_area + $area}]
             incr hold_count
         }
@@ -49,7 +49,9 @@ proc repair_hold {margin} {
 # rest of its hold need at the fast corner, as far as setup at the slow corner keeps
 # the reserve that the routed wires draw on. The platform bars the xp sizes for pin
 # access, so they stay barred for repair, and every pin of these cells found an access
-# point on the top.
+# point on the top. After hold repair the cells are kept from resizing, since setup
+# repair on global-route estimates had swapped 749 of the 776 HB4xp67 for BUFx4. Held
+# during hold repair, they stopped it (RSZ-3009 on a net whose only load they were).
 set delay_cells {
     HB4xp67_ASAP7_75t_SL 28.0 65.0 1
     BUFx2_ASAP7_75t_SL 13.0 25.0 8
@@ -108,4 +110,15 @@ proc insert_port_delays {patterns} {
         }
     }
     puts "port delays on [llength [get_ports $patterns]] ports: [join [lmap {cell number} $counts {list $number $cell}] {, }]"
+}
+
+proc keep_port_delays {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^port_delay_[0-9]+$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr count
+        }
+    }
+    puts "port delays: $count cells kept from resizing"
 }

@@ -27,6 +27,13 @@ report_stage_timing groute
 report_tree groute
 report_regfile_lead groute
 
+# A level whose trees move apart on these estimates balances them again here.
+if {[file exists flow/$level/routed_balance.tcl]} {
+    source flow/$level/routed_balance.tcl
+    report_stage_timing groute_balance
+    report_tree groute_balance
+}
+
 # REPAIR ON ROUTED ESTIMATES
 # Each change is legalized and its nets routed again before the next. Setup is
 # repaired to a margin, since these estimates read up to 20 ps better than extraction

@@ -1,0 +1,180 @@
+# ROUTED BALANCE
+# On global-route estimates the spine's tree came out 46 ps later than on placement
+# estimates at the slow corner, while the strip's, the flag registers' and the slices'
+# moved by less than 10 ps. The spine's trunks run along the band that carries the
+# top's horizontal wiring. Its flops are most of the top, so the port budgets moved
+# with it, and setup repair at the descriptor ports then undid their hold delay. The
+# trees are balanced again here on these estimates, before any repair: delay stages
+# come off the latest tree while it leads the next by more than half a stage, and go
+# in at the heads of the early ones as after the tree.
+set routed_stage_delay(max) 26.0        ;# ps, a BUFx4 stage at the slow corner
+set routed_stage_delay(min) 14.0        ;# ps, at the fast corner
+
+proc routed_slice_insertion {corner} {
+    global block_libs
+    set file [string map {.lib .insertion} [dict get $block_libs port_slice $corner]]
+    set channel [open $file]
+    lassign [read $channel] late early
+    close $channel
+    return [expr {$corner eq "slow" ? $late : $early}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Each tree's sinks, and its top buffer as the tree build named it.
+set block [ord::get_db_block]
+set routed_pins {}
+set routed_slices {}
+set routed_tops {}
+foreach pin [flop_clock_pins [get_clocks core_clk]] {
+    set tree [lindex [split [get_name [get_nets -of_objects $pin]] _] 0]
+    if {$tree in {spine strip flag}} {
+        dict lappend routed_pins $tree $pin
+    }
+}
+foreach tree {spine strip flag} {
+    foreach name [list ${tree}_clock_repeater_1 ${tree}_clock_buffer] {
+        if {[$block findInst $name] ne "NULL"} {
+            dict set routed_tops $tree $name
+            break
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
+        set group [lindex [split [[[$inst findITerm clk] getNet] getName] _] 2]
+        dict lappend routed_slices slices_$group [get_pins [$inst getName]/clk]
+        dict set routed_tops slices_$group slice_clock_buffer_${group}_0
+    }
+}
+dict for {tree name} $routed_tops {
+    if {[$block findInst $name] eq "NULL"} {
+        error "routed balance: no top buffer $name for the $tree tree"
+    }
+}
+if {[dict size $routed_tops] != 7} {
+    error "routed balance: [dict size $routed_tops] trees, expected the spine, strip, flag and 4 slice groups"
+}
+
+# The chain of delay stages above a tree's top buffer, topmost first.
+proc delay_chain {tree} {
+    global routed_tops
+    set block [ord::get_db_block]
+    set inst [$block findInst [dict get $routed_tops $tree]]
+    set chain {}
+    while {1} {
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL" || ![regexp {clock_delay_[0-9]+_buffer[0-9]*$} [[$driver getInst] getName]]} {
+            break
+        }
+        set inst [$driver getInst]
+        set chain [linsert $chain 0 $inst]
+    }
+    return $chain
+}
+
+proc routed_arrival {tree side} {
+    global routed_pins routed_slices
+    if {[dict exists $routed_slices $tree]} {
+        set corner [expr {$side eq "max" ? "slow" : "fast"}]
+        return [expr {[mean_arrival [dict get $routed_slices $tree] $side] + [routed_slice_insertion $corner]}]
+    }
+    return [mean_arrival [dict get $routed_pins $tree] $side]
+}
+
+proc routed_report {} {
+    global routed_tops
+    set report {}
+    foreach tree [dict keys $routed_tops] {
+        lappend report [format "%s %.1f/%.1f" $tree [routed_arrival $tree max] [routed_arrival $tree min]]
+    }
+    return [join $report ", "]
+}
+
+# Lags in stages behind the latest tree at each corner.
+proc routed_lags {} {
+    global routed_tops routed_stage_delay
+    set lags {}
+    foreach side {max min} {
+        set arrivals {}
+        foreach tree [dict keys $routed_tops] {
+            dict set arrivals $tree [routed_arrival $tree $side]
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        dict for {tree arrival} $arrivals {
+            dict lappend lags $tree [expr {($latest - $arrival) / $routed_stage_delay($side)}]
+        }
+    }
+    return $lags
+}
+
+proc routed_update {} {
+    legalize {60 40}
+    global_route -end_incremental -congestion_report_file [file join $::out_dir reports congestion_balance.rpt]
+    estimate_parasitics -global_routing
+}
+
+# A delay stage comes off the latest tree while every other tree lags it by more
+# than half a stage at both corners.
+set removed 0
+for {set round 0} {$round < 4} {incr round} {
+    set lags [routed_lags]
+    set latest ""
+    set second {}
+    dict for {tree lag} $lags {
+        if {[tcl::mathop::+ {*}$lag] == 0.0} {
+            set latest $tree
+        } else {
+            lappend second [tcl::mathfunc::min {*}$lag]
+        }
+    }
+    if {$latest eq "" || [tcl::mathfunc::min {*}$second] <= 0.5 || [llength [delay_chain $latest]] == 0} {
+        break
+    }
+    global_route -start_incremental
+    set stage [lindex [delay_chain $latest] end]
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    puts "routed balance: [$stage getName] off the $latest tree"
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    incr removed
+    routed_update
+}
+
+# Delay stages go in at the heads of the trees that lag as after the tree.
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+    set early [dict filter [routed_lags] script {tree lag} {
+        expr {[tcl::mathop::+ {*}$lag] / 2.0 > 0.5
+            || ([tcl::mathfunc::max {*}$lag] > 0.75 && [tcl::mathfunc::min {*}$lag] > -0.75)}
+    }]
+    if {[dict size $early] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach tree [dict keys $early] {
+        set chain [delay_chain $tree]
+        set head [expr {[llength $chain] ? [lindex $chain 0] : [$block findInst [dict get $routed_tops $tree]]}]
+        set pin [$head findITerm A]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -load_pins [sta_pin $pin] \
+            -location [iterm_centre $pin] -buffer_name routed_clock_delay_${added}_buffer \
+            -net_name routed_clock_delay_$added
+        incr added
+    }
+    routed_update
+}
+puts "routed balance, slow/fast: [routed_report] ps, $removed stages off, $added on"

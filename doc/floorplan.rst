@@ -432,24 +432,25 @@ has its own target, the latest tree as built, and a stage goes in wherever the m
 a tree's two lags, counted in stages, passes half a stage. The targets stay fixed, so
 that a tree that passes one does not set off another round.
 
-The strip is held about 20 ps ahead of the spine at the slow corner and 30 ps at the
-fast one. Its flops capture the descriptor ports, whose hold budget is counted from the
-top flops' mean arrival with no delay outside. The hold check sets the capture's late
-arrival against the reference flop's early one, 10% of the insertion apart, and adds
-the flop's hold time, the 8 ps uncertainty and the repair margin, about 60 ps at the
-fast corner. In the second pass a lead of 9 ps at the fast corner needed 4,269 hold
-buffers on those ports, and in trial trees on the second pass's placement 60 ps needed
-only 403. Sign-off holds every register on a port path within 5% of the period (42 ps)
-of the mean at every corner, though, and the strip's flops are a fifth of that mean,
-so the lead stays small and the rest of the ports' hold takes buffers. The delay stages
-scale alike at both corners, so the two leads cannot be set apart. Balanced with the
-other trees, the strip came out 58 ps ahead at the slow corner and 24 ps at the fast
-one, so after the balance the flow adds stages at the strip's head alone while its lead
-at the slow corner passes 20 ps by half a stage. The flag outputs in the strip then
-need hold buffers of their own.
-The strip's flops have scan chains of their own,
-since a chain that hopped between the strip and the spine would need hold buffers for
-the lead at every hop.
+The strip is balanced with the spine like every other tree. Its edge registers capture
+the descriptor ports, whose hold budget is counted from the top flops' mean arrival with
+no delay outside. The hold check sets the capture's late arrival against the reference
+flop's early one, 10% of the insertion apart, and adds the flop's hold time and the
+8 ps uncertainty. After the tree that asks up to 70 ps at the fast corner, while setup
+at the slow corner leaves those paths about 150 ps after the input buffer. A BUFx2 of
+the repair's own choice (RVT) costs 2.0 ps of setup for each picosecond of hold, so
+the ports take SLVT cells instead, which cost 1.7 ps: one HB4xp67 (28 ps for
+0.102 um2) and then BUFx2 for the rest of each register's need, as far as setup keeps
+20 ps. Timing repair adds RVT buffers only where these stop.
+
+The strip was first held ahead of the spine to meet that hold with fewer buffers. The
+lead grew from 57 to about 95 ps at the slow corner once routed, the top's skew reached
+141 ps, and the setup check, which takes the lead at the slow corner, left the ports
+40 ps short. Without the lead the insertion is also about 80 ps shorter, since the
+strip's target had set every other tree's.
+
+The strip's flops have scan chains of their own, since its tree is a separate branch
+from the mux.
 
 The test access port's tree is balanced in shift, where its flops take ``scan_clk[0]``
 through a mux of their own and the top's flops take it through group 0's. The flow

@@ -13,9 +13,8 @@ set scan_enable [$block findNet scan_en]
 
 # SCAN ELEMENTS
 # Each flop goes on a chain of its functional clock. The top's edge strip, below the
-# hardened blocks, gets a tree of its own that runs ahead of the spine's, so its flops
-# also get chains of their own: each hop from the strip to the spine would need hold
-# buffers for that lead.
+# hardened blocks, gets a tree of its own, so its flops also get chains of their own,
+# and no hop runs between the strip's tree and the spine's.
 set strip_top -1.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $hardened_blocks} {

@@ -1,9 +1,10 @@
 # Supply pins of an abstract in vertical bands. The drop analysis feeds a hardened
-# block's current into the grid above at one node for each supply pin, in the middle of
-# its shapes, so that a single pin for each rail takes the whole slice's current in on
-# its axis. Each band's pin holds that band's part of every shape of the rail, and each
-# band spans exactly one register-file column of the slice. The bands meet on a 4 nm
-# grid, so no shape falls between two of them.
+# block's current into the grid above at the middle of its pin's shapes, so that a
+# single port for each rail takes the whole slice's current in on its axis. Each rail
+# keeps one pin, as in the block's Liberty, DEF and GDS, and each band is a port of it
+# that holds that band's part of every shape of the rail. Each band spans exactly one
+# register-file column of the slice. The bands meet on a 4 nm grid, so no shape falls
+# between two of them.
 proc split_supply_pins {lef_file bands} {
     set channel [open $lef_file]
     set text [read $channel]
@@ -53,11 +54,12 @@ proc split_supply_pins {lef_file bands} {
             lappend edges [expr {round(($left + ($right - $left) * $band / double($bands)) / 0.004) * 0.004}]
         }
         lappend edges $right
+        lappend output "${indent}PIN $net" "${indent}  DIRECTION INOUT ;" \
+            "${indent}  USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;"
         for {set band 0} {$band < $bands} {incr band} {
             set band_left [lindex $edges $band]
             set band_right [lindex $edges [expr {$band + 1}]]
-            lappend output "${indent}PIN ${net}_$band" "${indent}  DIRECTION INOUT ;" \
-                "${indent}  USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;" "${indent}  PORT"
+            lappend output "${indent}  PORT"
             set shapes 0
             set last_layer ""
             foreach rect $rects {
@@ -77,8 +79,9 @@ proc split_supply_pins {lef_file bands} {
             if {$shapes == 0} {
                 error "band $band of $net in $lef_file holds no shape"
             }
-            lappend output "${indent}  END" "${indent}END ${net}_$band"
+            lappend output "${indent}  END"
         }
+        lappend output "${indent}END $net"
     }
 
     set channel [open $lef_file w]

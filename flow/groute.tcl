@@ -1,5 +1,6 @@
 source flow/lib/load.tcl
 source flow/lib/reports.tcl
+source flow/lib/objects.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/stage_reports.tcl
 source flow/lib/repair.tcl

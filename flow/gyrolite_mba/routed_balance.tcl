@@ -4,9 +4,10 @@
 # moved by less than 10 ps. The spine's trunks run along the band that carries the
 # top's horizontal wiring. Its flops are most of the top, so the port budgets moved
 # with it, and setup repair at the descriptor ports then undid their hold delay. The
-# trees are balanced again here on these estimates, before any repair: delay stages
-# come off the latest tree while it leads the next by more than half a stage, and go
-# in at the heads of the early ones as after the tree.
+# trees are balanced again here on these estimates, before any repair, with delay
+# stages at the heads of the early trees as after the tree. Taking stages off the
+# spine instead stopped the parasitics estimate in its second round (EST-0104 after a
+# net was removed during an incremental route).
 set routed_stage_delay(max) 26.0        ;# ps, a BUFx4 stage at the slow corner
 set routed_stage_delay(min) 14.0        ;# ps, at the fast corner
 
@@ -121,40 +122,6 @@ proc routed_update {} {
     estimate_parasitics -global_routing
 }
 
-# A delay stage comes off the latest tree while every other tree lags it by more
-# than half a stage at both corners.
-set removed 0
-for {set round 0} {$round < 4} {incr round} {
-    set lags [routed_lags]
-    set latest ""
-    set second {}
-    dict for {tree lag} $lags {
-        if {[tcl::mathop::+ {*}$lag] == 0.0} {
-            set latest $tree
-        } else {
-            lappend second [tcl::mathfunc::min {*}$lag]
-        }
-    }
-    if {$latest eq "" || [tcl::mathfunc::min {*}$second] <= 0.5 || [llength [delay_chain $latest]] == 0} {
-        break
-    }
-    global_route -start_incremental
-    set stage [lindex [delay_chain $latest] end]
-    set input [[$stage findITerm A] getNet]
-    set output [[$stage findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    puts "routed balance: [$stage getName] off the $latest tree"
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
-    incr removed
-    routed_update
-}
-
 # Delay stages go in at the heads of the trees that lag as after the tree.
 set added 0
 for {set round 0} {$round < 8} {incr round} {
@@ -177,4 +144,4 @@ for {set round 0} {$round < 8} {incr round} {
     }
     routed_update
 }
-puts "routed balance, slow/fast: [routed_report] ps, $removed stages off, $added on"
+puts "routed balance, slow/fast: [routed_report] ps, $added delay stages"

@@ -75,6 +75,14 @@ set strip_pitch 30.0                    ;# um
 set strip_x [expr {[tcl::mathop::+ {*}[lmap iterm [dict get $tree_pins strip] {lindex [iterm_centre $iterm] 0}]] / [llength [dict get $tree_pins strip]]}]
 set strip_y [expr {[tcl::mathop::+ {*}[lmap iterm [dict get $tree_pins strip] {lindex [iterm_centre $iterm] 1}]] / [llength [dict get $tree_pins strip]]}]
 set strip_stages [expr {max(1, int(ceil(($mux_y - $strip_y) / $strip_pitch)))}]
+
+# The last buffer of each chain stands at the centre of its own tree's sinks. At the
+# strip's centre, the flag registers' two halves came out 30 ps apart.
+proc tree_centre {iterms} {
+    set xs [lmap iterm $iterms {lindex [iterm_centre $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_centre $iterm] 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
 set tree_heads {}
 set fixed_buffers {}
 # The strip's last stage is its own buffer, because the strip's tree is the deepest
@@ -96,7 +104,7 @@ foreach tree {spine strip flag} {
         if {$stage == 1} {
             dict set tree_heads $tree [$buffer findITerm A]
         }
-        set location [list $strip_x $strip_y]
+        set location [tree_centre [dict get $tree_pins $tree]]
     }
     set buffer [place_cell BUFx12_ASAP7_75t_$primary_vt ${tree}_clock_buffer $location]
     [$buffer findITerm A] connect $previous
@@ -195,9 +203,11 @@ proc line_tree {net_name leaf_size {own_root 1}} {
 set line_buffers [line_tree strip_clock 48 0]
 lappend line_buffers {*}[line_tree flag_clock 12 0]
 lappend line_buffers {*}[line_tree spine_clock 48 0]
+# The test access port's flops are spread along the spine, where a leaf of 12 spanned
+# 132 um and its clock pins reached 91 ps of slew at TT, so its leaves take 6.
 dict for {net_name count} $flop_nets {
     if {$count > 10 && [$block findNet $net_name] ne $core_net} {
-        lappend line_buffers {*}[line_tree $net_name 12]
+        lappend line_buffers {*}[line_tree $net_name 6]
     }
 }
 foreach net_name {spine_clock strip_clock flag_clock} {

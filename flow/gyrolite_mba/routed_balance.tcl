@@ -7,7 +7,8 @@
 # trees are balanced again here on these estimates, before any repair, with delay
 # stages at the heads of the early trees as after the tree. Taking stages off the
 # spine instead stopped the parasitics estimate in its second round (EST-0104 after a
-# net was removed during an incremental route).
+# net was removed during an incremental route), and insert_buffer stopped in the
+# legalizer (signal 8 in pointOffMacro), so the stages are made in the database.
 set routed_stage_delay(max) 26.0        ;# ps, a BUFx4 stage at the slow corner
 set routed_stage_delay(min) 14.0        ;# ps, at the fast corner
 
@@ -137,9 +138,14 @@ for {set round 0} {$round < 8} {incr round} {
         set chain [delay_chain $tree]
         set head [expr {[llength $chain] ? [lindex $chain 0] : [$block findInst [dict get $routed_tops $tree]]}]
         set pin [$head findITerm A]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -load_pins [sta_pin $pin] \
-            -location [iterm_centre $pin] -buffer_name routed_clock_delay_${added}_buffer \
-            -net_name routed_clock_delay_$added
+        set input [$pin getNet]
+        set buffer [place_cell BUFx4_ASAP7_75t_$primary_vt routed_clock_delay_${added}_buffer [iterm_centre $pin]]
+        set output [odb::dbNet_create $block routed_clock_delay_$added]
+        $output setSigType CLOCK
+        $pin disconnect
+        $pin connect $output
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
         incr added
     }
     routed_update

@@ -5,10 +5,7 @@
 # top's horizontal wiring. Its flops are most of the top, so the port budgets moved
 # with it, and setup repair at the descriptor ports then undid their hold delay. The
 # trees are balanced again here on these estimates, before any repair, with delay
-# stages at the heads of the early trees as after the tree. Taking stages off the
-# spine instead stopped the parasitics estimate in its second round (EST-0104 after a
-# net was removed during an incremental route), and insert_buffer stopped in the
-# legalizer (signal 8 in pointOffMacro), so the stages are made in the database.
+# stages at the heads of the early trees as after the tree.
 set routed_stage_delay(max) 26.0        ;# ps, a BUFx4 stage at the slow corner
 set routed_stage_delay(min) 14.0        ;# ps, at the fast corner
 
@@ -117,24 +114,20 @@ proc routed_lags {} {
     return $lags
 }
 
-proc routed_update {} {
-    legalize {60 40}
-    global_route -end_incremental -congestion_report_file [file join $::out_dir reports congestion_balance.rpt]
-    estimate_parasitics -global_routing
-}
-
-# Delay stages go in at the heads of the trees that lag as after the tree.
+# Each early tree takes, in one step, the whole stages that bring the mean of its two
+# lags within half a stage, and the block is then routed again from the start. Stages
+# taken off the spine stopped the parasitics estimate (EST-0104 after a net was removed
+# during an incremental route), insert_buffer stopped in the legalizer (signal 8 in
+# pointOffMacro), and stages added a round at a time behind a moving target took the
+# insertion up by 80 ps, so the stages are made in the database before the new route.
 set added 0
-for {set round 0} {$round < 8} {incr round} {
-    set early [dict filter [routed_lags] script {tree lag} {
-        expr {[tcl::mathop::+ {*}$lag] / 2.0 > 0.5
-            || ([tcl::mathfunc::max {*}$lag] > 0.75 && [tcl::mathfunc::min {*}$lag] > -0.75)}
-    }]
-    if {[dict size $early] == 0} {
-        break
+set report {}
+dict for {tree lag} [routed_lags] {
+    set stages [expr {int(floor([tcl::mathop::+ {*}$lag] / 2.0 + 0.5))}]
+    if {$stages > 0} {
+        lappend report "$tree $stages"
     }
-    global_route -start_incremental
-    foreach tree [dict keys $early] {
+    for {set stage 0} {$stage < $stages} {incr stage} {
         set chain [delay_chain $tree]
         set head [expr {[llength $chain] ? [lindex $chain 0] : [$block findInst [dict get $routed_tops $tree]]}]
         set pin [$head findITerm A]
@@ -148,6 +141,11 @@ for {set round 0} {$round < 8} {incr round} {
         [$buffer findITerm Y] connect $output
         incr added
     }
-    routed_update
+}
+puts "routed balance: delay stages [join $report {, }]"
+if {$added > 0} {
+    legalize {60 40}
+    global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/congestion_balance.rpt
+    estimate_parasitics -global_routing
 }
 puts "routed balance, slow/fast: [routed_report] ps, $added delay stages"

@@ -41,7 +41,7 @@ $(1)-gds: build/$(1)/final.gds
 
 $(call backend_stage,$(1),stitch,place,flow/stitch.tcl flow/lib/chains.tcl)
 $(call backend_stage,$(1),cts,stitch,flow/cts.tcl flow/$(1)/clock.tcl $($(1)_BLOCK_CLOCK))
-$(call backend_stage,$(1),groute,cts,flow/groute.tcl $(wildcard flow/$(1)/routed_balance.tcl))
+$(call backend_stage,$(1),groute,cts,flow/groute.tcl)
 $(call backend_stage,$(1),route,groute,flow/route.tcl)
 $(call backend_stage,$(1),eco_shift,route,flow/eco.tcl,ECO_MODE=shift)
 $(call backend_stage,$(1),eco_func,eco_shift,flow/eco.tcl,ECO_MODE=func)

@@ -1,6 +1,5 @@
 source flow/lib/load.tcl
 source flow/lib/reports.tcl
-source flow/lib/objects.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/stage_reports.tcl
 source flow/lib/repair.tcl
@@ -28,13 +27,6 @@ report_stage_timing groute
 report_tree groute
 report_regfile_lead groute
 
-# A level whose trees move apart on these estimates balances them again here.
-if {[file exists flow/$level/routed_balance.tcl]} {
-    source flow/$level/routed_balance.tcl
-    report_stage_timing groute_balance
-    report_tree groute_balance
-}
-
 # REPAIR ON ROUTED ESTIMATES
 # Each change is legalized and its nets routed again before the next. Setup is
 # repaired to a margin, since these estimates read up to 20 ps better than extraction
@@ -60,12 +52,13 @@ report_hold_buffers groute_repair
 
 # GATE
 # Detailed routing is the longest stage, so it starts only from a global route that
-# nearly meets setup. The top's descriptor ports left it at -29.5 ps in the third pass,
-# where their hold buffers and setup share one window. Hold misses are left to the ECO rounds on extracted parasitics,
-# so the hold gate stops only a tree that has gone wrong. The top's hold read 24 ps
-# worse here than on placement estimates in the second pass, and 50 ps worse in the
-# third with no hold margin after the tree.
-set setup_gate -40.0                    ;# ps
+# nearly meets setup. The descriptor ports' delay cells are held from here on, so
+# repair here can only size the cells ahead of them, and the routed ECO rounds took
+# the third pass's top from -40 ps to +1.1 ps at sign-off. Hold misses are left to the
+# ECO rounds on extracted parasitics, so the hold gate stops only a tree that has gone
+# wrong. The top's hold read 24 ps worse here than on placement estimates in the
+# second pass, and 50 ps worse in the third with no hold margin after the tree.
+set setup_gate -50.0                    ;# ps
 set hold_gate -100.0
 set setup [expr {[sta::worst_slack_scene slow max] * 1e12}]
 set hold [expr {[sta::worst_slack_scene fast min] * 1e12}]

@@ -204,10 +204,10 @@ Found during design
        against sign-off's 42 ps port-skew limit, and 15 to 24 ps ahead at FF, where the
        descriptor ports then need about three hold buffers a bit.
      - serious
-     - After the balance the flow adds stages at the strip's head alone until its lead at
-       SS is within half a stage of 20 ps, and prints the leads. The descriptor ports'
-       remaining hold takes buffers.
-     - The third full pass's tree report, sign-off's ``clocks`` check at the top, and the
+     - The strip's lead grew to about 95 ps at SS once routed in the third pass, so the
+       strip is now balanced with the spine, and the descriptor ports take their hold in
+       SLVT delay cells after the tree (fourth full pass).
+     - The fourth full pass's tree report, sign-off's ``clocks`` check at the top, and the
        hold-buffer area script.
    * - D4
      - The slice's abstract gives each rail eight pins (``VDD_0`` to ``VDD_7``), while its
@@ -215,22 +215,26 @@ Found during design
        abstract with the GDS sees sixteen pins without labels, and no check compares
        supply pins.
      - moderate
-     - None yet. The integration note states it, and the slice's database is to carry
-       eight pins a rail on the one net.
-     - Open, listed in the README and the integration note.
+     - Sign-off's ``macros`` check failed on it at the third pass's top. The abstract now
+       gives each rail one pin with a port for each band, as its Liberty, DEF and GDS name
+       it.
+     - Sign-off's ``macros`` and ``ir`` checks passed on the third pass's top read with
+       that abstract (0.36% drop, scratch tree, third full pass record).
    * - D5
      - A lead that helps the descriptor inputs' hold costs the 72 flag outputs in the
        strip the same amount at FF, where clock-to-output and path must reach about
        60 ps after the mean.
      - minor
-     - The flag outputs take hold buffers, which the ECO rounds place on extraction.
-     - Sign-off's ``output_hold`` items at the top.
+     - The strip takes no lead since the fourth pass.
+     - Sign-off's ``output_hold`` items and ``clocks`` port skew at the top.
    * - D6
      - Band edges of the slice's supply pins that fall under an M7 strap of the top turn
        552 of its 17,664 full-width V6 vias a rail into narrower ones with three cuts, and
        the grid check never looks at V6. The pad via test also passes with one via left
        on a strap under a pad.
      - minor
-     - None yet: the edges are to move to the gaps between M7 pairs, and the check is to
-       ask for a via at every M8 crossing under each pad.
-     - Sign-off's ``ir`` and ``drc`` checks at the top.
+     - None in the grid. The deck found no violation and the drop was within its share on
+       the third pass's top, so the narrower vias stand. The pad via test is unchanged and
+       still passes with one via left on a strap.
+     - Sign-off's ``ir`` and ``drc`` checks passed on the third pass's top (third full pass
+       record). The pad via test stays open.

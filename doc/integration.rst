@@ -221,12 +221,11 @@ and GDS contain it.
   M4 and the south and north pins on M5 from outside the outline.
 * The abstract lists the supply pins on every layer that carries them. The chip connects
   supply at the bumps only.
-* The slice's abstract gives each rail as eight pins, ``VDD_0`` to ``VDD_7`` and
-  ``VSS_0`` to ``VSS_7``, one band of its width for each register-file column, because
-  the top's drop analysis feeds a block's current in at the middle of each supply pin.
-  The slice's Liberty, DEF and GDS still have one ``VDD`` and one ``VSS``, and all eight
-  bands of a rail are joined inside the slice. The block's own abstract has one pin a
-  rail.
+* The slice's abstract gives each rail one pin, ``VDD`` and ``VSS`` as in its Liberty,
+  DEF and GDS, with eight ports, one band of its width for each register-file column,
+  so that a drop analysis that feeds a block's current in at the middle of a port's
+  shapes spreads the slice's current over its width. The block's own abstract has one
+  pin a rail.
 
 Pin map
 -------

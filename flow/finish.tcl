@@ -16,6 +16,14 @@ foreach vt $vt_names {
     }
 }
 filler_placement $fill_masters
+
+# global_connect passes over held cells, which left the port delay cells' supply pins
+# on no net, so they are released here, where no repair follows.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
 check_placement -verbose
 

@@ -310,6 +310,66 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      -
      - 5,237
      - 34,318
+   * - third pass, sign-off (timing, layout, decks)
+     - gyrolite_mba
+     - sign-off
+     - +1.1
+     -
+     - -20.5 (SS)
+     -
+     - 1 (router)
+     - 5,569
+     - 36,033
+   * - fourth pass, clock tree
+     - gyrolite_mba
+     - tree
+     - +1.8
+     - 0
+     - -1.1
+     -
+     -
+     - 5,070
+     - 33,865
+   * - fourth pass, global route and repair
+     - gyrolite_mba
+     - global route
+     - -9.8
+     - -10
+     - -36.7
+     - 0
+     -
+     - 5,240
+     - 34,461
+   * - fourth pass, detailed route
+     - gyrolite_mba
+     - route
+     - -9.4
+     - -22
+     - -15.7
+     -
+     - 0
+     -
+     -
+   * - fourth pass, setup ECO round
+     - gyrolite_mba
+     - ECO
+     - -5.2
+     - -7
+     - -5.7
+     -
+     - 0
+     -
+     -
+   * - fourth pass, sign-off
+     - gyrolite_mba
+     - sign-off
+     - -21.1
+     -
+     - -5.7
+     -
+     - 0
+     - 5,315
+     - 35,483
 
 Records
 -------
@@ -330,3 +390,4 @@ Records
    top_ir_attempts
    mutants_third_pass
    third_full_pass
+   fourth_full_pass

@@ -183,6 +183,17 @@ GDS were run again. The rest of that run is the same layout:
                   u_jtag_tap.dr_shift_q[36] (limit 60)
     OPEN  electrical  slew/func/SS: 339 pins over, worst _27298_/A 0.566 ns
 
+``signoff run signoff/gyrolite_mba.toml -j 15 --record`` on the top with the finish
+stage's fix (configuration at ``a1c11dc``)::
+
+    SIGNOFF OPEN gyrolite_mba (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  grid, ir (5.82 mV, 0.92% at 656.3 mW), macros, routing (0 violations), drc, lvs
+    PASS  mutants (all 28 of 30, control 18 of 20), coverage (99.2% lines, 94.7% branches)
+
+The open items are those of the first run, unchanged, and ``runs/signoff.csv`` now holds
+the top's row.
+
 The project's own checks on the same databases (``make -k -j 2 VIEW_STAGE=final checks
 checks-final``, with sign-off's netlists and SPEF for the flat checks):
 
@@ -236,4 +247,8 @@ What is left, and why
   balanced to the top's flops in shift before routing.
 * Slew on 339 pins at SS, which the func round's repair does not reach.
 
-Not run: the views' read-back on this top.
+The views were read back with ``make -k VIEW_STAGE=final views-read`` on these
+databases (top before the finish stage's fix): every model and layout reading passes,
+with the slice's model within 19.2 ps of its layout at SS, but the top's model reads
+``rpt_last`` 203.6 ps later than its layout at SS (167.8 ps at TT, 149.0 ps at FF), which
+is not yet explained.

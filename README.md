@@ -8,12 +8,12 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after the clock tree in the third pass, cells by unit](runs/pictures/gyrolite_mba_cts.png)
+![Top level after routing in the fourth pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 The design is **not signed off**. The slice signs off at its locked outline (SIGNOFF
-PASS, 28 checks [S3]). The top has not yet been through a full sign-off at
-its new outline: its last complete pass is the second, whose misses stand in
-`signoff/pending`, and the third pass's top reached the stages given below.
+PASS, 28 checks [S3]). The top's fourth pass, at its locked outline, passes every
+sign-off check but `slack`, `clocks` and `electrical` [S4], whose misses stand in
+`signoff/pending` with those of the project's own flat timing and skew checks [K4].
 
 ## RTL freeze
 
@@ -21,7 +21,7 @@ The RTL is frozen as of commit `9a57307`. From then on an RTL change needs a rea
 a report, a review finding or a failing test, named in its commit message. One change
 has followed: the report channel's ready is registered behind a one-beat skid register
 (commit `c1b4f31`), because `rpt_ready` reached 640 endpoints combinationally (setup
--117.1 ps at SS [S2]; its worst setup on the synthesized netlist went from 100.7 to 198.2 ps, ideal clocks, at `c1b4f31`).
+-117.1 ps at SS in the second full pass's sign-off; its worst setup on the synthesized netlist went from 100.7 to 198.2 ps, ideal clocks, at `c1b4f31`).
 
 ## Targets and results
 
@@ -34,73 +34,68 @@ figures.
 | S3 | `signoff run signoff/port_slice.toml --record` (SIGNOFF PASS), on the third pass's slice | configuration at `fe6b457`; slice built with the flow of `fe4ebd0` through the func ECO round and of `a9ce8e1` for its setup round and views |
 | K3 | `make check-*-port_slice` on that slice's final database | `100ae6e` (utilization at `97b2b1e`) |
 | M3 | `signoff run signoff/gyrolite_mba.toml --only lock,design,bench,mutants,coverage` | `c1b4f31` |
-| T3 | the third pass's top, the flow's own reports on extraction (run record of the third full pass); `checks/skew.tcl` on its routed database | placement and tree at `100ae6e`, global route onward at `96c3b07`; skew at `910f095` |
-| I3 | the flow's drop solver at sign-off's resistances and 656 mW on the placed top (run record of the top grid at sign-off's power) | `ce172d0` |
-| S2 | the second full pass: `signoff run` of the top in all four modes and the own checks (run record of the second full pass) | top built at `a66d517`, slice at `3941034` |
+| S4 | `signoff run signoff/gyrolite_mba.toml --record` on the fourth pass's top (run record of the fourth full pass) | top built with the flow of `1df4976`, its finish stage and GDS at `56da7b9`; configuration at ``a1c11dc`` |
+| K4 | `make -k VIEW_STAGE=final checks checks-final` on the fourth pass's databases, with the flat checks on sign-off's netlists and SPEF | `f5636af`, on the top's database before the finish stage's supply fix |
+| P3 | `signoff run signoff/gyrolite_mba.toml --only layout,decks,timing` on the third pass's top (run record of the third full pass) | `96c3b07` |
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S3] | 595.24 Mpps [M3] |
-| Flag latency | at most 14 cycles | 12 [S3] | 12 [M3] |
-| Setup at SS, worst mode | 0 | +20.0 ps [S3] | -117.1 ps func, capture and bist; -111.5 ps shift; -272.3 ps at `tdo` in shift [S2]. Third pass after the func ECO round: -40.1 ps func, at the descriptor ports; +234.2 ps shift after the shift round [T3] |
-| Hold, worst corner and mode | 0 | +9.2 ps (FF) [S3] | +0.3 ps func (FF), -88.9 ps shift (SS) [S2]. Third pass: -19.4 ps func (FF), -21.3 ps shift [T3] |
-| SLVT share | at most 25% | 6.3% [K3] | 7.2% [S2] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S3] | not measured by sign-off: its feed points lay on M9 straps that the routed grid lacked [S2]; 0.97% VDD, 1.31% VSS on the third pass's grid, estimate [I3] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 19.2 ps, 19.2 ps [K3] | 104.2 ps, 173.7 ps on the top's own flops; 172.7 ps, 242.3 ps flat [S2]. Third pass routed: 141.2 ps, 150.3 ps on the top's own flops [T3] |
-| Hold buffers | under 8% of cell area | 1.37% [K3] | 8.64% [S2]; 6.90% after the third pass's func ECO round [T3] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K3] | 226, on 160 chains through the block [S2] |
-| Cells after routing | estimate 22,000 and 15,000 | 22,143 [S3] | 37,787 [S2] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K3] | 470.88 x 235.44 um [T3] (476.28 x 238.14 um [S2]) |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.057% at 6.2 mW [S2] | 1.045% at 62.0 mW, feed points off the routed straps counted as fed [S2] |
-| DRC, LVS, routing | clean | pass [S3] | pass, DRC on 231 of 1,152 windows [S2]; third pass routed with 0 router violations [T3] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 47,534 bits wrong in 160 chains [S2] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [S2] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S3] | 28 of 30, 18 of 20 [M3] |
-| Coverage, lines and branches | 90% | 100%, 100% [S3] | 99.2%, 94.7% [M3] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S3] | 595.24 Mpps [S4] |
+| Flag latency | at most 14 cycles | 12 [S3] | 12 [S4] |
+| Setup at SS, worst mode | 0 | +20.0 ps [S3] | -21.1 ps func, capture and bist (`cfg_data` into the config decoder, 128 endpoints); +140.0 ps shift [S4] |
+| Hold, worst corner and mode | 0 | +9.2 ps (FF) [S3] | -5.7 ps func (FF, the slices' record outputs into the merge FIFOs), -5.2 ps shift (FF) [S4] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | setup -16.9 ps, hold -47.8 ps func at SS; shift hold -22.7 ps at FF [K4] |
+| SLVT share | at most 25% | 6.3% [K3] | 5.1% [K4] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S3] | 0.92% (5.82 mV) at 656.3 mW [S4] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 19.2 ps, 19.2 ps [K3] | 75.5 ps, 118.7 ps on the top's own flops; 108.3 ps, 126.9 ps flat [K4] |
+| Hold buffers | under 8% of cell area | 1.37% [K3] | 5.00% (3,332 cells) [K4] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K3] | 242, on 160 chains through the block [K4] |
+| Cells after routing | estimate 22,000 and 15,000 | 22,143 [S3] | 35,483 [S4] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K3] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [S4] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 6.3 mW [K4] | 0.324% at 60.7 mW [K4] |
+| DRC, LVS, routing | clean | pass [S3] | pass, DRC on 231 of 1,152 windows [S4] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 52,588 bits wrong in 160 chains [K4] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K4] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S3] | 28 of 30, 18 of 20 [S4] |
+| Coverage, lines and branches | 90% | 100%, 100% [S3] | 99.2%, 94.7% [S4] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
 
-### Closed in the third pass
+### Closed in the third and fourth passes
 
-* The slice at its locked outline: SIGNOFF PASS [S3], and every own check of the slice passes [K3]
-  (four-state RTL and netlist, SLVT, hold-buffer area, chains, outline and utilization,
-  skew in func and shift).
+* The slice at its locked outline: SIGNOFF PASS [S3], and every own check of the slice passes [K3].
 * The report channel's `rpt_ready` no longer reaches the merge (RTL change above, with
   bench cases for ready toggling, a 290-cycle stall with exact drop counts, a read under
   the stall and ready in the first cycle after each reset).
-* The cross-group functional paths in shift are timed at the groups' own edges, and the
-  `tdo` flop no longer ends its chain: shift setup +234.2 ps [T3], against -111.5 ps and -272.3 ps at `tdo` [S2].
-* The M9 straps that pdngen left out without a message, the grid check by query, and
-  feed points generated from the bump map alone.
-* The clock plan's cause: the slice's views carried a driving cell on `clk`, a latency arc
-  of 216 ps against 174 ps flat at SS (run record of the clock alignment, on the second
-  pass's databases at `1f88f40`).
+* The top's grid: M9 from one command with every strap checked by query, bumps
+  alternating by position, and the slice's abstract with one supply pin a rail and a port
+  for each of eight bands. Sign-off's `grid`, `ir`, `drc` and `lvs` pass [S4].
+* The top's tree: the strip balanced with the spine, its insertion down from about 640
+  to 540 ps at SS, the descriptor ports' hold in SLVT delay cells, and the top's skew on
+  `core_clk` from 141.2 ps to 75.5 ps [K4]; hold cells from 8.47% to 5.00% of cell area.
+* The shift-mode paths, the `tdo` flop, and the shift and BIST simulations, four-state,
+  chains, SLVT and shift IR on the final netlists [K4].
 
 ### Open
 
-* The top has no sign-off run at its new outline: the third pass's top [T3] was in its
-  last setup ECO round at the end of this session. Its figures in the table are the
-  flow's own, and `signoff/pending` gives them beside the second pass's sign-off
-  figures [S2].
-* The top's skew over all its flops, 141.2 ps [T3], exceeds 100 ps by the lead of the
-  strip's edge registers (about 95 ps ahead of the spine's mean at SS), which the
-  descriptor ports' hold needs at an insertion of about 640 ps at SS. A shorter
-  insertion is the next step.
-* The top's IR drop at sign-off's power, 0.97% and 1.31% [I3], rests on the slice's
-  abstract with eight supply pins a rail, whose Liberty, DEF and GDS keep one (design
-  review row D4), and on the flow's solver only.
-* The descriptor ports' hold and setup share a window of about 140 ps at SS (design
-  review row D3): they take two to four hold buffers a bit, and setup there is -40.1 ps
-  after the func ECO round [T3].
-* Three mutant survivors at the top [M3], none visible at the ports (run record of the
-  third mutant pass); the March test's polarity is unchecked by the bench.
-* The project's check cases for the skew script fail on their own constraints (the
-  constraint reader rejects the cases' unconstrained data pins), so that script is not
-  shown failing on a bad input (`make checks-cases` at `97b2b1e`, 10 of 12 cases as
-  expected; `check_cases_skew` in `signoff/pending`).
+* Setup of -21.1 ps at `cfg_data` and hold of -5.7 ps from the slices' record outputs
+  into the merge FIFOs, left by the last ECO round [S4]. Another round on the final
+  database is the next step.
+* Flat timing and flat skew [K4]: flat hold reads about 46 ps worse than the top alone on
+  the slices' outputs, since the slice's timing view counts its outputs from the mean
+  insertion.
+* Sign-off's `clocks`: the descriptor edge registers up to 47.2 ps from the mean at SS
+  (42 ps allowed) and 86.5 ps of clock slew at TT at the test access port's leaves
+  (60 ps allowed); the skew of `scan_clk_0` in shift, 118.7 ps [K4].
+* Sign-off's `electrical`: 339 pins over the slew limit at SS [S4].
+* The mutant survivors at the top [S4] (run record of the third mutant pass); the March
+  test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
+  check still passes with one via left under a pad (design review row D6).
+* Views read back on the fourth pass's databases, and the release, which waits for the
+  top's closure.
 
 ## Using the repository
 

@@ -21,7 +21,7 @@ The RTL is frozen as of commit `9a57307`. From then on an RTL change needs a rea
 a report, a review finding or a failing test, named in its commit message. One change
 has followed: the report channel's ready is registered behind a one-beat skid register
 (commit `c1b4f31`), because `rpt_ready` reached 640 endpoints combinationally (setup
--117.1 ps at SS in the second full pass's sign-off; its worst setup on the synthesized netlist went from 100.7 to 198.2 ps, ideal clocks, at `c1b4f31`).
+-117.1 ps at SS in the second full pass's sign-off, top built at `a66d517`; its worst setup on the synthesized netlist went from 100.7 to 198.2 ps, ideal clocks, at `c1b4f31`).
 
 ## Targets and results
 
@@ -37,6 +37,7 @@ figures.
 | S4 | `signoff run signoff/gyrolite_mba.toml --record` on the fourth pass's top (run record of the fourth full pass) | top built with the flow of `1df4976`, its finish stage and GDS at `56da7b9`; configuration at ``a1c11dc`` |
 | K4 | `make -k VIEW_STAGE=final checks checks-final` on the fourth pass's databases, with the flat checks on sign-off's netlists and SPEF | `f5636af`, on the top's database before the finish stage's supply fix |
 | P3 | `signoff run signoff/gyrolite_mba.toml --only layout,decks,timing` on the third pass's top (run record of the third full pass) | `96c3b07` |
+| V4 | `make -k VIEW_STAGE=final views-read` on the fourth pass's views of both levels | `f5636af` |
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
@@ -73,29 +74,36 @@ note.
 * The top's grid: M9 from one command with every strap checked by query, bumps
   alternating by position, and the slice's abstract with one supply pin a rail and a port
   for each of eight bands. Sign-off's `grid`, `ir`, `drc` and `lvs` pass [S4].
-* The top's tree: the strip balanced with the spine, its insertion down from about 640
-  to 540 ps at SS, the descriptor ports' hold in SLVT delay cells, and the top's skew on
-  `core_clk` from 141.2 ps to 75.5 ps [K4]; hold cells from 8.47% to 5.00% of cell area.
+* The top's tree: the strip balanced with the spine and the descriptor ports' hold in
+  SLVT delay cells. The top's skew on `core_clk` is 75.5 ps [K4], against 141.2 ps in the
+  third pass (`checks/skew.tcl` on its routed database at `910f095`);
+  hold cells are 5.00% of cell area [K4], against 8.47% in the third pass (its flow's
+  report at `96c3b07`). The flops' clock arrival after detailed route is 502.6 to
+  581.9 ps at SS (fourth pass flow report at `1df4976`), against 532.7 to 673.8 ps in the
+  third (`96c3b07`).
 * The shift-mode paths, the `tdo` flop, and the shift and BIST simulations, four-state,
   chains, SLVT and shift IR on the final netlists [K4].
 
 ### Open
 
-* Setup of -21.1 ps at `cfg_data` and hold of -5.7 ps from the slices' record outputs
+* Setup of -21.1 ps at `cfg_data` and hold of -5.7 ps (FF) from the slices' record outputs
   into the merge FIFOs, left by the last ECO round [S4]. Another round on the final
   database is the next step.
-* Flat timing and flat skew [K4]: flat hold reads about 46 ps worse than the top alone on
-  the slices' outputs, since the slice's timing view counts its outputs from the mean
-  insertion.
+* Flat timing and flat skew [K4]: func hold -47.8 ps at SS and -46.0 ps at FF, func
+  setup -16.9 ps at SS, shift hold -22.7 ps at FF; skew 108.3 ps on `core_clk` and
+  126.9 ps on `scan_clk_0`. Flat hold reads about 46 ps worse than the top alone [S4] on
+  the slices' outputs. The cause is not yet traced; the slice's timing view, which counts
+  its outputs from the mean insertion, is the first suspect.
 * Sign-off's `clocks`: the descriptor edge registers up to 47.2 ps from the mean at SS
   (42 ps allowed) and 86.5 ps of clock slew at TT at the test access port's leaves
-  (60 ps allowed); the skew of `scan_clk_0` in shift, 118.7 ps [K4].
-* Sign-off's `electrical`: 339 pins over the slew limit at SS [S4].
+  (60 ps allowed) [S4]; the skew of `scan_clk_0` in shift, 118.7 ps [K4].
+* Sign-off's `electrical`: 339 pins over the 0.32 ns slew limit at SS, worst 0.566 ns [S4].
 * The mutant survivors at the top [S4] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).
-* Views read back on the fourth pass's databases, and the release, which waits for the
-  top's closure.
+* The views read back on the fourth pass's databases pass [V4], but the top's timing
+  model reads `rpt_last` 203.6 ps later than its layout at SS [V4], which is not yet
+  explained. The release waits for the top's closure.
 
 ## Using the repository
 

@@ -27,6 +27,26 @@ expect() {
     fi
 }
 
+# The SPEF stitcher writes an input of flat timing and prints no verdict, so its cases
+# are judged by exit status.
+expect_status() {
+    local result=$1
+    local name=$2
+    local message=$3
+    shift 3
+    "$@" > "$work/$name.log" 2>&1
+    local code=$?
+    if [[ ($result == PASS && $code -ne 0) || ($result == FAIL && $code -eq 0) ]]; then
+        echo "FAIL  $name: expected $result, got exit status $code (log: $work/$name.log)"
+        status=1
+    elif ! grep -q -- "$message" "$work/$name.log"; then
+        echo "FAIL  $name: no '$message' in $work/$name.log"
+        status=1
+    else
+        echo "pass  $name: exit status $code"
+    fi
+}
+
 # FOUR-STATE SIMULATION
 expect FAIL fourstate_unreset "UNKNOWN res_flag_valid" \
     python3 checks/fourstate.py --level port_slice --netlist $cases/slice_flag_unreset.v --work "$work/fourstate"
@@ -58,6 +78,15 @@ skew="env LEVEL=port_slice MODE=func OUT_DIR=$work/skew THREADS=${THREADS:-2} SD
 expect PASS skew_balanced "skew 0.0 ps" $skew DATABASE=$cases/skew_balanced.def $openroad checks/skew.tcl
 expect FAIL skew_delay_chain "skew_func.port_slice FAIL [0-9.]* ps on core_clk" \
     $skew DATABASE=$cases/skew_delay_chain.def $openroad checks/skew.tcl
+
+# SPEF STITCHING
+stitch="python3 checks/spef_stitch.py --block-cell stitch_block --top $cases/stitch_top.spef"
+expect_status PASS stitch_good "3 boundary nets of 1 stitch_block instance" \
+    $stitch --block $cases/stitch_block.spef --out "$work/stitched.spef"
+expect_status PASS stitch_good_nets "are identical" \
+    diff -s $cases/stitch_expected.spef "$work/stitched.spef"
+expect_status FAIL stitch_no_port "missing port nets (1): u_block_0:data_out" \
+    $stitch --block $cases/stitch_block_no_port.spef --out "$work/stitched_no_port.spef"
 
 # INPUTS THAT CANNOT BE READ
 expect FAIL missing_database "missing $work/none.odb" env LEVEL=port_slice DATABASE=$work/none.odb \

@@ -113,15 +113,30 @@ $(FLAT_DIR)/$(CHECK_STAGE)/%.v $(FLAT_DIR)/$(CHECK_STAGE)/%.spef: build/%/$(CHEC
 	DATABASE=$< OUT_STEM=$(FLAT_DIR)/$(CHECK_STAGE)/$* $(CHECK_OPENROAD) checks/placed_parasitics.tcl \
 		> $(FLAT_DIR)/$(CHECK_STAGE)/$*.log 2>&1 || { tail -3 $(FLAT_DIR)/$(CHECK_STAGE)/$*.log; false; }
 
+# The nets that cross into a copy, joined at its pins, for each corner. Both checks read
+# them after the top's and the slice's own SPEF.
+flat_stitched = $(FLAT_DIR)/$(CHECK_STAGE)/stitched_$(1).spef
+
+define flat_stitch
+$(call flat_stitched,$(1)): checks/spef_stitch.py $(call flat_spef,gyrolite_mba,$(1)) $(call flat_spef,port_slice,$(1))
+	@mkdir -p $$(dir $$@)
+	python3 checks/spef_stitch.py --block-cell port_slice --top $(call flat_spef,gyrolite_mba,$(1)) \
+		--block $(call flat_spef,port_slice,$(1)) --out $$@.part
+	mv $$@.part $$@
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_stitch,$(corner))))
+
 define flat_check
 .PHONY: check-flat-timing-$(1)-$(2)
 check-flat-timing: check-flat-timing-$(1)-$(2)
-check-flat-timing-$(1)-$(2): $(if $(filter 1,$(FLAT_PLACED)),$(foreach level,$(CHECK_LEVELS),\
+check-flat-timing-$(1)-$(2): $(call flat_stitched,$(2)) $(if $(filter 1,$(FLAT_PLACED)),$(foreach level,$(CHECK_LEVELS),\
 	$(call flat_netlist,$(level)) $(call flat_spef,$(level),$(2))))
 	$$(call check_run,flat_timing_$(1)_$(2).gyrolite_mba,1800) env MODE=$(1) CORNER=$(2) \
 		TOP=gyrolite_mba BLOCK=port_slice PLACED=$(FLAT_PLACED) OUT_DIR=$(FLAT_DIR) \
 		TOP_NETLIST=$(call flat_netlist,gyrolite_mba) BLOCK_NETLIST=$(call flat_netlist,port_slice) \
 		TOP_SPEF=$(call flat_spef,gyrolite_mba,$(2)) BLOCK_SPEF=$(call flat_spef,port_slice,$(2)) \
+		STITCHED_SPEF=$(call flat_stitched,$(2)) \
 		SDC_FILES="constraints/gyrolite_mba/$(1).sdc constraints/port_slice/regfile.sdc" \
 		sta -no_init -no_splash -exit -threads $(CHECK_THREADS) checks/flat_timing.tcl
 endef
@@ -133,12 +148,13 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 define flat_skew_check
 .PHONY: check-flat-skew-$(1)
 check-flat-skew: check-flat-skew-$(1)
-check-flat-skew-$(1): $(if $(filter 1,$(FLAT_PLACED)),$(foreach level,$(CHECK_LEVELS),\
+check-flat-skew-$(1): $(call flat_stitched,slow) $(if $(filter 1,$(FLAT_PLACED)),$(foreach level,$(CHECK_LEVELS),\
 	$(call flat_netlist,$(level)) $(call flat_spef,$(level),slow)))
 	$$(call check_run,flat_skew_$(1)_slow.gyrolite_mba,1800) env MODE=$(1) CORNER=slow FLAT_CHECK=skew \
 		TOP=gyrolite_mba BLOCK=port_slice PLACED=$(FLAT_PLACED) OUT_DIR=$(FLAT_DIR) \
 		TOP_NETLIST=$(call flat_netlist,gyrolite_mba) BLOCK_NETLIST=$(call flat_netlist,port_slice) \
 		TOP_SPEF=$(call flat_spef,gyrolite_mba,slow) BLOCK_SPEF=$(call flat_spef,port_slice,slow) \
+		STITCHED_SPEF=$(call flat_stitched,slow) \
 		SDC_FILES="constraints/gyrolite_mba/$(1).sdc constraints/port_slice/regfile.sdc" \
 		sta -no_init -no_splash -exit -threads $(CHECK_THREADS) checks/flat_timing.tcl
 endef

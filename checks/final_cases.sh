@@ -41,11 +41,20 @@ expect FAIL shift_missing_netlist "missing $work/none.v" \
     $shift_sim --work "$work/shift_missing" $work/none.v $cases/shift_slice.v
 
 # FLAT TIMING
+# A failed stitch leaves no stitched SPEF, which the first case then reports as missing.
+stitched=$work/flat_stitched.spef
+rm -f "$stitched"
+python3 checks/spef_stitch.py --block-cell flat_block --top $cases/flat_top.spef \
+    --block $cases/flat_block.spef --out "$stitched" > "$work/flat_stitch.log" 2>&1
 flat="env MODE=case CORNER=fast TOP=flat_top BLOCK=flat_block OUT_DIR=$work/flat SDC_FILES=$cases/flat.sdc
     TOP_NETLIST=$cases/flat_top.v BLOCK_NETLIST=$cases/flat_block.v BLOCK_SPEF=$cases/flat_block.spef"
 sta="sta -no_init -no_splash -exit -threads $threads checks/flat_timing.tcl"
-expect FAIL flat_block_clock "hold -[0-9.]* ps" $flat TOP_SPEF=$cases/flat_top.spef $sta
-expect FAIL flat_missing_spef "missing $work/none.spef" $flat TOP_SPEF=$work/none.spef $sta
+expect FAIL flat_block_clock "hold -[0-9.]* ps" $flat TOP_SPEF=$cases/flat_top.spef \
+    STITCHED_SPEF="$stitched" $sta
+expect FAIL flat_missing_spef "missing $work/none.spef" $flat TOP_SPEF=$work/none.spef \
+    STITCHED_SPEF="$stitched" $sta
+expect FAIL flat_missing_stitched "missing $work/none_stitched.spef" $flat TOP_SPEF=$cases/flat_top.spef \
+    STITCHED_SPEF=$work/none_stitched.spef $sta
 
 # BIST SIMULATION
 expect FAIL bist_stuck_bit "64 failing macros and [0-9]* failed expectations from all ones" \

@@ -12,7 +12,8 @@ set top $::env(TOP)
 set block $::env(BLOCK)
 # The SDCs run in this scope and set 'name' themselves.
 set check flat_timing_${mode}_$corner.$top
-set inputs [list $::env(TOP_NETLIST) $::env(BLOCK_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_SPEF)]
+set inputs [list $::env(TOP_NETLIST) $::env(BLOCK_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_SPEF) \
+    $::env(STITCHED_SPEF)]
 foreach input [concat $inputs $::env(SDC_FILES)] {
     if {![file exists $input]} {
         verdict $check 0 "missing $input"
@@ -42,6 +43,11 @@ foreach copy $copies {
 }
 read_parasitics $::env(TOP_SPEF)
 
+# A net that crosses into a copy gets only one side's parasitics from the two reads
+# above. The stitched SPEF holds each such net joined at the boundary and is read last,
+# so that its network replaces both parts.
+read_parasitics $::env(STITCHED_SPEF)
+
 # A driver with no load, such as an open scan end, needs no parasitics. The netlists
 # name the net of a port after the port.
 proc has_load {name} {
@@ -58,8 +64,8 @@ proc has_load {name} {
     return [expr {[llength $loads] + [llength $outputs] > 0}]
 }
 
-# Nets that cross into a copy are annotated in two parts, which the report counts as
-# partly unannotated. Only drivers with no parasitics at all are faults.
+# Drivers with no parasitics at all are faults. A partly annotated driver has a load
+# that its network does not reach, and the count stands in the figure.
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 set annotation_file $out_dir/${mode}_$corner.annotation
@@ -186,7 +192,7 @@ report_checks -path_delay min -format end
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set source [expr {$placed ? "placed, estimated parasitics, ideal clocks" : "final netlists and SPEF"}]
-set figure [format "setup %.1f ps, hold %.1f ps (%s, %d copies of %s, %d boundary drivers in two parts)" \
+set figure [format "setup %.1f ps, hold %.1f ps (%s, %d copies of %s, %d drivers partly annotated)" \
     $setup $hold $source [llength $copies] $block $partial]
 if {[llength $unannotated] > 0} {
     puts "loaded drivers without parasitics: [lrange $unannotated 0 9]"

@@ -519,6 +519,17 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
    * - ``LEVEL-eco``
      - ``eco_shift.odb``, ``eco_func.odb``, ``eco_setup.odb``
      - ``flow/eco.tcl``
+   * - ``build/gyrolite_mba/eco_close.odb`` (top only)
+     - ``eco_close.odb``
+     - ``flow/eco_close.tcl``: on its own extraction, with the constraints read again
+       after it, the clock leaves sized for slew and given delay stages towards the top
+       flops' mean, slow signal drivers sized up or given a repeater, port delay cells
+       on setup misses made smaller where hold allows, then setup and hold repair and a
+       detailed route
+   * - ``build/gyrolite_mba/eco_hold.odb`` (top only)
+     - ``eco_hold.odb``
+     - ``flow/eco_hold.tcl``: hold repair in shift on the last func round's database,
+       and a detailed route
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

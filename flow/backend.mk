@@ -17,6 +17,11 @@ gyrolite_mba_STREAM_LEFS := build/port_slice/views/port_slice.lef
 gyrolite_mba_STREAM_GDS := build/port_slice/final.gds
 gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_slice_$(corner).insertion)
 
+# The top takes two last rounds on its routed database before the finish, in func and
+# then in shift.
+port_slice_FINAL_INPUT := eco_setup
+gyrolite_mba_FINAL_INPUT := eco_hold
+
 # backend_stage LEVEL STAGE INPUT SCRIPTS [SETTINGS]
 define backend_stage
 build/$(1)/$(2).stamp: FORCE | build/$(1)/$(3).odb
@@ -46,7 +51,11 @@ $(call backend_stage,$(1),route,groute,flow/route.tcl)
 $(call backend_stage,$(1),eco_shift,route,flow/eco.tcl,ECO_MODE=shift)
 $(call backend_stage,$(1),eco_func,eco_shift,flow/eco.tcl,ECO_MODE=func)
 $(call backend_stage,$(1),eco_setup,eco_func,flow/eco.tcl,ECO_MODE=setup)
-$(call backend_stage,$(1),final,eco_setup,flow/finish.tcl)
+$(if $(filter eco_hold,$($(1)_FINAL_INPUT)),\
+	$(call backend_stage,$(1),eco_close,eco_setup,flow/eco_close.tcl flow/lib/close.tcl))
+$(if $(filter eco_hold,$($(1)_FINAL_INPUT)),\
+	$(call backend_stage,$(1),eco_hold,eco_close,flow/eco_hold.tcl flow/lib/close.tcl))
+$(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS
 # The technology file names its LEFs relative to the DEF's folder, so it is written

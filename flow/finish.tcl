@@ -4,7 +4,7 @@ source flow/lib/clock_tree.tcl
 source flow/lib/stage_reports.tcl
 source flow/lib/repair.tcl
 
-read_db $out_dir/eco_setup.odb
+read_db $out_dir/$::env(FINAL_INPUT).odb
 
 # FILL
 # Fill cells carry only the rails, so the routed wires stay as they are. Each

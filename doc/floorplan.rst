@@ -526,10 +526,6 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
        flops' mean, slow signal drivers sized up or given a repeater, port delay cells
        on setup misses made smaller where hold allows, then setup and hold repair and a
        detailed route
-   * - ``build/gyrolite_mba/eco_hold.odb`` (top only)
-     - ``eco_hold.odb``
-     - ``flow/eco_hold.tcl``: hold repair in shift on the last func round's database,
-       and a detailed route
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

@@ -17,10 +17,10 @@ gyrolite_mba_STREAM_LEFS := build/port_slice/views/port_slice.lef
 gyrolite_mba_STREAM_GDS := build/port_slice/final.gds
 gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_slice_$(corner).insertion)
 
-# The top takes two last rounds on its routed database before the finish, in func and
-# then in shift.
+# The top takes a last round in func on its routed database before the finish.
 port_slice_FINAL_INPUT := eco_setup
-gyrolite_mba_FINAL_INPUT := eco_hold
+gyrolite_mba_FINAL_INPUT := eco_close
+gyrolite_mba_LAST_ROUNDS := 1
 
 # backend_stage LEVEL STAGE INPUT SCRIPTS [SETTINGS]
 define backend_stage
@@ -51,10 +51,8 @@ $(call backend_stage,$(1),route,groute,flow/route.tcl)
 $(call backend_stage,$(1),eco_shift,route,flow/eco.tcl,ECO_MODE=shift)
 $(call backend_stage,$(1),eco_func,eco_shift,flow/eco.tcl,ECO_MODE=func)
 $(call backend_stage,$(1),eco_setup,eco_func,flow/eco.tcl,ECO_MODE=setup)
-$(if $(filter eco_hold,$($(1)_FINAL_INPUT)),\
+$(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_close,eco_setup,flow/eco_close.tcl flow/lib/close.tcl))
-$(if $(filter eco_hold,$($(1)_FINAL_INPUT)),\
-	$(call backend_stage,$(1),eco_hold,eco_close,flow/eco_hold.tcl flow/lib/close.tcl))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS

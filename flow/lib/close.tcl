@@ -1,9 +1,8 @@
-# Procedures of the top's last two rounds on its routed database, eco_close (func)
-# and eco_hold (shift).
+# Procedures of the top's last round on its routed database (flow/eco_close.tcl).
 
 # HOLD REPAIR WITHIN A SHARE OF THE CELL AREA
 # repair_hold keeps the earlier rounds a point short of the 8% target, since setup
-# repair after them upsizes some hold buffers. In the last rounds setup repair comes
+# repair after them upsizes some hold buffers. In the last round setup repair comes
 # first, so hold repair there may take the cells up to the share given.
 proc repair_hold_within {margin share} {
     global primary_vt

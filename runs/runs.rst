@@ -370,6 +370,26 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,315
      - 35,483
+   * - fifth pass, rebuilt, sign-off
+     - port_slice
+     - sign-off
+     - +11.4
+     -
+     - +7.9
+     -
+     - 0
+     - 3,195
+     - 22,126
+   * - fifth pass, eco_close, sign-off
+     - gyrolite_mba
+     - sign-off
+     - -22.8
+     -
+     - -3.0
+     -
+     - 0
+     - 5,601
+     - 36,089
 
 Records
 -------
@@ -391,3 +411,4 @@ Records
    mutants_third_pass
    third_full_pass
    fourth_full_pass
+   fifth_full_pass

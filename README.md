@@ -8,12 +8,13 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the fourth pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the fifth pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
-The design is **not signed off**. The slice signs off at its locked outline (SIGNOFF
-PASS, 28 checks [S3]). The top's fourth pass, at its locked outline, passes every
-sign-off check but `slack`, `clocks` and `electrical` [S4], whose misses stand in
-`signoff/pending` with those of the project's own flat timing and skew checks [K4].
+The design is **not signed off**. The slice, rebuilt from an empty build folder, signs
+off at its locked outline (SIGNOFF PASS, 28 checks [S5]). The top's fifth pass, at its
+locked outline, passes every sign-off check but `slack` and `electrical` [T5], whose
+misses stand in `signoff/pending` with that of the project's own flat timing check [K5].
+Every other own check passes at both levels [K5].
 
 ## RTL freeze
 
@@ -31,79 +32,81 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
-| S3 | `signoff run signoff/port_slice.toml --record` (SIGNOFF PASS), on the third pass's slice | configuration at `fe6b457`; slice built with the flow of `fe4ebd0` through the func ECO round and of `a9ce8e1` for its setup round and views |
-| K3 | `make check-*-port_slice` on that slice's final database | `100ae6e` (utilization at `97b2b1e`) |
-| M3 | `signoff run signoff/gyrolite_mba.toml --only lock,design,bench,mutants,coverage` | `c1b4f31` |
+| S5 | `signoff run signoff/port_slice.toml --record` (SIGNOFF PASS), on the slice rebuilt from an empty build folder (run record of the fifth full pass) | `a9cb466`, flow and configuration |
+| T5 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the fifth pass's top, rebuilt from an empty build folder with the last round `eco_close` | flow at `429394a`, final input and configuration at `38725e9` |
+| K5 | `make -k VIEW_STAGE=final` own checks of both levels (`check-*-LEVEL` and `checks-final`) on the fifth pass's databases, flat checks on sign-off's netlists and SPEF with the boundary nets stitched | `38725e9` |
 | S4 | `signoff run signoff/gyrolite_mba.toml --record` on the fourth pass's top (run record of the fourth full pass) | top built with the flow of `1df4976`, its finish stage and GDS at `56da7b9`; configuration at ``a1c11dc`` |
 | K4 | `make -k VIEW_STAGE=final checks checks-final` on the fourth pass's databases, with the flat checks on sign-off's netlists and SPEF | `f5636af`, on the top's database before the finish stage's supply fix |
-| P3 | `signoff run signoff/gyrolite_mba.toml --only layout,decks,timing` on the third pass's top (run record of the third full pass) | `96c3b07` |
 | V4 | `make -k VIEW_STAGE=final views-read` on the fourth pass's views of both levels | `f5636af` |
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S3] | 595.24 Mpps [S4] |
-| Flag latency | at most 14 cycles | 12 [S3] | 12 [S4] |
-| Setup at SS, worst mode | 0 | +20.0 ps [S3] | -21.1 ps func, capture and bist (`cfg_data` into the config decoder, 128 endpoints); +140.0 ps shift [S4] |
-| Hold, worst corner and mode | 0 | +9.2 ps (FF) [S3] | -5.7 ps func (FF, the slices' record outputs into the merge FIFOs), -5.2 ps shift (FF) [S4] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | setup -16.9 ps, hold -47.8 ps func at SS; shift hold -22.7 ps at FF [K4] |
-| SLVT share | at most 25% | 6.3% [K3] | 5.1% [K4] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S3] | 0.92% (5.82 mV) at 656.3 mW [S4] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 19.2 ps, 19.2 ps [K3] | 75.5 ps, 118.7 ps on the top's own flops; 108.3 ps, 126.9 ps flat [K4] |
-| Hold buffers | under 8% of cell area | 1.37% [K3] | 5.00% (3,332 cells) [K4] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K3] | 242, on 160 chains through the block [K4] |
-| Cells after routing | estimate 22,000 and 15,000 | 22,143 [S3] | 35,483 [S4] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K3] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [S4] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 6.3 mW [K4] | 0.324% at 60.7 mW [K4] |
-| DRC, LVS, routing | clean | pass [S3] | pass, DRC on 231 of 1,152 windows [S4] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 52,588 bits wrong in 160 chains [K4] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K4] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S3] | 28 of 30, 18 of 20 [S4] |
-| Coverage, lines and branches | 90% | 100%, 100% [S3] | 99.2%, 94.7% [S4] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S5] | 595.24 Mpps [T5] |
+| Flag latency | at most 14 cycles | 12 [S5] | 12 [T5] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S5] | -22.8 ps func, capture and bist (a slice's `bist_fail` to the test access port, a one-period max delay, 3 endpoints); +131.2 ps shift [T5] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S5] | -3.0 ps func (FF, `tap_desc[19]` to its edge register, 8 endpoints), -12.2 ps shift (FF, 151 endpoints) [T5] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | setup -5.0 ps, hold -1.4 ps func at SS, hold -9.9 ps func at FF; shift hold -21.7 ps at SS [K5] |
+| SLVT share | at most 25% | 4.9% [K5] | 10.2% [K5] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S5] | 0.97% (6.09 mV) at 657.8 mW [T5] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K5] | 58.9 ps, 60.4 ps on the top's own flops; 74.6 ps, 76.0 ps flat [K5]; sign-off's clock skew 69.1 ps, clock slew 58.6 ps at TT [T5] |
+| Hold buffers | under 8% of cell area | 1.37% [K5] | 7.28% (3,832 cells) [K5] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K5] | 232, on 160 chains through the block [K5] |
+| Cells after routing | estimate 22,000 and 15,000 | 22,126 [S5] | 36,089 [T5] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K5] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T5] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 6.3 mW [K5] | 0.479% at 63.9 mW [K5] |
+| DRC, LVS, routing | clean | pass [S5] | pass, DRC on 231 of 1,152 windows [T5] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K5] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K5] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S5] | 28 of 30, 19 of 20 [T5] |
+| Coverage, lines and branches | 90% | 100%, 100% [S5] | 99.2%, 94.7% [T5] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
 
-### Closed in the third and fourth passes
+### Closed in the fifth pass
 
-* The slice at its locked outline: SIGNOFF PASS [S3], and every own check of the slice passes [K3].
-* The report channel's `rpt_ready` no longer reaches the merge (RTL change above, with
-  bench cases for ready toggling, a 290-cycle stall with exact drop counts, a read under
-  the stall and ready in the first cycle after each reset).
-* The top's grid: M9 from one command with every strap checked by query, bumps
-  alternating by position, and the slice's abstract with one supply pin a rail and a port
-  for each of eight bands. Sign-off's `grid`, `ir`, `drc` and `lvs` pass [S4].
-* The top's tree: the strip balanced with the spine and the descriptor ports' hold in
-  SLVT delay cells. The top's skew on `core_clk` is 75.5 ps [K4], against 141.2 ps in the
-  third pass (`checks/skew.tcl` on its routed database at `910f095`);
-  hold cells are 5.00% of cell area [K4], against 8.47% in the third pass (its flow's
-  report at `96c3b07`). The flops' clock arrival after detailed route is 502.6 to
-  581.9 ps at SS (fourth pass flow report at `1df4976`), against 532.7 to 673.8 ps in the
-  third (`96c3b07`).
-* The shift-mode paths, the `tdo` flop, and the shift and BIST simulations, four-state,
-  chains, SLVT and shift IR on the final netlists [K4].
+* Both levels rebuilt from committed files into an empty build folder; the slice signs
+  off again [S5].
+* Sign-off's `clocks` at the top [T5]: the last round `eco_close` sizes the clock
+  leaves for slew and gives the early leaves delay stages towards the top flops' mean,
+  which took the test access port's clock slew from 86.5 ps at TT [S4] to 58.6 ps and
+  closed the descriptor edge registers' port skew.
+* Skew [K5]: the top's own flops 58.9 ps on `core_clk` and 60.4 ps on `scan_clk_0` in
+  shift (118.7 ps [K4]); flat 74.6 ps and 76.0 ps (108.3 ps and 126.9 ps [K4]).
+* Flat timing now reads the nets that cross into a slice as one network, joined at the
+  slice's pins (`checks/spef_stitch.py`); with each side's SPEF alone a boundary net had
+  only its driver side's parasitics. Flat func hold went from -47.8 ps [K4] to -1.4 ps
+  at SS [K5].
+* Slew misses at SS from 339 pins [S4] to 47 [T5].
+* Every own check of both levels other than flat timing passes [K5].
+
+Earlier passes closed the slice at its outline, the report channel's registered ready,
+the top's grid and IR drop, the strip's balance with the spine and the descriptor
+ports' delay cells, the shift paths and `tdo`, and the final-netlist simulations (run
+records of the third and fourth full passes).
 
 ### Open
 
-* Setup of -21.1 ps at `cfg_data` and hold of -5.7 ps (FF) from the slices' record outputs
-  into the merge FIFOs, left by the last ECO round [S4]. Another round on the final
-  database is the next step.
-* Flat timing and flat skew [K4]: func hold -47.8 ps at SS and -46.0 ps at FF, func
-  setup -16.9 ps at SS, shift hold -22.7 ps at FF; skew 108.3 ps on `core_clk` and
-  126.9 ps on `scan_clk_0`. Flat hold reads about 46 ps worse than the top alone [S4] on
-  the slices' outputs. The cause is not yet traced; the slice's timing view, which counts
-  its outputs from the mean insertion, is the first suspect.
-* Sign-off's `clocks`: the descriptor edge registers up to 47.2 ps from the mean at SS
-  (42 ps allowed) and 86.5 ps of clock slew at TT at the test access port's leaves
-  (60 ps allowed) [S4]; the skew of `scan_clk_0` in shift, 118.7 ps [K4].
-* Sign-off's `electrical`: 339 pins over the 0.32 ns slew limit at SS, worst 0.566 ns [S4].
-* The mutant survivors at the top [S4] (run record of the third mutant pass); the March
+* Setup at SS of -22.8 ps on the test access port's BIST status path (a slice's
+  `bist_fail` through an OR tree to `bist_control_next`, a one-period max delay, 3
+  endpoints), which the last round's route moved; hold of -3.0 ps at FF in func at the
+  descriptor edge registers, and -12.2 ps at FF in shift on 151 endpoints [T5]. A shift
+  round of hold repair was tried and dropped, since the shift constraints time the
+  configuration ports' functional paths between the staggered clocks and it delayed
+  them (func setup -86.3 ps on its database; run record of the fifth full pass).
+* Flat timing [K5]: func setup -5.0 ps and hold -1.4 ps at SS, hold -9.9 ps at FF,
+  shift hold -21.7 ps at SS and -18.2 ps at FF.
+* Sign-off's `electrical`: 47 pins over the 0.32 ns slew limit at SS, worst 0.514 ns,
+  single loads at the end of 105 to 124 um wires in the channels between slices [T5].
+* The mutant survivors at the top [T5] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).
-* The views read back on the fourth pass's databases pass [V4], but the top's timing
-  model reads `rpt_last` 203.6 ps later than its layout at SS [V4], which is not yet
-  explained. The release waits for the top's closure.
+* The views were last read back on the fourth pass's databases [V4], where the top's
+  timing model read `rpt_last` 203.6 ps later than its layout at SS, not yet explained;
+  `views-read` was not run on the fifth pass. No release was made, since the top is not
+  signed off.
 
 ## Using the repository
 

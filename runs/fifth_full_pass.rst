@@ -94,7 +94,8 @@ The last round, first form (S5a)
 On the extracted ``eco_setup`` database at SS the strip's leaves arrived from 501 to
 546 ps, the flag tree's from 480 to 489 ps, the spine's from about 530 to 565 ps, and
 the test access port's leaves from 519 to 608 ps, the two latest with up to 99 ps of
-clock slew. The round (commit ``429394a`` without its later steps):
+clock slew. The round's first form, run before it was committed, had the clock, slew,
+setup and hold steps of commit ``429394a`` without the steps added below:
 
 * sizes each leaf of the flow's own trees until its worst sink has 55 ps of slew at SS
   (184 leaves, 152 size steps);

@@ -71,15 +71,15 @@ note.
   off again [S5].
 * Sign-off's `clocks` at the top [T5]: the last round `eco_close` sizes the clock
   leaves for slew and gives the early leaves delay stages towards the top flops' mean,
-  which took the test access port's clock slew from 86.5 ps at TT [S4] to 58.6 ps and
-  closed the descriptor edge registers' port skew.
+  which took the test access port's clock slew from 86.5 ps at TT [S4] to 58.6 ps [T5] and
+  closed the descriptor edge registers' port skew (47.2 ps against 42 ps allowed [S4]).
 * Skew [K5]: the top's own flops 58.9 ps on `core_clk` and 60.4 ps on `scan_clk_0` in
   shift (118.7 ps [K4]); flat 74.6 ps and 76.0 ps (108.3 ps and 126.9 ps [K4]).
 * Flat timing now reads the nets that cross into a slice as one network, joined at the
   slice's pins (`checks/spef_stitch.py`); with each side's SPEF alone a boundary net had
   only its driver side's parasitics. Flat func hold went from -47.8 ps [K4] to -1.4 ps
   at SS [K5].
-* Slew misses at SS from 339 pins [S4] to 47 [T5].
+* Slew misses at SS from 339 pins [S4] to 47 [T5] (still open, below).
 * Every own check of both levels other than flat timing passes [K5].
 
 Earlier passes closed the slice at its outline, the report channel's registered ready,
@@ -95,7 +95,8 @@ records of the third and fourth full passes).
   descriptor edge registers, and -12.2 ps at FF in shift on 151 endpoints [T5]. A shift
   round of hold repair was tried and dropped, since the shift constraints time the
   configuration ports' functional paths between the staggered clocks and it delayed
-  them (func setup -86.3 ps on its database; run record of the fifth full pass).
+  them (func setup -86.3 ps in the flow's finish report on its database, flow at `429394a`;
+  run record of the fifth full pass). It is not in the flow since `38725e9`.
 * Flat timing [K5]: func setup -5.0 ps and hold -1.4 ps at SS, hold -9.9 ps at FF,
   shift hold -21.7 ps at SS and -18.2 ps at FF.
 * Sign-off's `electrical`: 47 pins over the 0.32 ns slew limit at SS, worst 0.514 ns,

@@ -157,8 +157,11 @@ signoff/gyrolite_mba.sources.toml: flow/power_sources.tcl flow/lib/bumps.tcl flo
 # SIGN-OFF
 # Every level to GDS and its views, then the sign-off command and the project's own
 # checks on the final databases. A failing step does not stop the others, and the
-# target fails at the end if any did.
+# target fails at the end if any did. RELEASE=1 applies the release bars to each level
+# that has no row in signoff/pending; a level with a listed miss runs without them
+# and records SIGNOFF OPEN.
 SIGNOFF_LEVELS := $(LEVELS)
+RELEASE ?= 0
 
 .PHONY: signoff
 signoff:
@@ -167,7 +170,9 @@ signoff:
 	mkdir -p build/signoff
 	failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml --out build/signoff/$$level | tee build/signoff/$$level.txt; \
+		flags=; \
+		if [ "$(RELEASE)" = 1 ] && ! grep -q "^$$level:" signoff/pending; then flags=--release; fi; \
+		signoff run signoff/$$level.toml $$flags --out build/signoff/$$level | tee build/signoff/$$level.txt; \
 		grep -q '^SIGNOFF PASS' build/signoff/$$level.txt || failed=1; \
 	done; \
 	$(MAKE) -k VIEW_STAGE=final checks checks-final views-read || failed=1; \

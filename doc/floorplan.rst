@@ -526,6 +526,22 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
        flops' mean, slow signal drivers sized up or given a repeater, port delay cells
        on setup misses made smaller where hold allows, then setup and hold repair and a
        detailed route
+   * - ``build/gyrolite_mba/eco_si.odb`` (top only)
+     - ``eco_si.odb``
+     - ``flow/eco_si.tcl``: with the shift constraints, hold repair on the paths that end
+       on a scan-only pin (a flop's SI, a slice's scan input, a scan output), every
+       other endpoint left out; placed and globally routed, not detailed-routed
+   * - ``build/gyrolite_mba/eco_last.odb`` (top only)
+     - ``eco_last.odb``
+     - ``flow/eco_last.tcl``: drivers sized up and repeaters every 35 um on the nets
+       still over the slew limit, setup repair with the BIST status path bound 30 ps
+       tighter than its constraint in this session, func hold repair with ``scan_en``
+       free, and one detailed route for this round and the one before
+   * - ``build/gyrolite_mba/eco_vt.odb`` (top only)
+     - ``eco_vt.odb``
+     - ``flow/eco_vt.tcl``: threshold swaps on the routed wires, faster flavours on setup
+       misses at SS and slower ones on hold misses at FF, each kept only where the other
+       side holds; no wire changes
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

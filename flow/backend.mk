@@ -17,9 +17,11 @@ gyrolite_mba_STREAM_LEFS := build/port_slice/views/port_slice.lef
 gyrolite_mba_STREAM_GDS := build/port_slice/final.gds
 gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_slice_$(corner).insertion)
 
-# The top takes a last round in func on its routed database before the finish.
+# The top takes its last rounds on the routed database before the finish: the clock
+# round (eco_close), hold of the chains in shift (eco_si), slew, setup and hold in
+# func with one route for both (eco_last), and threshold swaps on those wires (eco_vt).
 port_slice_FINAL_INPUT := eco_setup
-gyrolite_mba_FINAL_INPUT := eco_close
+gyrolite_mba_FINAL_INPUT := eco_vt
 gyrolite_mba_LAST_ROUNDS := 1
 
 # backend_stage LEVEL STAGE INPUT SCRIPTS [SETTINGS]
@@ -53,6 +55,12 @@ $(call backend_stage,$(1),eco_func,eco_shift,flow/eco.tcl,ECO_MODE=func)
 $(call backend_stage,$(1),eco_setup,eco_func,flow/eco.tcl,ECO_MODE=setup)
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_close,eco_setup,flow/eco_close.tcl flow/lib/close.tcl))
+$(if $($(1)_LAST_ROUNDS),\
+	$(call backend_stage,$(1),eco_si,eco_close,flow/eco_si.tcl flow/lib/close.tcl,SI_INPUT=eco_close))
+$(if $($(1)_LAST_ROUNDS),\
+	$(call backend_stage,$(1),eco_last,eco_si,flow/eco_last.tcl flow/lib/close.tcl,LAST_INPUT=eco_si))
+$(if $($(1)_LAST_ROUNDS),\
+	$(call backend_stage,$(1),eco_vt,eco_last,flow/eco_vt.tcl flow/lib/close.tcl,VT_INPUT=eco_last))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS

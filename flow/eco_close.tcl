@@ -41,52 +41,6 @@ set locations [cell_snapshot]
 set_global_routing_layer_adjustment [join $routing_layers -] 0.25
 global_route -start_incremental
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc worst_load_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-        }
-    }
-    return $worst
-}
-
-# The next size up in the same family and threshold voltage, or "" at the largest.
-set size_ladders {
-    BUF {2 3 4 4f 5 6f 8 10 12 12f 16f}
-    INV {1 2 3 4 5 6 8 11 13}
-}
-proc next_size {master_name} {
-    global size_ladders
-    if {![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master_name -> family size vt]} {
-        return ""
-    }
-    set ladder [dict get $size_ladders $family]
-    set index [lsearch -exact $ladder $size]
-    if {$index < 0 || $index == [llength $ladder] - 1} {
-        return ""
-    }
-    return ${family}x[lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
-}
-
-proc upsize {inst} {
-    set bigger [next_size [[$inst getMaster] getName]]
-    if {$bigger eq "" || [$inst isDoNotTouch]} {
-        return 0
-    }
-    replace_cell [string map {\\ ""} [$inst getName]] $bigger
-    return 1
-}
-
 # CLOCK LEAVES
 # The leaves of the trees that the clock script builds (strip, flag, spine and the
 # test access port) are sized for the slew that extraction gives. A leaf of the test
@@ -211,32 +165,6 @@ read_constraints
 # drives such a wire gets a buffer beside it.
 set slew_limit [expr {0.85 * 320.0}]    ;# ps
 
-# Ports lie on the die's edge, where the slices reach the core's edge in most places.
-# A buffer for a port goes to the nearest point of the core that no slice covers,
-# across into the channel beside the slice where it has to.
-proc free_location {location} {
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set core [$block getCoreArea]
-    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-    lassign $location x y
-    set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
-    set y [expr {min(max($y, [$core yMin] / double($dbu) + $row_height), [$core yMax] / double($dbu) - $row_height)}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] / double($dbu) - 1.5}]
-        set x1 [expr {[$box xMax] / double($dbu) + 1.5}]
-        set y0 [expr {[$box yMin] / double($dbu) - 1.5}]
-        set y1 [expr {[$box yMax] / double($dbu) + 1.5}]
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
-        }
-    }
-    return [list $x $y]
-}
 set resized 0
 set port_buffers 0
 set left {}
@@ -316,26 +244,6 @@ append_report repair.txt "$stage: $resized size steps, $port_buffers port buffer
 # fast one, wherever the path keeps 15 ps of hold slack after the swap.
 set trim_setup_margin 5.0               ;# ps, slow corner
 set trim_hold_floor 15.0                ;# ps, fast corner
-proc chain_insts {pin} {
-    set insts {}
-    while {1} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            break
-        }
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $driver] != 1} {
-            break
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        if {![regexp {^(HB[1-4]xp67|BUFx[0-9]+f?)_ASAP7} [[$inst getMaster] getName]]} {
-            break
-        }
-        lappend insts $inst
-        set pin [get_pins [string map {\\ ""} [$inst getName]]/A]
-    }
-    return $insts
-}
 set trimmed 0
 foreach pin [all_registers -data_pins] {
     set setup [get_property $pin slack_max]

@@ -64,3 +64,157 @@ proc cells_changed {locations} {
     }
     return $changed
 }
+
+# NETS AND SIZES
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# The next size up in the same family and threshold voltage, or "" at the largest.
+set size_ladders {
+    BUF {2 3 4 4f 5 6f 8 10 12 12f 16f}
+    INV {1 2 3 4 5 6 8 11 13}
+}
+proc next_size {master_name} {
+    global size_ladders
+    if {![regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master_name -> family size vt]} {
+        return ""
+    }
+    set ladder [dict get $size_ladders $family]
+    set index [lsearch -exact $ladder $size]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+        return ""
+    }
+    return ${family}x[lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
+}
+
+proc upsize {inst} {
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger eq "" || [$inst isDoNotTouch]} {
+        return 0
+    }
+    replace_cell [string map {\\ ""} [$inst getName]] $bigger
+    return 1
+}
+
+# FREE PLACES
+# Ports lie on the die's edge, where the slices reach the core's edge in most places.
+# A buffer for a port goes to the nearest point of the core that no slice covers,
+# across into the channel beside the slice where it has to.
+proc free_location {location} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+    lassign $location x y
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + $row_height), [$core yMax] / double($dbu) - $row_height)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu) - 1.5}]
+        set x1 [expr {[$box xMax] / double($dbu) + 1.5}]
+        set y0 [expr {[$box yMin] / double($dbu) - 1.5}]
+        set y1 [expr {[$box yMax] / double($dbu) + 1.5}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        }
+    }
+    return [list $x $y]
+}
+
+# DELAY CELL CHAINS
+# The buffers and delay cells that lead to a pin, nearest first.
+proc chain_insts {pin} {
+    set insts {}
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {![regexp {^(HB[1-4]xp67|BUFx[0-9]+f?)_ASAP7} [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend insts $inst
+        set pin [get_pins [string map {\\ ""} [$inst getName]]/A]
+    }
+    return $insts
+}
+
+# SHIFT CONSTRAINTS
+# The slice's timing model has no arcs to its scan outputs, so in shift the chains
+# that only pass through the top end unconstrained at the top's scan outputs, as in
+# the shift round of flow/eco.tcl. Those ports are let through; any other problem
+# stops the stage.
+proc read_shift_constraints {} {
+    set block [ord::get_db_block]
+    if {![catch {read_constraints} message]} {
+        return
+    }
+    utl::redirectStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set setup_log [utl::redirectStringEnd]
+    set passed_through 0
+    foreach line [split $setup_log \n] {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^Warning: } $name]} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        set source NULL
+        if {$bterm ne "NULL"} {
+            set source [[$bterm getNet] getFirstOutput]
+        }
+        while {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+            set source [[[[$source getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} {
+            error $message
+        }
+        incr passed_through
+    }
+    puts "$passed_through scan outputs driven straight by a hardened block are unconstrained"
+}
+
+# CUT RESISTANCE
+# The technology LEF gives the cut layers no resistance, so the flow's extraction took
+# every via as a short, while sign-off's extraction sets each cut layer's resistance
+# first, to the values that the platform's set_layer_rc gives its vias (17.2 ohm on
+# V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9). On the top's
+# BIST status path, the clock round read +13.9 ps where sign-off read -22.8 ps on the
+# same wires. The last rounds set the same values before they extract, and the
+# database keeps them for the finish.
+set cut_resistances {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc set_cut_resistances {} {
+    global cut_resistances
+    set tech [ord::get_db_tech]
+    foreach {name ohms} $cut_resistances {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "no cut layer $name"
+        }
+        $layer setResistance $ohms
+    }
+}

@@ -1,0 +1,219 @@
+source flow/lib/load.tcl
+source flow/lib/reports.tcl
+source flow/lib/objects.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/stage_reports.tcl
+source flow/lib/repair.tcl
+source flow/lib/close.tcl
+
+# A last round on the routed database that changes no wire: cells on the paths that
+# still miss swap threshold voltage, which the three flavours of the library allow in
+# place, since each size has one layout in all three. The parasitics of the round
+# before stay exact, so this round's slack is what sign-off reads, within the gap of
+# the two tools' delay calculation.
+set stage eco_vt
+set input $::env(VT_INPUT)
+read_db $out_dir/$input.odb
+read_timing_libraries {slow fast}
+set ::clock_tree_built 1
+set ::env(SDC_FILES) constraints/$level/func.sdc
+read_constraints
+apply_dont_use
+set block [ord::get_db_block]
+read_spef $out_dir/$input.spef
+read_constraints
+report_stage_timing ${stage}_before
+
+# Setup is taken to a margin at the slow corner and hold kept above a floor at the
+# fast one, for every path through a swapped cell. The floor covers the gap between
+# this round's delay calculation and sign-off's seen on the routed top (3.4 ps on the
+# slices' record outputs into the merge), and the setup margin the same gap.
+set vt_setup_margin 4.0                 ;# ps, slow corner
+set vt_hold_floor 4.0                   ;# ps, fast corner
+
+# Flavours from slowest to fastest.
+set vt_order {R L SL}
+
+proc vt_of {master_name} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt]} {
+        return [list $stem $vt]
+    }
+    return {}
+}
+
+# Cells that may swap: standard cells off the clock network and not flops, whose
+# library has the other flavours. The port delay cells, which earlier rounds hold
+# against resizing, keep their size here and change flavour only.
+proc swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [llength [vt_of [$master getName]]] == 0} {
+        return 0
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAPCELL|TIE|FILLER|DECAP)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    set cell [get_cells [string map {\\ ""} [$inst getName]]]
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin is_clock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc output_pins {inst} {
+    return [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] \
+        -filter "direction==output"]
+}
+
+# The worst slack of each side through an instance's outputs.
+proc through_slack {inst side} {
+    set worst 1e9
+    foreach pin [output_pins $inst] {
+        set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+proc swap_vt {inst vt} {
+    lassign [vt_of [[$inst getMaster] getName]] stem
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [string map {\\ ""} [$inst getName]] $stem$vt
+    $inst setDoNotTouch $held
+}
+
+# The endpoint and the instances of each path under a slack, latest stage first for
+# each. Path ends are read out before any other query, since a timing update frees
+# them.
+proc collect_paths {side corner slack_max} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay $side -corner $corner -slack_max $slack_max \
+        -group_path_count 500 -endpoint_path_count 1] {
+        set endpoint [get_property $path_end endpoint]
+        set previous ""
+        set delays {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                dict set delays $inst [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+            }
+            set previous $arrival
+        }
+        set insts [lmap {inst delay} [lsort -real -decreasing -stride 2 -index 1 $delays] {set inst}]
+        lappend paths $endpoint $insts
+    }
+    return $paths
+}
+
+# Endpoints are flop, block and port pins, which no swap replaces.
+proc endpoint_slack {endpoint side} {
+    return [get_property $endpoint [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+}
+
+# SETUP
+# Each endpoint under the margin takes faster flavours on its worst path, the stage
+# with the largest delay first, one step at a time, while hold through the cell stays
+# above the floor or no worse than before.
+set swaps 0
+set reverted 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set paths [collect_paths max slow $vt_setup_margin]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set progress 0
+    foreach {endpoint insts} $paths {
+        foreach inst $insts {
+            if {[endpoint_slack $endpoint max] >= $vt_setup_margin} {
+                break
+            }
+            if {![swappable $inst]} {
+                continue
+            }
+            lassign [vt_of [[$inst getMaster] getName]] stem vt
+            set index [lsearch -exact $vt_order $vt]
+            if {$index == [llength $vt_order] - 1} {
+                continue
+            }
+            set hold_before [through_slack $inst min]
+            swap_vt $inst [lindex $vt_order [expr {$index + 1}]]
+            set hold_after [through_slack $inst min]
+            if {$hold_after < $vt_hold_floor && $hold_after < $hold_before} {
+                swap_vt $inst $vt
+                incr reverted
+            } else {
+                incr swaps
+                incr progress
+            }
+        }
+    }
+    if {$progress == 0} {
+        break
+    }
+}
+append_report repair.txt "$stage: $swaps threshold swaps for setup, $reverted taken back for hold"
+
+# HOLD
+# Each endpoint under the floor at the fast corner takes slower flavours on its
+# worst path, while setup through the cell keeps the margin or gets no worse.
+set swaps 0
+set reverted 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set paths [collect_paths min fast $vt_hold_floor]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set progress 0
+    foreach {endpoint insts} $paths {
+        foreach inst $insts {
+            if {[endpoint_slack $endpoint min] >= $vt_hold_floor} {
+                break
+            }
+            if {![swappable $inst]} {
+                continue
+            }
+            lassign [vt_of [[$inst getMaster] getName]] stem vt
+            set index [lsearch -exact $vt_order $vt]
+            if {$index == 0} {
+                continue
+            }
+            set setup_before [through_slack $inst max]
+            swap_vt $inst [lindex $vt_order [expr {$index - 1}]]
+            set setup_after [through_slack $inst max]
+            if {$setup_after < $vt_setup_margin && $setup_after < $setup_before} {
+                swap_vt $inst $vt
+                incr reverted
+            } else {
+                incr swaps
+                incr progress
+            }
+        }
+    }
+    if {$progress == 0} {
+        break
+    }
+}
+append_report repair.txt "$stage: $swaps threshold swaps for hold, $reverted taken back for setup"
+
+# The worst slack that the session keeps across the swaps read -561 ps on a trial
+# where every path passed in a fresh session, so the report follows a new read of the
+# parasitics and constraints.
+write_db $out_dir/$stage.odb.tmp
+file copy -force $out_dir/$input.spef $out_dir/$stage.spef
+read_spef $out_dir/$stage.spef
+read_constraints
+report_stage_timing $stage
+report_hold_buffers $stage
+file rename -force $out_dir/$stage.odb.tmp $out_dir/$stage.odb

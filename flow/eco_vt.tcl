@@ -122,6 +122,27 @@ proc endpoint_slack {endpoint side} {
     return [get_property $endpoint [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
 }
 
+# CLOCK LEAVES
+# After the last route, one strip flop's clock pin read 60.02 ps at TT at sign-off,
+# against 60 ps, on a leaf that the clock round had sized for 55 ps at SS. A leaf whose
+# worst sink is over that at SS takes the SLVT flavour of its size, which drives the
+# same wires harder and needs no new route. The swaps below then see its sinks' new
+# arrival.
+set leaf_slew_limit 55.0                ;# ps, slow corner
+set swapped_leaves 0
+foreach inst [$block getInsts] {
+    if {![regexp {_tree(_[01])*_buffer$} [$inst getName]]} {
+        continue
+    }
+    lassign [vt_of [[$inst getMaster] getName]] stem vt
+    if {$stem eq "" || $vt eq "SL" || [worst_load_slew [[$inst findITerm Y] getNet]] <= $leaf_slew_limit} {
+        continue
+    }
+    swap_vt $inst SL
+    incr swapped_leaves
+}
+append_report repair.txt "$stage: $swapped_leaves clock leaves made SLVT for slew"
+
 # SETUP
 # Each endpoint under the margin takes faster flavours on its worst path, the stage
 # with the largest delay first, one step at a time, while hold through the cell stays

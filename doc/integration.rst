@@ -8,13 +8,15 @@ gives what chip integration needs to place, power, clock and test the block from
 views alone. The ports, formats and registers are in the interface note, and the
 behaviour behind them in the specification.
 
-The figures come from the second full pass (run record of the second full pass), with
-the repository at commit ``1f88f40``, and were made on that pass's outlines of 108.0 x
-103.68 um for the slice and 476.28 x 238.14 um for the block. The outlines are now
-106.272 x 102.33 um and 470.88 x 235.44 um. Coordinates and figures will be renewed from
-the next full pass, and the tables keep their form. The views that are compared below
-were written again from that pass's final databases by the current view script. The
-block is not signed off. Its
+The figures come from the sixth full pass, on the outlines of 106.272 x 102.33 um for the
+slice and 470.88 x 235.44 um for the block. Their runs are named in brackets, as in the
+table of runs in Gyrolite-MBA, Targets and results. S6 is the slice's sign-off, on the
+slice rebuilt from an empty build folder. T6 is the top's sign-off, K6 the project's own
+checks and V6 the reading of the sixth pass's views, all three at commit ``f200e4b``.
+Figures that the sixth pass did not measure again are the second full pass's and are
+marked as such (run record of the second full pass, commit ``1f88f40``, on outlines of
+108.0 x 103.68 um and 476.28 x 238.14 um). The views compared below are the sixth
+pass's, written from its final databases. The block is not signed off. Its
 open items stand in ``signoff/pending``. Figures that rest on the register file's
 typical-only model are estimates, as listed at the end.
 
@@ -100,7 +102,7 @@ difference), where its latest clock-to-output is earlier (negative) or where its
 earliest clock-to-output is later (positive). The scan ends, the test controls and the
 top's resets are not compared.
 
-.. list-table:: Slice model less routed slice (ps), range over the port groups
+.. list-table:: Slice model less routed slice (ps), range over the port groups [V6]
    :header-rows: 1
 
    * - Figure
@@ -108,27 +110,27 @@ top's resets are not compared.
      - TT
      - FF
    * - Input setup
-     - -14.3 to -9.4
-     - -12.3 to -9.3
-     - -10.8 to -8.8
+     - -13.4 to -11.6
+     - -11.8 to -10.5
+     - -10.5 to -9.5
    * - Input hold
-     - -18.7 to -16.1
-     - -10.7 to -8.8
-     - -6.8 to -5.3
+     - -19.2 to -16.4
+     - -10.9 to -9.0
+     - -6.9 to -5.5
    * - Latest clock-to-output
-     - -9.5 to -9.2
-     - -3.5 to -3.2
-     - -1.0 to -0.7
+     - -9.8 to -9.3
+     - -3.8 to -3.3
+     - -1.2 to -0.7
    * - Earliest clock-to-output
-     - +4.7 to +11.1
-     - +5.8 to +10.1
-     - +5.8 to +8.4
+     - +4.1 to +12.2
+     - +5.3 to +10.3
+     - +5.5 to +9.1
    * - Insertion, late and early
-     - -18.0, +0.6
-     - -10.0, +3.3
-     - -6.3, +4.2
+     - -18.1, +0.5
+     - -9.9, +3.3
+     - -6.1, +4.3
 
-.. list-table:: Block model less routed block (ps), range over the port groups
+.. list-table:: Block model less routed block (ps), range over the port groups [V6]
    :header-rows: 1
 
    * - Figure
@@ -136,49 +138,51 @@ top's resets are not compared.
      - TT
      - FF
    * - Input setup
-     - -62.2 to -40.5
-     - -48.7 to -32.7
-     - -40.8 to -27.7
+     - -51.8 to -33.6
+     - -40.0 to -28.1
+     - -32.0 to -22.4
    * - Input hold
-     - -49.6 to -17.4
-     - -33.9 to -11.6
-     - -25.5 to -9.4
+     - -29.9 to -28.0
+     - -19.0 to -18.6
+     - -14.9 to -14.0
    * - Latest clock-to-output
-     - -5.0 to +8.0
-     - -2.2 to +8.0
-     - -0.6 to +6.9
+     - -4.9 to +2.5
+     - -1.1 to +3.6
+     - 0.0 to +3.5
    * - Earliest clock-to-output, south and TAP
-     - +25.0 to +32.2
-     - +16.8 to +23.5
-     - +12.8 to +17.7
+     - +18.9 to +26.9
+     - +15.2 to +20.3
+     - +11.6 to +15.9
    * - Earliest clock-to-output, west
-     - +106.5 to +209.4
-     - +69.4 to +150.8
-     - +48.2 to +116.5
+     - +117.4 to +212.1
+     - +88.2 to +158.0
+     - +70.2 to +127.5
    * - ``core_clk`` insertion, late and early
-     - -21.0, -88.5
-     - -14.4, -66.3
-     - -11.6, -54.9
+     - -27.8, -102.5
+     - -18.1, -76.4
+     - -13.7, -62.8
    * - ``tck`` insertion, late and early
-     - -43.5, +19.4
-     - -29.3, +17.5
-     - -21.4, +15.9
+     - -26.0, +26.6
+     - -15.7, +22.3
+     - -11.9, +18.3
 
 We read these as follows.
 
 * Most of the setup and hold difference is the derating that the model's check arcs do
-  not carry. It grows with the block's internal insertion, about 180 ps in the slice and
-  400 to 650 ps at the top at SS, so the block's figures are several times the slice's.
+  not carry. It grows with the block's internal insertion, 132.9 to 224.0 ps in the slice
+  and 376.7 to 559.2 ps at the top at SS [V6], so the block's figures are larger than the
+  slice's.
 * The clock pin is modelled with an ideal edge, while in use a buffer gives it a slower
   one, so the first stage of the block's tree runs later than the model says. This is
   most of the slice's clock-to-output and insertion difference.
-* At the top the model's earliest clock-to-output at the west edge is up to 209 ps later
-  than the layout's, and its early ``core_clk`` insertion is 88.5 ps earlier. The
-  layout's earliest sink is the register file branch in slice 0, 303 ps to the slice's
-  clock pin and 111 ps beyond it at SS, and the model's early latency arc matches the
-  first part only.
+* At the top the model's earliest clock-to-output at the west edge is up to 212.1 ps
+  later than the layout's, and its early ``core_clk`` insertion is 102.5 ps earlier
+  [V6]. In the second pass the layout's earliest sink was the register file branch in
+  slice 0, 303 ps to the slice's clock pin and 111 ps beyond it at SS, and the model's
+  early latency arc matched the first part only.
 
-At FF, where hold matters most, the slice's model is at most 6.8 ps optimistic in hold.
+At FF, where hold matters most, the slice's model is at most 6.9 ps optimistic in hold
+[V6].
 The block's model is too optimistic for sign-off at the chip's boundary. The chip should
 time setup and hold at the block's ports from the netlist, the parasitics and
 ``gyrolite_mba_func.sdc``, and use the model for planning, or add the differences above
@@ -192,19 +196,19 @@ Outline and blockages
 
    * - Level
      - Outline, second pass (um)
-     - Outline now (um)
+     - Outline, sixth pass (um)
      - Signal layers
      - Pins
      - Supply
    * - ``gyrolite_mba``
      - 476.28 x 238.14
-     - 470.88 x 235.44
+     - 470.88 x 235.44 [T6]
      - M1 to M7
      - M4 (west), M5 (south, north)
      - M9 straps under the bumps
    * - ``port_slice``
      - 108.0 x 103.68
-     - 106.272 x 102.33
+     - 106.272 x 102.33 [S6]
      - M1 to M6
      - M5 (south edge as drawn)
      - M6 straps
@@ -212,13 +216,13 @@ Outline and blockages
 The chip sees only ``gyrolite_mba``. The slice's line is given because the block's netlist
 and GDS contain it.
 
-* The block's abstract blocks M1 to M9 over the whole outline (in the second pass up to
-  x = 475.26 um, leaving a strip of 1.02 um at the east edge that holds no shapes). The
-  chip must route nothing over the block and nothing in that strip.
+* The block's abstract blocks M1 to M9 over the whole outline (up to x = 469.8 um of
+  470.88 um [V6], leaving a strip at the east edge that holds no shapes). The chip must
+  route nothing over the block and nothing in that strip.
 * M8 and M9 carry the block's own power grid, and the bumps land on its M9 straps. The
   chip must put no wiring of its own over the block on any layer.
-* Every pin reaches the outline and is 0.024 x 0.4 um. The chip reaches the west pins on
-  M4 and the south and north pins on M5 from outside the outline.
+* Every pin reaches the outline and is 0.024 x 0.4 um [V6]. The chip reaches the west
+  pins on M4 and the south and north pins on M5 from outside the outline.
 * The abstract lists the supply pins on every layer that carries them. The chip connects
   supply at the bumps only.
 * The slice's abstract gives each rail one pin, ``VDD`` and ``VSS`` as in its Liberty,
@@ -230,7 +234,8 @@ and GDS contain it.
 Pin map
 -------
 
-Positions are pin centres along the edge from the block's origin, in the second pass.
+Positions are pin centres along the edge from the block's origin, as the sixth pass's
+abstract gives them [V6].
 
 South edge, M5, one pin every 0.192 um, west to east. Each port's 106 pins stand in the
 traffic manager's order: ``tap_valid[p]``, ``tap_desc[96p]`` to ``tap_desc[96p+95]``,
@@ -254,35 +259,35 @@ ports of a column sit under that column's slices.
      - 81.084
    * - 2
      - 1
-     - 158.508
-     - 178.668
+     - 156.780
+     - 176.940
    * - 3
      - 1
-     - 178.860
-     - 199.020
+     - 177.132
+     - 197.292
    * - 4
      - 2
-     - 276.444
-     - 296.604
+     - 272.988
+     - 293.148
    * - 5
      - 2
-     - 296.796
-     - 316.956
+     - 293.340
+     - 313.500
    * - 6
      - 3
-     - 394.380
-     - 414.540
+     - 389.196
+     - 409.356
    * - 7
      - 3
-     - 414.732
-     - 434.892
+     - 409.548
+     - 429.708
    * - ``core_clk``, ``rst_n``
      - centre
-     - 237.660
-     - 237.852
+     - 234.972
+     - 235.164
 
 West edge, M4, one pin every 0.144 um, south to north, centred on the spine from y =
-113.580 to 132.588 um: ``cfg_valid``, ``cfg_ready``, ``cfg_data[0]`` to ``cfg_data[63]``,
+112.236 to 131.244 um: ``cfg_valid``, ``cfg_ready``, ``cfg_data[0]`` to ``cfg_data[63]``,
 ``rpt_valid``, ``rpt_ready``, ``rpt_data[0]`` to ``rpt_data[63]``, ``rpt_last``.
 
 North edge, M5, one pin every 0.192 um, west to east. Scan ends come in pairs,
@@ -301,21 +306,21 @@ North edge, M5, one pin every 0.192 um, west to east. Scan ends come in pairs,
      - 66.876
    * - Column 1
      - scan pairs 64 to 95 (slices 2 and 3)
-     - 172.716
-     - 184.812
+     - 170.988
+     - 183.084
    * - Centre
      - scan pairs 0 to 15, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
        ``scan_en``, ``scan_clk[0]`` to ``scan_clk[3]``, scan pairs 16 to 31
-     - 230.940
-     - 245.148
+     - 228.252
+     - 242.460
    * - Column 2
      - scan pairs 96 to 127 (slices 4 and 5)
-     - 290.652
-     - 302.748
+     - 287.196
+     - 299.292
    * - Column 3
      - scan pairs 128 to 159 (slices 6 and 7)
-     - 408.588
-     - 420.684
+     - 403.404
+     - 415.500
 
 Clocks
 ------
@@ -334,49 +339,49 @@ Clocks
      - ``core_clk``
      - 840 ps
      - func, capture, bist
-     - 413.7 to 656.5
-     - 318.4 to 502.4
-     - 263.6 to 413.6
+     - 376.7 to 559.2
+     - 287.0 to 419.6
+     - 236.3 to 340.7
    * - ``tck``
      - ``tck``
      - 40 ns
      - func, capture, bist
-     - 590.7 to 709.5
-     - 433.5 to 527.7
-     - 339.5 to 420.6
+     - 463.6 to 581.2
+     - 341.4 to 432.4
+     - 271.6 to 348.4
    * - ``scan_clk[0]``
      - ``scan_clk_0``
      - 4 ns, rising at 0 ns
      - shift
-     - 464.9 to 790.1
-     - 349.8 to 583.5
-     - 284.3 to 461.6
+     - 477.0 to 682.6
+     - 358.5 to 503.7
+     - 291.2 to 404.9
    * - ``scan_clk[1]``
      - ``scan_clk_1``
      - 4 ns, rising at 1 ns
      - shift
-     - 401.5 to 515.7
-     - 300.8 to 387.6
-     - 242.6 to 313.2
+     - 426.2 to 538.4
+     - 317.5 to 401.0
+     - 255.2 to 321.9
    * - ``scan_clk[2]``
      - ``scan_clk_2``
      - 4 ns, rising at 2 ns
      - shift
-     - 401.5 to 515.7
-     - 298.8 to 385.4
-     - 239.6 to 310.0
+     - 391.0 to 498.6
+     - 293.5 to 373.9
+     - 236.7 to 301.1
    * - ``scan_clk[3]``
      - ``scan_clk_3``
      - 4 ns, rising at 3 ns
      - shift
-     - 397.7 to 512.0
-     - 305.9 to 393.8
-     - 252.3 to 324.7
+     - 382.1 to 488.9
+     - 292.6 to 373.1
+     - 240.6 to 305.5
 
 Insertion runs from the pin, with a BUFx4 driving it as at sign-off, to every register
 and register file clock pin, the slices' own trees included, with 5% derating (``make
-views-read``, routed block). The shift clocks are timed with ``test_mode`` and ``scan_en``
-at 1.
+views-read``, routed block [V6]). The shift clocks are timed with ``test_mode`` and
+``scan_en`` at 1.
 
 * The shift clocks are 250 MHz, high for 2 ns, and each group's edges come 1 ns after
   the group before, to spread the shift current. The tester must keep that stagger.
@@ -530,7 +535,8 @@ Every flop is on a chain, and no chain leaves its stagger group. Chain *i* runs 
      - 128 to 159 (slices 6 and 7)
      - 218 or 219
 
-The 160 chains hold 35,026 flops, and the longest has 226 (``make check-chains-LEVEL``).
+The 160 chains hold 35,093 flops, and the longest has 232 (``make check-chains-LEVEL``)
+[K6]. The table above is still the second pass's.
 Every flop passes its bit on from QN, so a chain with an odd number of flops returns its
 data inverted. In the second pass that is every chain of 225 and 219 flops.
 
@@ -567,11 +573,12 @@ Shift protocol:
    ``core_clk``. Then set ``scan_en`` back to 1 for the next shift.
 #. After the last unload apply ``rst_n`` and ``trst_n`` together.
 
-A pattern takes as many shifts as its longest chain, 226 in the second pass, which is
-904 ns at 250 MHz, with the unload of one pattern overlapping the load of the next. No
+A pattern takes as many shifts as its longest chain has flops, 232 [K6], at 4 ns a
+shift, with the unload of one pattern overlapping the load of the next. No
 ATPG patterns exist yet. The shift simulation of the final netlists shifts random data
 through every chain with the staggered clocks and random functional inputs, and in the
-second pass it read 0 of 47,534 bits wrong in 516 shifts (``make check-shift-sim``).
+second pass it read 0 of 47,534 bits wrong in 516 shifts (``make check-shift-sim``). In
+the sixth pass it ran before the top's final database existed and gave no result [K6].
 
 Memory BIST
 -----------
@@ -713,16 +720,16 @@ Current
      - Run
    * - ``func``
      - all ports at minimum frames with slice clears (``+test=sustained``)
-     - 656.3 mW, 1.042 A
-     - 820.4 mW, 1.302 A
-     - 79.7 mW, 126.5 mA and 158.2 mA
+     - 657.8 mW, 1.044 A [T6]
+     - 822.3 mW, 1.305 A [T6]
+     - 79.7 mW, 126.5 mA and 158.2 mA [S6]
      - ``signoff run``
    * - ``shift``
      - full chains of random data
      - 62.0 mW, 98.5 mA
      - 77.5 mW, 123.1 mA
      - 6.2 mW, 9.9 mA and 12.3 mA
-     - ``make check-shift-ir-LEVEL``
+     - ``make check-shift-ir-LEVEL``, second pass
    * - ``capture``
      -
      - not measured
@@ -737,8 +744,8 @@ Current
      -
 
 Currents are the power at 0.63 V, at the slow corner. In ``func`` the slices draw 637.7 of
-the 656.3 mW. BIST works all 64 macros at once, and at the 2.0 mW per macro that the IR
-analysis takes for full rate the macros alone would draw 128 mW (203 mA).
+the 657.8 mW [T6]. BIST works all 64 macros at once, and at the 2.0 mW per macro that the
+IR analysis takes for full rate the macros alone would draw 128 mW (203 mA).
 
 IR drop
 ~~~~~~~
@@ -757,17 +764,17 @@ and 0.3% in the slice (13.2 mV and 1.9 mV at 0.63 V).
      - ``shift``, 1.25 times (``make check-shift-ir-LEVEL``)
    * - Slice
      - 0.3%
-     - 0.25% VDD (1.56 mV), 0.23% VSS (1.46 mV) at 79.7 mW
-     - 0.057% VDD, 0.054% VSS at 1.25 x 6.2 mW
+     - 0.27% VDD (1.70 mV), 0.25% VSS (1.6 mV) at 79.7 mW [S6]
+     - 0.057% VDD, 0.054% VSS at 1.25 x 6.2 mW (second pass)
    * - Block, slices at their own power
      - 2.1%
-     - not measured, because sign-off's feed points on the two missing straps of each
-       pad lie on no wire. The first pass dropped 7.56% VDD and 8.06% VSS.
+     - 0.97% VDD (6.11 mV), 0.91% VSS (5.76 mV) at 657.8 mW [T6]
      - 1.045% VDD, 0.915% VSS at 1.25 x 62.0 mW, with the feed points off the routed
-       straps counted as fed
+       straps counted as fed (second pass)
 
-The analysis holds each bump at its rail's voltage, as 15 points on the M9 straps of its
-rail under the pad, at three heights on each strap. The chip's package, bumps and
+The analysis holds each bump at its rail's voltage, at points on the M9 straps of its
+rail under the pad, three heights on each strap, 183 points for VDD and 168 for VSS in all
+[T6]. The chip's package, bumps and
 anything above M9 therefore take none of the block's 3%, and the chip must keep their
 drop within its own budget. Every bump of the map must be present and connected.
 

@@ -390,6 +390,36 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,601
      - 36,089
+   * - sixth pass, rebuilt, sign-off
+     - port_slice
+     - sign-off
+     - +11.4
+     -
+     - +7.9
+     -
+     - 0
+     - 3,195
+     - 22,126
+   * - sixth pass, eco_last, flow report
+     - gyrolite_mba
+     - routing
+     - -23.7
+     - -101
+     - +2.8
+     -
+     - 0
+     -
+     -
+   * - sixth pass, eco_last, sign-off
+     - gyrolite_mba
+     - sign-off
+     - -23.5
+     -
+     - -2.5
+     -
+     - 0
+     - 5,623
+     - 36,300
 
 Records
 -------
@@ -412,3 +442,4 @@ Records
    third_full_pass
    fourth_full_pass
    fifth_full_pass
+   sixth_full_pass

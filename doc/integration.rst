@@ -12,7 +12,9 @@ The figures come from the sixth full pass, on the outlines of 106.272 x 102.33 u
 slice and 470.88 x 235.44 um for the block. Their runs are named in brackets, as in the
 table of runs in Gyrolite-MBA, Targets and results. S6 is the slice's sign-off, on the
 slice rebuilt from an empty build folder. T6 is the top's sign-off, K6 the project's own
-checks and V6 the reading of the sixth pass's views, all three at commit ``f200e4b``.
+checks and V6 the reading of the sixth pass's views, all three at commit ``f200e4b``. K7
+is the project's own checks on the top's final database of commit ``16c6bc9``, which
+differs from T6's only in the flavour of 26 clock leaf buffers.
 Figures that the sixth pass did not measure again are the second full pass's and are
 marked as such (run record of the second full pass, commit ``1f88f40``, on outlines of
 108.0 x 103.68 um and 476.28 x 238.14 um). The views compared below are the sixth
@@ -577,8 +579,8 @@ A pattern takes as many shifts as its longest chain has flops, 232 [K6], at 4 ns
 shift, with the unload of one pattern overlapping the load of the next. No
 ATPG patterns exist yet. The shift simulation of the final netlists shifts random data
 through every chain with the staggered clocks and random functional inputs, and in the
-second pass it read 0 of 47,534 bits wrong in 516 shifts (``make check-shift-sim``). In
-the sixth pass it ran before the top's final database existed and gave no result [K6].
+sixth pass it read 0 of 49,388 bits wrong in 528 shifts (``make check-shift-sim``)
+[K7].
 
 Memory BIST
 -----------
@@ -631,7 +633,8 @@ Steps 1 to 4 take 126 ``tck`` cycles in all (5.04 us at 25 MHz), and step 5 anot
 At a slower ``core_clk`` the wait of step 4 grows with it. These counts follow from the
 sequencer, the synchronizers and the TAP's states. ``make check-bist-sim`` runs the
 sequence on the final netlists and read ``done`` in its second poll, 3,420 ns after
-``run``, in the second pass.
+``run``, in the second pass. In the sixth pass it passed from random and from all-ones
+memory contents [K7].
 
 Bit 3 + 8\ *s* + *m* of ``BIST_STATUS`` is macro *m* of slice *s*. Macro 2\ *r* is the
 first of sketch row *r* (time slices 0 to 3) and 2\ *r* + 1 its second (4 to 7), that is

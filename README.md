@@ -8,13 +8,15 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the fifth pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the sixth pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 The design is **not signed off**. The slice, rebuilt from an empty build folder, signs
-off at its locked outline (SIGNOFF PASS, 28 checks [S5]). The top's fifth pass, at its
-locked outline, passes every sign-off check but `slack` and `electrical` [T5], whose
-misses stand in `signoff/pending` with that of the project's own flat timing check [K5].
-Every other own check passes at both levels [K5].
+off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's sixth pass, at its
+locked outline, passes every sign-off check but `slack` and `electrical` [T7]. Its best
+figures are setup -26.4 ps at SS on 13 descriptor edge registers, hold -1.7 ps at FF in
+shift on 7 of them, and 39 pins over the slew limit. These misses stand in
+`signoff/pending` with that of the project's own flat timing check [K7]. Every other own
+check passes at both levels [K7, K6]. No release was made.
 
 ## RTL freeze
 
@@ -32,6 +34,12 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
+| T7 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's top, last rounds `eco_close`, `eco_si`, `eco_last` and `eco_vt` | `16c6bc9` |
+| T6 | The same on the sixth pass's top before `eco_vt` swapped 26 clock leaves (SIGNOFF FAIL, clock slew 60.02 ps at TT) | `f200e4b` |
+| K7 | `make -k VIEW_STAGE=final` own checks of the top on the T7 databases (skew, hold cells, SLVT, channels, shift and BIST simulations, flat timing and skew on sign-off's netlists and SPEF, shift IR of the slice) | `16c6bc9` |
+| K6 | Own level checks on the T6 databases (four-state, chains) and of the rebuilt slice | `f200e4b`; slice at `bcfcd49` |
+| V6 | `make views-read` on the views of both levels, the top's from the T6 database | `f200e4b` |
 | S5 | `signoff run signoff/port_slice.toml --record` (SIGNOFF PASS), on the slice rebuilt from an empty build folder (run record of the fifth full pass) | `a9cb466`, flow and configuration |
 | T5 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the fifth pass's top, rebuilt from an empty build folder with the last round `eco_close` | flow at `429394a`, final input and configuration at `38725e9` |
 | K5 | `make -k VIEW_STAGE=final` own checks of both levels (`check-*-LEVEL` and `checks-final`) on the fifth pass's databases, flat checks on sign-off's netlists and SPEF with the boundary nets stitched | `38725e9` |
@@ -41,29 +49,45 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S5] | 595.24 Mpps [T5] |
-| Flag latency | at most 14 cycles | 12 [S5] | 12 [T5] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S5] | -22.8 ps func, capture and bist (a slice's `bist_fail` to the test access port, a one-period max delay, 3 endpoints); +131.2 ps shift [T5] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S5] | -3.0 ps func (FF, `tap_desc[19]` to its edge register, 8 endpoints), -12.2 ps shift (FF, 151 endpoints) [T5] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | setup -5.0 ps, hold -1.4 ps func at SS, hold -9.9 ps func at FF; shift hold -21.7 ps at SS [K5] |
-| SLVT share | at most 25% | 4.9% [K5] | 10.2% [K5] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S5] | 0.97% (6.09 mV) at 657.8 mW [T5] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K5] | 58.9 ps, 60.4 ps on the top's own flops; 74.6 ps, 76.0 ps flat [K5]; sign-off's clock skew 69.1 ps, clock slew 58.6 ps at TT [T5] |
-| Hold buffers | under 8% of cell area | 1.37% [K5] | 7.28% (3,832 cells) [K5] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K5] | 232, on 160 chains through the block [K5] |
-| Cells after routing | estimate 22,000 and 15,000 | 22,126 [S5] | 36,089 [T5] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K5] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T5] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 6.3 mW [K5] | 0.479% at 63.9 mW [K5] |
-| DRC, LVS, routing | clean | pass [S5] | pass, DRC on 231 of 1,152 windows [T5] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K5] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K5] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S5] | 28 of 30, 19 of 20 [T5] |
-| Coverage, lines and branches | 90% | 100%, 100% [S5] | 99.2%, 94.7% [T5] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T7] |
+| Flag latency | at most 14 cycles | 12 [S6] | 12 [T7] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S6] | -26.4 ps func, capture and bist (`tap_desc[370]` to its edge register, 13 endpoints); +176.5 ps shift [T7] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +0.01 ps func (FF); -1.7 ps shift (FF, `tap_desc[43]` to its edge register, 7 endpoints), +3.2 ps shift (SS) [T7] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | setup -5.1 ps func at SS, hold -4.8 ps func at FF; shift hold -12.3 ps at SS, -10.1 ps at FF [K7] |
+| SLVT share | at most 25% | 4.9% [K6] | 10.0% [K7] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.11 mV) at 657.9 mW [T7] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 47.7 ps, 48.0 ps on the top's own flops; 75.8 ps, 75.8 ps flat [K7]; sign-off's clock skew 48.2 ps, clock slew 58.4 ps at TT [T7] |
+| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.19% (3,941 cells) [K7] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K6] |
+| Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T7] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 6.3 mW [K7] | 0.479% at 63.9 mW [K5] |
+| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T7] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K7] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K7] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T7] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T7] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
+
+### Closed in the sixth pass
+
+* The BIST status path passes at sign-off (-22.8 ps [T5]), and func hold passes at both
+  corners (-3.0 ps at FF [T5], +0.01 ps [T7]).
+* Hold in shift at SS passes (+3.2 ps), and at FF it went from 151 endpoints and
+  -12.2 ps [T5] to 7 endpoints and -1.7 ps [T7], after `eco_si` repaired the chains'
+  scan-only pins with the shift constraints.
+* Slew misses at SS from 47 pins [T5] to 39 [T7], after `eco_last` ran
+  `repair_design` ahead of its slew step and gave the slowest nets repeaters.
+* Clock slew at TT 58.4 ps [T7], after `eco_vt` gave 26 clock leaves the SLVT flavour of
+  their size on the routed wires; without it the last route left 60.02 ps on one flop
+  [T6].
+* Skew on the top's own flops from 58.9 ps [K5] to 47.7 ps [K7]; flat func hold at FF
+  from -9.9 ps [K5] to -4.8 ps [K7].
+* The views of both levels were read back [V6].
 
 ### Closed in the fifth pass
 
@@ -89,25 +113,26 @@ records of the third and fourth full passes).
 
 ### Open
 
-* Setup at SS of -22.8 ps on the test access port's BIST status path (a slice's
-  `bist_fail` through an OR tree to `bist_control_next`, a one-period max delay, 3
-  endpoints), which the last round's route moved; hold of -3.0 ps at FF in func at the
-  descriptor edge registers, and -12.2 ps at FF in shift on 151 endpoints [T5]. A shift
-  round of hold repair was tried and dropped, since the shift constraints time the
-  configuration ports' functional paths between the staggered clocks and it delayed
-  them (func setup -86.3 ps in the flow's finish report on its database, flow at `429394a`;
-  run record of the fifth full pass). It is not in the flow since `38725e9`.
-* Flat timing [K5]: func setup -5.0 ps and hold -1.4 ps at SS, hold -9.9 ps at FF,
-  shift hold -21.7 ps at SS and -18.2 ps at FF.
-* Sign-off's `electrical`: 47 pins over the 0.32 ns slew limit at SS, worst 0.514 ns,
-  single loads at the end of 105 to 124 um wires in the channels between slices [T5].
-* The mutant survivors at the top [T5] (run record of the third mutant pass); the March
+* Setup at SS of -26.4 ps on 13 descriptor edge registers (`tap_desc` to
+  `edge_desc_q`), and hold of -1.7 ps at FF in shift on the D pins of 7 others [T7].
+  Each path carries the hold buffers and port delay cells, all SLVT, that hold at FF
+  needs, so at their present clock arrival the window between the south edge's 546 ps
+  input budget and hold does not close. `eco_si` repairs shift hold only on scan-only
+  pins and leaves these functional ones (run record of the sixth full pass).
+* Sign-off's `electrical`: 39 pins over the 0.32 ns slew limit at SS, worst 0.477 ns
+  [T7]. The repeaters that `eco_last` adds every 35 um are moved off the slices without
+  regard to the wire's path, and some nets' routed wires came out longer than the
+  estimate that picked them.
+* Flat timing [K7]: func setup -5.1 ps at SS and hold -4.8 ps at FF, shift hold
+  -12.3 ps at SS and -10.1 ps at FF.
+* The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6]
+  (203.6 ps [V4]), not yet explained.
+* The shift-mode IR drop of the top was last measured in the fifth pass [K5].
+* The mutant survivors at the top [T7] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).
-* The views were last read back on the fourth pass's databases [V4], where the top's
-  timing model read `rpt_last` 203.6 ps later than its layout at SS, not yet explained;
-  `views-read` was not run on the fifth pass. No release was made, since the top is not
-  signed off.
+* No release was made, since the top is not signed off. `make signoff RELEASE=1`
+  applies the release bars to each level with nothing in `signoff/pending`.
 
 ## Using the repository
 
@@ -121,7 +146,7 @@ records of the third and fourth full passes).
 | `make pictures` | The placement of each level by RTL unit into `runs/pictures/` (`PICTURE_STAGE=cts` for the database after the tree) |
 | `make LEVEL-ir` | IR drop of the placed level from its bumps or pins |
 | `make power-sources` | The top's bump points for sign-off, `signoff/gyrolite_mba.sources.toml` |
-| `make signoff` | Every level to GDS and views, then `signoff run` of each level and the project's own checks |
+| `make signoff` | Every level to GDS and views, then `signoff run` of each level and the project's own checks; `RELEASE=1` adds `--release` at each level with nothing in `signoff/pending` |
 | `make checks`, `make checks-final` | The project's own sign-off scripts on the final databases |
 | `make model-check` | The reference model's unit tests and the freshness of the generated cases |
 

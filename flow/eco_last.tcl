@@ -36,13 +36,13 @@ global_route -start_incremental
 
 # SIGNAL SLEW
 # After the clock round, 47 pins stayed over the limit at sign-off at the slow corner,
-# each the far load of a wire of 105 to 124 um. On the clock round's database the
-# worst of them (445 ps at _27250_/A) is driven by a BUFx3
-# that the round's own repair_design put on the wire after its slew step, 123 um from
-# its load. So repair_design goes first here, on the extracted wires, and the slew
-# step follows it. The driver of each net over 85% of the limit is sized up first; a
-# net still over it then takes repeaters, one every repeater_spacing along the line
-# from its driver to its farthest load, each moved out of any slice.
+# each the far load of a wire of 105 to 124 um. The worst of them on the clock round's
+# database (445 ps at _27250_/A) is driven by a BUFx3 that the round's own
+# repair_design put on the wire after its slew step, 123 um from its load. So
+# repair_design goes first here, and the slew step follows it. The driver of each net
+# over 85% of the limit is sized up first, and a net still over it takes repeaters, one
+# every repeater_spacing along the line from its driver to its farthest load, each
+# moved out of any slice.
 repair_design -slew_margin 10 -cap_margin 10
 set slew_limit [expr {0.85 * 320.0}]    ;# ps
 set repeater_spacing 35.0               ;# um

@@ -198,23 +198,3 @@ proc read_shift_constraints {} {
     puts "$passed_through scan outputs driven straight by a hardened block are unconstrained"
 }
 
-# CUT RESISTANCE
-# The technology LEF gives the cut layers no resistance, so the flow's extraction took
-# every via as a short, while sign-off's extraction sets each cut layer's resistance
-# first, to the values that the platform's set_layer_rc gives its vias (17.2 ohm on
-# V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9). On the top's
-# BIST status path, the clock round read +13.9 ps where sign-off read -22.8 ps on the
-# same wires. The last rounds set the same values before they extract, and the
-# database keeps them for the finish.
-set cut_resistances {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-proc set_cut_resistances {} {
-    global cut_resistances
-    set tech [ord::get_db_tech]
-    foreach {name ohms} $cut_resistances {
-        set layer [$tech findLayer $name]
-        if {$layer eq "NULL"} {
-            error "no cut layer $name"
-        }
-        $layer setResistance $ohms
-    }
-}

@@ -114,10 +114,9 @@ foreach name $untouched {
 }
 
 # SETUP
-# The BIST status path from the slices' fail bits to the test access port passed by
-# 0.07 ps before the clock round's route and missed by 22.8 ps at sign-off after it,
-# since the route of its long nets came out longer than the global route that repair
-# had estimated. This round repairs it against a bound 30 ps tighter than the
+# The BIST status path from the slices' fail bits to the test access port missed by
+# 22.8 ps at the fifth pass's sign-off, where the flow had read it passing, and the
+# cause was not found. This round repairs it against a bound 30 ps tighter than the
 # constraint's, which holds in this session only.
 set bist_route_margin 30.0              ;# ps
 set fail_pins [get_pins {u_slice_*/bist_fail*}]

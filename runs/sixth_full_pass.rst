@@ -140,8 +140,8 @@ signoff/gyrolite_mba.toml -j 12 --record`` at ``f200e4b``:
                       hold/shift/FF -1.4 ps, tap_desc[43] to edge_desc_q[43], 6 endpoints
     OPEN  electrical  slew/func/SS 39 pins over, worst 0.477 ns at output6313/A
 
-Against the fifth pass's T5, the BIST status path passes (sign-off read it within the
-flow's +16.9 ps), func hold passes at FF (+0.01 ps, from -3.0 ps), shift hold fell from
+Against the fifth pass's T5, the BIST status path passes (+16.9 ps at sign-off, as in
+the flow's report), func hold passes at FF (+0.01 ps, from -3.0 ps), shift hold fell from
 151 endpoints and -12.2 ps to 7 endpoints and -2.5 ps, and slew from 47 pins to 39. The
 flow's setup on the edge registers (-23.7 ps) matched sign-off's (-23.5 ps) this time.
 Clock skew was 55.4 ps and port skew 37.3 ps.

@@ -729,10 +729,10 @@ Current
      - ``signoff run``
    * - ``shift``
      - full chains of random data
-     - 62.0 mW, 98.5 mA
-     - 77.5 mW, 123.1 mA
-     - 6.2 mW, 9.9 mA and 12.3 mA
-     - ``make check-shift-ir-LEVEL``, second pass
+     - 63.7 mW, 101.1 mA [K7]
+     - 79.6 mW, 126.4 mA [K7]
+     - 6.3 mW, 10.0 mA and 12.5 mA [K7]
+     - ``make check-shift-ir-LEVEL``
    * - ``capture``
      -
      - not measured
@@ -768,12 +768,11 @@ and 0.3% in the slice (13.2 mV and 1.9 mV at 0.63 V).
    * - Slice
      - 0.3%
      - 0.27% VDD (1.70 mV), 0.25% VSS (1.6 mV) at 79.7 mW [S6]
-     - 0.057% VDD, 0.054% VSS at 1.25 x 6.2 mW (second pass)
+     - 0.062%, the worse rail, at 1.25 x 6.3 mW [K7]
    * - Block, slices at their own power
      - 2.1%
      - 0.97% VDD (6.11 mV), 0.91% VSS (5.76 mV) at 657.8 mW [T6]
-     - 1.045% VDD, 0.915% VSS at 1.25 x 62.0 mW, with the feed points off the routed
-       straps counted as fed (second pass)
+     - 0.479%, the worse rail, at 1.25 x 63.7 mW [K7]
 
 The analysis holds each bump at its rail's voltage, at points on the M9 straps of its
 rail under the pad, three heights on each strap, 183 points for VDD and 168 for VSS in all

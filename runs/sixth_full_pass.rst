@@ -241,8 +241,8 @@ sign-off's netlists and SPEF with the boundary nets stitched:
      - 0 of 49,388 bits wrong in 160 chains PASS
    * - BIST simulation
      - PASS from random and from all ones
-   * - Shift-mode IR at 1.25 times power, slice
-     - 0.062% at 6.3 mW PASS
+   * - Shift-mode IR at 1.25 times power, top / slice
+     - 0.479% at 63.7 mW / 0.062% at 6.3 mW PASS
 
 The chains (232 flops in the longest of 160) and the four-state checks passed on the T6
 databases (K6), which differ from T7's only by the 26 leaves' flavour. The slice's own

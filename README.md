@@ -37,7 +37,7 @@ figures.
 | S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
 | T7 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's top, last rounds `eco_close`, `eco_si`, `eco_last` and `eco_vt` | `16c6bc9` |
 | T6 | The same on the sixth pass's top before `eco_vt` swapped 26 clock leaves (SIGNOFF FAIL, clock slew 60.02 ps at TT) | `f200e4b` |
-| K7 | `make -k VIEW_STAGE=final` own checks of the top on the T7 databases (skew, hold cells, SLVT, channels, shift and BIST simulations, flat timing and skew on sign-off's netlists and SPEF, shift IR of the slice) | `16c6bc9` |
+| K7 | `make -k VIEW_STAGE=final` own checks of the top on the T7 databases (skew, hold cells, SLVT, channels, shift and BIST simulations, flat timing and skew on sign-off's netlists and SPEF, shift IR of both levels) | `16c6bc9` |
 | K6 | Own level checks on the T6 databases (four-state, chains) and of the rebuilt slice | `f200e4b`; slice at `bcfcd49` |
 | V6 | `make views-read` on the views of both levels, the top's from the T6 database | `f200e4b` |
 | S5 | `signoff run signoff/port_slice.toml --record` (SIGNOFF PASS), on the slice rebuilt from an empty build folder (run record of the fifth full pass) | `a9cb466`, flow and configuration |
@@ -61,7 +61,7 @@ figures.
 | Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K6] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
 | Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T7] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 6.3 mW [K7] | 0.479% at 63.9 mW [K5] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K7] | 0.479% at 1.25 x 63.7 mW [K7] |
 | DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T7] |
 | Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K7] |
 | BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K7] |
@@ -127,7 +127,6 @@ records of the third and fourth full passes).
   -12.3 ps at SS and -10.1 ps at FF.
 * The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6]
   (203.6 ps [V4]), not yet explained.
-* The shift-mode IR drop of the top was last measured in the fifth pass [K5].
 * The mutant survivors at the top [T7] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).

@@ -12,7 +12,7 @@ Rebuild
 -------
 
 ``make THREADS=14 VIEW_STAGE=final port_slice-gds port_slice-views`` took the slice to
-its views in about 30 minutes, and ``make THREADS=12`` took the top to ``eco_close`` in
+its views in about 40 minutes, and ``make THREADS=12`` took the top to ``eco_close`` in
 about 115 minutes, the round itself included (it ran twice, see below). The slice came
 out equal to the fifth pass's. ``signoff run signoff/port_slice.toml -j 2`` (S6, no
 ``--record``, since the row in ``runs/signoff.csv`` is unchanged):

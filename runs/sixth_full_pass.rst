@@ -256,7 +256,8 @@ Views
 within 19.2 ps of its layout at every corner (largest at ``desc_valid``'s hold). The
 block's model reads ``rpt_last`` 212.1 ps later than its layout at SS (158.0 ps at TT,
 127.5 ps at FF), as in the fourth pass (203.6 ps). This is still not explained. The
-views of the T7 database were written and not read back.
+views of the T7 database, read back the same way at ``95c30ed`` (V7), passed with the
+same largest differences.
 
 What is left, and why
 ---------------------

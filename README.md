@@ -40,6 +40,7 @@ figures.
 | K7 | `make -k VIEW_STAGE=final` own checks of the top on the T7 databases (skew, hold cells, SLVT, channels, shift and BIST simulations, flat timing and skew on sign-off's netlists and SPEF, shift IR of both levels) | `16c6bc9` |
 | K6 | Own level checks on the T6 databases (four-state, chains) and of the rebuilt slice | `f200e4b`; slice at `bcfcd49` |
 | V6 | `make views-read` on the views of both levels, the top's from the T6 database | `f200e4b` |
+| V7 | `make views-read-gyrolite_mba-*` on the views of the T7 database | `95c30ed` |
 | S5 | `signoff run signoff/port_slice.toml --record` (SIGNOFF PASS), on the slice rebuilt from an empty build folder (run record of the fifth full pass) | `a9cb466`, flow and configuration |
 | T5 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the fifth pass's top, rebuilt from an empty build folder with the last round `eco_close` | flow at `429394a`, final input and configuration at `38725e9` |
 | K5 | `make -k VIEW_STAGE=final` own checks of both levels (`check-*-LEVEL` and `checks-final`) on the fifth pass's databases, flat checks on sign-off's netlists and SPEF with the boundary nets stitched | `38725e9` |
@@ -125,7 +126,7 @@ records of the third and fourth full passes).
   estimate that picked them.
 * Flat timing [K7]: func setup -5.1 ps at SS and hold -4.8 ps at FF, shift hold
   -12.3 ps at SS and -10.1 ps at FF.
-* The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6]
+* The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6, V7]
   (203.6 ps [V4]), not yet explained.
 * The mutant survivors at the top [T7] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid

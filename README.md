@@ -14,7 +14,7 @@ The design is **not signed off**. The slice, rebuilt from an empty build folder,
 off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's sixth pass, at its
 locked outline, passes every sign-off check but `slack` and `electrical` [T7]. Its best
 figures are setup -26.4 ps at SS on 13 descriptor edge registers, hold -1.7 ps at FF in
-shift on 7 of them, and 39 pins over the slew limit. These misses stand in
+shift on 7 of them, and 39 pins over the slew limit [T7]. These misses stand in
 `signoff/pending` with that of the project's own flat timing check [K7]. Every other own
 check passes at both levels [K7, K6]. No release was made.
 
@@ -78,7 +78,7 @@ note.
 
 * The BIST status path passes at sign-off (-22.8 ps [T5]), and func hold passes at both
   corners (-3.0 ps at FF [T5], +0.01 ps [T7]).
-* Hold in shift at SS passes (+3.2 ps), and at FF it went from 151 endpoints and
+* Hold in shift at SS passes (+3.2 ps [T7]), and at FF it went from 151 endpoints and
   -12.2 ps [T5] to 7 endpoints and -1.7 ps [T7], after `eco_si` repaired the chains'
   scan-only pins with the shift constraints.
 * Slew misses at SS from 47 pins [T5] to 39 [T7], after `eco_last` ran

@@ -25,11 +25,14 @@ read_constraints
 report_stage_timing ${stage}_before
 
 # Setup is taken to a margin at the slow corner and hold kept above a floor at the
-# fast one, for every path through a swapped cell. The floor covers the gap between
-# this round's delay calculation and sign-off's seen on the routed top (3.4 ps on the
-# slices' record outputs into the merge), and the setup margin the same gap.
+# fast one, for every path through a swapped cell. The setup margin covers the gap
+# between this round's delay calculation and sign-off's seen on the routed top (3.4
+# ps on the slices' record outputs into the merge). The floor covers that gap too and
+# the flat reading of the paths from the slices, which the flat timing check read
+# 4.3 ps worse than the top alone on the sixth pass (a slice's record output into
+# the merge's FIFO at the fast corner).
 set vt_setup_margin 4.0                 ;# ps, slow corner
-set vt_hold_floor 4.0                   ;# ps, fast corner
+set vt_hold_floor 8.0                   ;# ps, fast corner
 
 # Flavours from slowest to fastest.
 set vt_order {R L SL}

@@ -198,3 +198,98 @@ proc read_shift_constraints {} {
     puts "$passed_through scan outputs driven straight by a hardened block are unconstrained"
 }
 
+
+# PORT ENDPOINTS
+# Input pins that a port reaches through buffers and delay cells only, which after
+# the clock round's port delays and hold repair are the registers' D pins.
+proc port_endpoints {port_name} {
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    set nets [list [$bterm getNet]]
+    set endpoints {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUFx[0-9]+f?|HB[1-4]xp67)_ASAP7} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend endpoints $iterm
+            }
+        }
+    }
+    return $endpoints
+}
+
+# FLAT REFERENCE
+# The port budgets count from the register nearest the mean clock arrival of the
+# level's own registers. Read flat, with the slices' registers in, the mean moves; a
+# slice's registers see its clock pin's arrival plus the mean insertion of its views,
+# late at the slow corner and early at the fast one. The offset of each corner, flat
+# mean less the reference register's arrival, in ps, for the registers of one clock.
+proc block_insertion {corner} {
+    global block_libs
+    set file [string map {.lib .insertion} [dict get $block_libs port_slice $corner]]
+    set channel [open $file]
+    lassign [read $channel] late early
+    close $channel
+    return [expr {$corner eq "slow" ? $late : $early}]
+}
+
+proc block_flop_count {} {
+    global block_view_dir
+    set channel [open $block_view_dir/port_slice.v]
+    set count [regexp -all -line {^\s*(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_\w+\s} [read $channel]]
+    close $channel
+    if {$count == 0} {
+        error "no registers found in $block_view_dir/port_slice.v"
+    }
+    return $count
+}
+
+proc flat_offsets {clock_name} {
+    set clock [get_clocks $clock_name]
+    set own [flop_clock_pins $clock]
+    set slices {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set pin [sta_pin [$inst findITerm clk]]
+            if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock_name] >= 0} {
+                lappend slices $pin
+            }
+        }
+    }
+    set reference ""
+    foreach key [array names ::clock_arrival::chosen $clock_name,*] {
+        set reference $::clock_arrival::chosen($key)
+    }
+    set block_flops [block_flop_count]
+    set offsets {}
+    foreach corner {slow fast} side {max min} {
+        set total [expr {[mean_arrival $own $side] * [llength $own]}]
+        foreach pin $slices {
+            set total [expr {$total + $block_flops * ([get_property $pin arrival_${side}_rise] + [block_insertion $corner])}]
+        }
+        set flat [expr {$total / ([llength $own] + $block_flops * [llength $slices])}]
+        set level [expr {$reference eq "" ? [mean_arrival $own $side] : [get_property $reference arrival_${side}_rise]}]
+        dict set offsets $corner [expr {$flat - $level}]
+    }
+    puts [format "flat reference of %s: %d own registers, %d slices of %d, offset %.1f ps at slow and %.1f ps at fast" \
+        $clock_name [llength $own] [llength $slices] $block_flops [dict get $offsets slow] [dict get $offsets fast]]
+    return $offsets
+}
+
+# The worst slack of paths to a pin (or through it, where it ends none) at a corner.
+proc corner_slack {pin side corner} {
+    set path [find_timing_paths -to $pin -path_delay $side -corner $corner]
+    if {[llength $path] == 0} {
+        set path [find_timing_paths -through $pin -path_delay $side -corner $corner]
+    }
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+        error "no $side slack at [get_full_name $pin] at the $corner corner"
+    }
+    return $slack
+}

@@ -537,6 +537,15 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
        still over the slew limit, setup repair with the BIST status path bound 30 ps
        tighter than its constraint in this session, func hold repair with ``scan_en``
        free, and one detailed route for this round and the one before
+   * - ``build/gyrolite_mba/eco_trim.odb`` (top only)
+     - ``eco_trim.odb``
+     - ``flow/eco_trim.tcl`` (with ``flow/eco_trim_shift.tcl`` for the shift mode's
+       hold): the delay cells on each functional input port's path stepped in size and
+       threshold voltage until setup at SS and hold at both corners, in func and shift,
+       alone and as the flat reading counts them, keep their margins; repeaters at equal
+       steps along the global route's path of each net whose far load is over 90% of
+       the slew limit, or along the nearest channels where that path runs over a slice;
+       one detailed route
    * - ``build/gyrolite_mba/eco_vt.odb`` (top only)
      - ``eco_vt.odb``
      - ``flow/eco_vt.tcl``: threshold swaps on the routed wires, faster flavours on setup

@@ -81,10 +81,12 @@ foreach name $left {
     set far_x $x0
     set far_y $y0
     set far 0.0
+    set anchor NULL
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
+        set anchor $iterm
         lappend loads [sta_pin $iterm]
         lassign [iterm_centre $iterm] x y
         set distance [expr {abs($x - $x0) + abs($y - $y0)}]
@@ -101,10 +103,14 @@ foreach name $left {
         set share [expr {double($index) / ($count + 1)}]
         set location [free_location [list [expr {$x0 + $share * ($far_x - $x0)}] \
             [expr {$y0 + $share * ($far_y - $y0)}]]]
-        set buffer_name slew_last_repeater_$repeaters
+        # insert_buffer appends a number to the name it is given, so the new buffer
+        # is found as the driver of the load that it took. (Found by name, as before
+        # the seventh pass, no buffer was found, and every net kept only the repeater
+        # nearest its loads.)
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_vt -net [$net getName] -load_pins $loads \
-            -location $location -buffer_name $buffer_name -net_name slew_last_net_$repeaters
-        set loads [list [get_pins $buffer_name/A]]
+            -location $location -buffer_name slew_last_repeater_$repeaters -net_name slew_last_net_$repeaters
+        set anchor [[[driver_of [$anchor getNet]] getInst] findITerm A]
+        set loads [list [sta_pin $anchor]]
         incr repeaters
     }
 }

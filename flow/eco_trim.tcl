@@ -7,13 +7,15 @@ source flow/lib/repair.tcl
 source flow/lib/close.tcl
 
 # A routed round after eco_last, on its extracted parasitics, which are exact for
-# every net, for two misses that the rounds before leave at sign-off:
+# every net, for three misses that the rounds before leave at sign-off or in the flat
+# timing check:
 # - Setup at the slow corner on the descriptor edge registers (-26.4 ps on 13 of
 #   them at the sixth pass), whose input paths carry the port delay cells that hold
 #   asked for at the clock round. Their hold at the fast corner has 20 to 35 ps to
 #   spare in both modes, so the delay cells on those paths step down to faster cells,
 #   and on paths short of hold in shift (-1.7 ps on 7 D pins, with 55 ps of setup)
 #   they step up.
+# - Hold of the paths from the slices' outputs read flat (see below).
 # - Slew at the slow corner (39 pins): wires of 105 to 195 um, routed on M2 and M3
 #   through the channels and along the edges, driven by buffers that eco_last's
 #   repair_design placed on nets it saw without parasitics, or by repeaters that
@@ -240,6 +242,41 @@ append_report repair.txt [format "%s: %d port sinks, %d chain cells made faster 
 foreach line $short {
     append_report repair.txt "$stage: port sink $line"
 }
+
+# HOLD FROM THE SLICES' OUTPUTS
+# The slice's timing model gives its outputs' earliest arrival 5.5 to 9.1 ps later
+# than its layout does at FF (the views read back on the sixth pass), and the flat
+# timing check read the paths from the slices' record outputs into the merge's FIFOs
+# 4.3 ps worse than sign-off of the top alone. Paths that start at a slice's output
+# are repaired for hold here to a margin that covers that and the gap between this
+# session's reading of hold at FF and sign-off's (3 ps); every other endpoint under
+# the margin is held out of this repair in the session.
+set block_hold_margin 10.0              ;# ps, fast corner
+set held_out {}
+set from_blocks 0
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $block_hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    set startpoint [get_property $path_end startpoint]
+    set from_block 0
+    if {![get_property $startpoint is_port]} {
+        set from_block [[[sta::sta_to_db_inst [get_cells -of_objects $startpoint]] getMaster] isBlock]
+    }
+    if {$from_block} {
+        incr from_blocks
+    } else {
+        lappend held_out [get_property $path_end endpoint]
+    }
+}
+foreach endpoint $held_out {
+    set_false_path -hold -to $endpoint
+}
+set hold_cells_before [llength [$block getInsts]]
+repair_hold_within $block_hold_margin 0.078
+foreach endpoint $held_out {
+    sta::unset_path_exceptions -hold -to $endpoint
+}
+append_report repair.txt [format "%s: %d endpoints from the slices under %.0f ps of hold at fast, %d cells added for them, %d other endpoints held out" \
+    $stage $from_blocks $block_hold_margin [expr {[llength [$block getInsts]] - $hold_cells_before}] [llength $held_out]]
 
 # SIGNAL SLEW
 # A net whose far load reads over 90% of the limit on the extracted wires is taken
@@ -551,14 +588,17 @@ foreach net $slew_nets {
     # The repeater nearest the loads goes in first, and each next one drives the one
     # before it.
     set placed 0
+    set anchor $far_load
     foreach location [lreverse $places] {
         if {[llength $location] == 0} {
             continue
         }
-        set buffer_name trim_repeater_$repeaters
+        # insert_buffer appends a number to the name it is given, so the new buffer
+        # is found as the driver of the load that it took.
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_vt -net $name -load_pins $loads \
-            -location $location -buffer_name $buffer_name -net_name trim_net_$repeaters
-        set loads [list [get_pins $buffer_name/A]]
+            -location $location -buffer_name trim_repeater_$repeaters -net_name trim_net_$repeaters
+        set anchor [[[driver_of [$anchor getNet]] getInst] findITerm A]
+        set loads [list [sta_pin $anchor]]
         incr repeaters
         incr placed
     }

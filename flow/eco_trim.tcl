@@ -226,9 +226,11 @@ foreach pin $sinks {
     # where setup has room for it, and steps it.
     lassign [port_slacks $pin] setup hold
     if {$aim eq "slower" && $hold < $trim_hold_floor && $setup > $trim_setup_margin + 20.0} {
+        # Named port_delay_N by insert_buffer's numbering, as the other port delay
+        # cells, which the hold cell count takes in and later rounds keep.
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
             -location [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] \
-            -buffer_name port_delay_trim_$added -net_name port_delay_trim_$added
+            -buffer_name port_delay_ -net_name port_delay_trim_$added
         incr added
         dict incr trimmed slower [trim_pin $pin slower]
     }
@@ -250,8 +252,10 @@ foreach line $short {
 # 4.3 ps worse than sign-off of the top alone. Paths that start at a slice's output
 # are repaired for hold here to a margin that covers that and the gap between this
 # session's reading of hold at FF and sign-off's (3 ps); every other endpoint under
-# the margin is held out of this repair in the session.
-set block_hold_margin 10.0              ;# ps, fast corner
+# the margin is held out of this repair in the session. (10 ps on a trial left 405
+# endpoints short after repair, whose delay cells would have taken the hold cells
+# over 8% of the cell area.)
+set block_hold_margin 8.0               ;# ps, fast corner
 set held_out {}
 set from_blocks 0
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $block_hold_margin \
@@ -275,8 +279,53 @@ repair_hold_within $block_hold_margin 0.078
 foreach endpoint $held_out {
     sta::unset_path_exceptions -hold -to $endpoint
 }
-append_report repair.txt [format "%s: %d endpoints from the slices under %.0f ps of hold at fast, %d cells added for them, %d other endpoints held out" \
-    $stage $from_blocks $block_hold_margin [expr {[llength [$block getInsts]] - $hold_cells_before}] [llength $held_out]]
+# Repair leaves some of them short, where a slice's output fans out to a FIFO's four
+# entries through one AO21 each (2.6 ps at FF on a trial). Each such endpoint with
+# setup to spare takes a delay cell ahead of its pin, stepped up the ladder until its
+# hold reaches the margin while setup at SS keeps block_setup_reserve, as long as the
+# hold cells stay under pad_budget of the cell area (the pads, SLVT BUFx2 of 0.073
+# um2, are counted as they go in, since the names that they get count from then).
+set block_setup_reserve 30.0            ;# ps, slow corner
+set short_endpoints {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $block_hold_margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    set startpoint [get_property $path_end startpoint]
+    if {![get_property $startpoint is_port]
+        && [[[sta::sta_to_db_inst [get_cells -of_objects $startpoint]] getMaster] isBlock]} {
+        lappend short_endpoints [get_property $path_end endpoint]
+    }
+}
+set padded 0
+set pad_budget 0.079                    ;# share of the cell area in hold cells
+lassign [hold_buffer_area] cell_area hold_area
+foreach endpoint $short_endpoints {
+    if {[get_property $endpoint is_port] || [corner_slack $endpoint max slow] < $block_setup_reserve + 25.0} {
+        continue
+    }
+    if {$hold_area + $padded * 0.073 > $pad_budget * ($cell_area + $padded * 0.073)} {
+        break
+    }
+    set cell_inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    # Named hold_N by insert_buffer's numbering, which the hold cell count takes in.
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $endpoint -location [inst_centre $cell_inst] \
+        -buffer_name hold_ -net_name hold_block_$padded
+    incr padded
+    regexp {([^/]+)$} [get_full_name $endpoint] -> pin_name
+    set delay [[driver_of [[$cell_inst findITerm $pin_name] getNet]] getInst]
+    foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+        if {[corner_slack $endpoint min fast] >= $block_hold_margin} {
+            break
+        }
+        set before [[$delay getMaster] getName]
+        replace_cell [string map {\\ ""} [$delay getName]] ${size}_ASAP7_75t_SL
+        if {[corner_slack $endpoint max slow] < $block_setup_reserve} {
+            replace_cell [string map {\\ ""} [$delay getName]] $before
+            break
+        }
+    }
+}
+append_report repair.txt [format "%s: %d endpoints from the slices under %.0f ps of hold at fast, %d cells added for them (%d delay cells at pins), %d other endpoints held out" \
+    $stage $from_blocks $block_hold_margin [expr {[llength [$block getInsts]] - $hold_cells_before}] $padded [llength $held_out]]
 
 # SIGNAL SLEW
 # A net whose far load reads over 90% of the limit on the extracted wires is taken

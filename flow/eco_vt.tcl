@@ -146,6 +146,29 @@ foreach inst [$block getInsts] {
 }
 append_report repair.txt "$stage: $swapped_leaves clock leaves made SLVT for slew"
 
+# SIGNAL SLEW
+# After eco_trim's route, one wire's far load read 331 ps at SS on a trial, against
+# 320 ps, past the repeaters that the round had placed from the global route. The
+# driver of a signal net over 95% of the limit at SS takes the SLVT flavour of its
+# size in the same way.
+set signal_slew_limit [expr {0.95 * 320.0}] ;# ps, slow corner
+set swapped_drivers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [worst_load_slew $net] <= $signal_slew_limit} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![swappable [$driver getInst]]} {
+        continue
+    }
+    lassign [vt_of [[[$driver getInst] getMaster] getName]] stem vt
+    if {$vt ne "SL"} {
+        swap_vt [$driver getInst] SL
+        incr swapped_drivers
+    }
+}
+append_report repair.txt "$stage: $swapped_drivers signal drivers made SLVT for slew"
+
 # SETUP
 # Each endpoint under the margin takes faster flavours on its worst path, the stage
 # with the largest delay first, one step at a time, while hold through the cell stays

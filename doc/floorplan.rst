@@ -551,6 +551,11 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
      - ``flow/eco_vt.tcl``: threshold swaps on the routed wires, faster flavours on setup
        misses at SS and slower ones on hold misses at FF, each kept only where the other
        side holds; no wire changes
+   * - ``build/gyrolite_mba/eco_slew.odb`` (top only)
+     - ``eco_slew.odb``
+     - ``flow/eco_slew.tcl``: ``eco_trim``'s slew step once more, on ``eco_vt``'s exact
+       parasitics; only the nets of the cells that it adds or moves are routed again,
+       every other wire stays
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

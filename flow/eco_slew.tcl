@@ -174,7 +174,32 @@ foreach net [dict values $touched] {
     }
 }
 append_report repair.txt "$stage: [cells_changed $locations] cells added, resized or moved, [dict size $touched] nets routed again"
-detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router can stop at the start (DRT-1231) on a pin of a net that the round did not
+# touch, next to a cell that moved; that net loses its wires too, and the route starts
+# again (seen on the seventh pass, at a merge FIFO flop's SE pin).
+set rerouted {}
+for {set attempt 0} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 \
+        -verbose 1} message]
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error $message
+    }
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
+    set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+}
+if {[llength $rerouted] > 0} {
+    append_report repair.txt "$stage: [llength $rerouted] nets without pin access at the first try routed again: [join $rerouted {, }]"
+}
 set violations 0
 if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
     set channel [open $out_dir/reports/${stage}_drc.rpt]

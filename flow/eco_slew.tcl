@@ -178,6 +178,9 @@ append_report repair.txt "$stage: [cells_changed $locations] cells added, resize
 # touch, next to a cell that moved; that net loses its wires too, and the route starts
 # again (seen on the seventh pass, at a merge FIFO flop's SE pin).
 set rerouted {}
+foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
+    file delete $report
+}
 for {set attempt 0} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 \
@@ -192,10 +195,18 @@ for {set attempt 0} {1} {incr attempt} {
     }
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
     set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
     lappend rerouted [$net getName]
+    dict set touched [$net getName] $net
+    # The stopped route leaves wires of its own (shorts on M4 on the seventh pass when
+    # they were kept), so every touched net loses its wires again.
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
+        file delete $report
+    }
 }
 if {[llength $rerouted] > 0} {
     append_report repair.txt "$stage: [llength $rerouted] nets without pin access at the first try routed again: [join $rerouted {, }]"
@@ -207,6 +218,9 @@ if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
     close $channel
 }
 append_report route.txt "$stage detailed route: $violations violations"
+if {$violations > 0} {
+    error "$stage: the route left $violations violations"
+}
 write_db $out_dir/$stage.odb.tmp
 
 # TIMING

@@ -11,9 +11,7 @@ source flow/lib/slew.tcl
 # the parasitics of its own route, which are exact for every net. At the seventh
 # pass's sign-off three pins were left over the slew limit at SS (worst 0.410 ns, the
 # input of an eco_last repeater 129 um from the one that drives it, across a slice),
-# and every other check passed, with 1.8 ps of hold at FF. So only the nets that this
-# round changes, and those of cells that legalization moves, lose their wires and are
-# routed again; every other wire stays as routed.
+# and every other check passed, with 1.8 ps of hold at FF.
 set stage eco_slew
 set input $::env(SLEW_INPUT)
 read_db $out_dir/$input.odb
@@ -153,73 +151,22 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 global_connect
 
 # ROUTE
-# The nets of every cell that the round added, resized or moved lose their wires.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name]
-        && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-append_report repair.txt "$stage: [cells_changed $locations] cells added, resized or moved, [dict size $touched] nets routed again"
-# The router can stop at the start (DRT-1231) on a pin of a net that the round did not
-# touch, next to a cell that moved; that net loses its wires too, and the route starts
-# again (seen on the seventh pass, at a merge FIFO flop's SE pin).
-set rerouted {}
+# Routing only the changed nets (their wires destroyed, every other wire kept) stopped
+# twice on the seventh pass: once on a pin without access point next to a moved cell
+# (DRT-1231), and, with that net's wires destroyed too, with 343 violations that no
+# iteration removed, shorts of a new repeater's net on M4 against wires held in place.
+# So the round routes as eco_trim does: every signal wire from the guides, which are
+# unchanged for the nets that it left alone.
+append_report repair.txt "$stage: [cells_changed $locations] cells added, resized or moved"
 foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
     file delete $report
 }
-for {set attempt 0} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 \
-        -verbose 1} message]
-    set route_log [utl::redirectStringEnd]
-    puts -nonewline $route_log
-    if {!$failed} {
-        break
-    }
-    if {$attempt >= 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-        error $message
-    }
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name terminal
-    set net [[[$block findInst $inst_name] findITerm $terminal] getNet]
-    lappend rerouted [$net getName]
-    dict set touched [$net getName] $net
-    # The stopped route leaves wires of its own (shorts on M4 on the seventh pass when
-    # they were kept), so every touched net loses its wires again.
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
-        file delete $report
-    }
-}
-if {[llength $rerouted] > 0} {
-    append_report repair.txt "$stage: [llength $rerouted] nets without pin access at the first try routed again: [join $rerouted {, }]"
-}
-set violations 0
-if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
-    set channel [open $out_dir/reports/${stage}_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-append_report route.txt "$stage detailed route: $violations violations"
-if {$violations > 0} {
-    error "$stage: the route left $violations violations"
+route_from_guides $stage
+set channel [open $out_dir/reports/route.txt]
+set route_lines [split [string trim [read $channel]] \n]
+close $channel
+if {![regexp "^$stage detailed route: 0 violations" [lindex $route_lines end]]} {
+    error "$stage: [lindex $route_lines end]"
 }
 write_db $out_dir/$stage.odb.tmp
 

@@ -420,6 +420,36 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,623
      - 36,300
+   * - seventh pass, first eco_trim, sign-off (T8)
+     - gyrolite_mba
+     - sign-off
+     - +2.5
+     -
+     - -0.07
+     -
+     - 0
+     - 5,643
+     -
+   * - seventh pass, eco_trim, flow report
+     - gyrolite_mba
+     - routing
+     - +1.9
+     - 0
+     - +4.8
+     -
+     - 0
+     -
+     -
+   * - seventh pass, eco_vt, sign-off (T9)
+     - gyrolite_mba
+     - sign-off
+     - +4.3
+     -
+     - +1.8
+     -
+     - 0
+     - 5,722
+     -
 
 Records
 -------
@@ -443,3 +473,4 @@ Records
    fourth_full_pass
    fifth_full_pass
    sixth_full_pass
+   seventh_pass

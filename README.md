@@ -11,12 +11,11 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 ![Top level after routing in the sixth pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 The design is **not signed off**. The slice, rebuilt from an empty build folder, signs
-off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's sixth pass, at its
-locked outline, passes every sign-off check but `slack` and `electrical` [T7]. Its best
-figures are setup -26.4 ps at SS on 13 descriptor edge registers, hold -1.7 ps at FF in
-shift on 7 of them, and 39 pins over the slew limit [T7]. These misses stand in
-`signoff/pending` with that of the project's own flat timing check [K7]. Every other own
-check passes at both levels [K7, K6]. No release was made.
+off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's seventh pass, at its
+locked outline, meets every timing item of sign-off in every mode and corner (setup
++4.3 ps at SS, hold +1.8 ps at FF [T9]); its one sign-off miss is 3 pins over the slew
+limit at SS (worst 0.410 ns [T9]), which stands in `signoff/pending`. No release was made,
+and the release run (one `make signoff` from an empty build folder) has not been made.
 
 ## RTL freeze
 
@@ -35,6 +34,9 @@ figures.
 | Run | What ran | Commit |
 |---|---|---|
 | S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
+| T9 | `signoff run signoff/gyrolite_mba.toml --record` on the seventh pass's top, built again from `eco_close` with the last rounds `eco_close`, `eco_si`, `eco_last`, `eco_trim` and `eco_vt` (every timing item passes; `electrical` open, 3 slew pins; the verdict reads FAIL only because `signoff/pending` still listed the slack row) | `1e8e12f` |
+| K9 | Own level checks on the T9 databases (four-state, SLVT, hold cells, chains, channels, skew) | `1e8e12f` |
+| T8 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's `eco_last` database taken on by the first `eco_trim` and `eco_vt` | `2bb5ef4` |
 | T7 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's top, last rounds `eco_close`, `eco_si`, `eco_last` and `eco_vt` | `16c6bc9` |
 | T6 | The same on the sixth pass's top before `eco_vt` swapped 26 clock leaves (SIGNOFF FAIL, clock slew 60.02 ps at TT) | `f200e4b` |
 | K7 | `make -k VIEW_STAGE=final` own checks of the top on the T7 databases (skew, hold cells, SLVT, channels, shift and BIST simulations, flat timing and skew on sign-off's netlists and SPEF, shift IR of both levels) | `16c6bc9` |
@@ -50,29 +52,44 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T7] |
-| Flag latency | at most 14 cycles | 12 [S6] | 12 [T7] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S6] | -26.4 ps func, capture and bist (`tap_desc[370]` to its edge register, 13 endpoints); +176.5 ps shift [T7] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +0.01 ps func (FF); -1.7 ps shift (FF, `tap_desc[43]` to its edge register, 7 endpoints), +3.2 ps shift (SS) [T7] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T9] |
+| Flag latency | at most 14 cycles | 12 [S6] | 12 [T9] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S6] | +4.3 ps func, capture and bist (`tap_desc[184]` to its edge register); +173.6 ps shift [T9] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +1.8 ps func (FF, a slice's record output into a merge FIFO); +3.2 ps shift (FF), +6.7 ps shift (SS) [T9] |
 | Flat timing, every mode at SS and FF | passes | (at the top) | setup -5.1 ps func at SS, hold -4.8 ps func at FF; shift hold -12.3 ps at SS, -10.1 ps at FF [K7] |
-| SLVT share | at most 25% | 4.9% [K6] | 10.0% [K7] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.11 mV) at 657.9 mW [T7] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 47.7 ps, 48.0 ps on the top's own flops; 75.8 ps, 75.8 ps flat [K7]; sign-off's clock skew 48.2 ps, clock slew 58.4 ps at TT [T7] |
-| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.19% (3,941 cells) [K7] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K6] |
+| Slew at SS | 0.32 ns | passes [S6] | 3 pins over, worst 0.410 ns [T9] (39 pins [T7]) |
+| SLVT share | at most 25% | 4.9% [K6] | 9.4% [K9] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.14 mV) at 658.0 mW [T9] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops [K9]; FLATSKEW; clock slew 59.6 ps at TT [T9] |
+| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.29% (4,148 cells) [K9] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K9] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T7] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T9] |
 | Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K7] | 0.479% at 1.25 x 63.7 mW [K7] |
-| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T7] |
+| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T9] |
 | Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K7] |
 | BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K7] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T7] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T7] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T9] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T9] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
+
+### Closed in the seventh pass
+
+* Setup at SS from -26.4 ps [T7] to +4.3 ps [T9], and hold at FF in shift from -1.7 ps
+  to +3.2 ps, in every mode and corner: the new round `eco_trim` steps the delay cells
+  on each functional input port's path in size and threshold voltage until setup and
+  hold (func and shift, alone and as the flat check reads them) keep their margins.
+* Slew misses at SS from 39 pins [T7] to 3 [T9]. `eco_last` kept only the first
+  repeater of each chain, since `insert_buffer` renames the buffer it is given; both
+  rounds now find the new buffer as the driver of its load, and `eco_trim` places
+  repeaters along each net's global route, or along the channels where the route runs
+  over a slice (run record of the seventh pass).
+* Flat timing from func hold -4.8 ps and shift hold -12.3 ps [K7] to -2.4 ps and
+  -1.4 ps [K9] (still open, below).
 
 ### Closed in the sixth pass
 
@@ -114,25 +131,25 @@ records of the third and fourth full passes).
 
 ### Open
 
-* Setup at SS of -26.4 ps on 13 descriptor edge registers (`tap_desc` to
-  `edge_desc_q`), and hold of -1.7 ps at FF in shift on the D pins of 7 others [T7].
-  Each path carries the hold buffers and port delay cells, all SLVT, that hold at FF
-  needs, so at their present clock arrival the window between the south edge's 546 ps
-  input budget and hold does not close. `eco_si` repairs shift hold only on scan-only
-  pins and leaves these functional ones (run record of the sixth full pass).
-* Sign-off's `electrical`: 39 pins over the 0.32 ns slew limit at SS, worst 0.477 ns
-  [T7]. The repeaters that `eco_last` adds every 35 um are moved off the slices without
-  regard to the wire's path, and some nets' routed wires came out longer than the
-  estimate that picked them.
-* Flat timing [K7]: func setup -5.1 ps at SS and hold -4.8 ps at FF, shift hold
-  -12.3 ps at SS and -10.1 ps at FF.
+* Sign-off's `electrical` [T9]: 3 pins over the 0.32 ns slew limit at SS, worst 0.410 ns
+  at the input of an `eco_last` repeater 129 um from the one that drives it, across a
+  slice. `eco_slew`, a last round after `eco_vt` that repeats `eco_trim`'s slew step on
+  the routed database, is in the flow since commit `8c2b392` and has not been signed off:
+  routing only the nets that it changed stopped on pin access and then left 343 shorts,
+  so it routes every wire from the guides, as `eco_trim` does (run record of the seventh
+  pass).
+* Flat timing [K9]: hold -2.4 ps at FF in func (a slice's record output into a merge
+  FIFO, which sign-off of the top alone reads at +1.8 ps) and -1.4 ps at FF in shift
+  (merge FIFOs and one edge register). `eco_trim` repairs those paths to 8 ps in its
+  own session, which leaves 4 ps or so after sign-off's gap and the flat reading.
 * The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6, V7]
   (203.6 ps [V4]), not yet explained.
-* The mutant survivors at the top [T7] (run record of the third mutant pass); the March
+* The mutant survivors at the top [T9] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).
 * No release was made, since the top is not signed off. `make signoff RELEASE=1`
-  applies the release bars to each level with nothing in `signoff/pending`.
+  applies the release bars to each level with nothing in `signoff/pending`; the release
+  run from an empty build folder takes about five hours on this machine.
 
 ## Using the repository
 

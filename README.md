@@ -56,11 +56,11 @@ figures.
 | Flag latency | at most 14 cycles | 12 [S6] | 12 [T9] |
 | Setup at SS, worst mode | 0 | +11.4 ps [S6] | +4.3 ps func, capture and bist (`tap_desc[184]` to its edge register); +173.6 ps shift [T9] |
 | Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +1.8 ps func (FF, a slice's record output into a merge FIFO); +3.2 ps shift (FF), +6.7 ps shift (SS) [T9] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | setup -5.1 ps func at SS, hold -4.8 ps func at FF; shift hold -12.3 ps at SS, -10.1 ps at FF [K7] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | setup -1.0 ps func and bist at SS (`rpt_data[48]`), hold -2.4 ps func at FF; shift hold -1.4 ps at FF, +4.1 ps at SS [K9] |
 | Slew at SS | 0.32 ns | passes [S6] | 3 pins over, worst 0.410 ns [T9] (39 pins [T7]) |
 | SLVT share | at most 25% | 4.9% [K6] | 9.4% [K9] |
 | Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.14 mV) at 658.0 mW [T9] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops [K9]; FLATSKEW; clock slew 59.6 ps at TT [T9] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops; 78.1 ps, 78.1 ps flat [K9]; clock slew 59.6 ps at TT [T9] |
 | Hold buffers | under 8% of cell area | 1.37% [K6] | 7.29% (4,148 cells) [K9] |
 | Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K9] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
@@ -140,8 +140,10 @@ records of the third and fourth full passes).
   pass).
 * Flat timing [K9]: hold -2.4 ps at FF in func (a slice's record output into a merge
   FIFO, which sign-off of the top alone reads at +1.8 ps) and -1.4 ps at FF in shift
-  (merge FIFOs and one edge register). `eco_trim` repairs those paths to 8 ps in its
-  own session, which leaves 4 ps or so after sign-off's gap and the flat reading.
+  (merge FIFOs and one edge register), and setup -1.0 ps at SS in func and bist at the
+  output `rpt_data[48]`. `eco_trim` repairs the hold paths to 8 ps in its own session,
+  which sign-off's gap and the flat reading take up; the output's budget counts from
+  the flat reference, 37.8 ps earlier than the top's own at SS.
 * The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6, V7]
   (203.6 ps [V4]), not yet explained.
 * The mutant survivors at the top [T9] (run record of the third mutant pass); the March

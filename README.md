@@ -35,7 +35,7 @@ figures.
 |---|---|---|
 | S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
 | T9 | `signoff run signoff/gyrolite_mba.toml --record` on the seventh pass's top, built again from `eco_close` with the last rounds `eco_close`, `eco_si`, `eco_last`, `eco_trim` and `eco_vt` (every timing item passes; `electrical` open, 3 slew pins; the verdict reads FAIL only because `signoff/pending` still listed the slack row) | `1e8e12f` |
-| K9 | Own level checks on the T9 databases (four-state, SLVT, hold cells, chains, channels, skew) | `1e8e12f` |
+| K9 | Own level checks on the T9 databases (four-state, SLVT, hold cells, chains, channels, skew), and flat timing and skew on T9's netlists and SPEF with the slice's of S6 | `1e8e12f` |
 | T8 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's `eco_last` database taken on by the first `eco_trim` and `eco_vt` | `2bb5ef4` |
 | T7 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's top, last rounds `eco_close`, `eco_si`, `eco_last` and `eco_vt` | `16c6bc9` |
 | T6 | The same on the sixth pass's top before `eco_vt` swapped 26 clock leaves (SIGNOFF FAIL, clock slew 60.02 ps at TT) | `f200e4b` |

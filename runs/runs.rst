@@ -450,6 +450,16 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,722
      -
+   * - seventh pass, eco_slew, sign-off (T10)
+     - gyrolite_mba
+     - sign-off
+     - +0.8
+     -
+     - +2.5
+     -
+     - 0
+     -
+     -
 
 Records
 -------

@@ -208,3 +208,34 @@ flat reading and the two tools' gap (about 3 ps) take up on the merge's FIFOs; a
 margin of about 12 ps would be the next step. The west outputs' budgets count from the
 same reference, so flat, with the reference 37.8 ps earlier at SS, the output
 ``rpt_data[48]`` reads 23.8 ps tighter than alone.
+
+A last slew round (eco_slew)
+----------------------------
+
+``flow/eco_slew.tcl`` repeats ``eco_trim``'s slew step after ``eco_vt``, on its exact
+parasitics, with the procedures now shared in ``flow/lib/slew.tcl``. On the T9 database
+18 nets were over 90% of the limit, and took 45 repeaters, all along their global
+route. Routing only the nets of the 95 cells that it added or moved, every other wire
+kept, failed twice: the router stopped on a merge FIFO flop's SE pin without access
+point next to a moved cell (DRT-1231), and with that net's wires destroyed as well it
+ran to the end with 343 violations that no iteration removed, shorts of a new
+repeater's net on M4 against wires held in place. The round now routes every signal
+wire from the guides, as ``eco_trim`` does (commit ``8c2b392``, 14 threads): 0
+violations, setup +0.8 ps at SS and hold +4.5 ps at FF in the flow (+4.1 and +4.7 ps
+before), 1 pin over the slew limit.
+
+``signoff run signoff/gyrolite_mba.toml -j 14 --record`` at ``8c2b392`` (T10):
+
+.. code-block:: none
+
+    slack       PASS, 72 of 72: setup +0.8 ps at SS (tap_desc[356] to edge_desc_q[356]),
+                hold +2.5 ps at FF (a merge FIFO from a slice's record output), shift hold
+                +4.6 ps at SS and +2.8 ps at FF, shift setup +169.5 ps
+    electrical  OPEN: slew/func/SS 1 pin over, 0.328 ns at _27276_/A;
+                port_buffers: core_clk meets logic with no buffer or pad between
+
+The second ``electrical`` item, ``port_buffers``, failed in T7 and T8 as well (the clock
+mux at ``core_clk`` is an AO21 that the port drives directly). It stood under the
+``gyrolite_mba:electrical`` pending row without being named there; the row now names it.
+The full route of ``eco_slew`` cost 3.5 ps of setup at SS on the edge registers, against
+the 10 ps margin that ``eco_trim`` had set on them in its own session.

@@ -13,8 +13,10 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 The design is **not signed off**. The slice, rebuilt from an empty build folder, signs
 off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's seventh pass, at its
 locked outline, meets every timing item of sign-off in every mode and corner (setup
-+4.3 ps at SS, hold +1.8 ps at FF [T9]); its one sign-off miss is 3 pins over the slew
-limit at SS (worst 0.410 ns [T9]), which stands in `signoff/pending`. No release was made,
++0.8 ps at SS, hold +2.5 ps at FF [T10]). Its sign-off misses are in `electrical`: one
+pin over the slew limit at SS (0.328 ns against 0.32 ns), and `core_clk` entering the
+clock mux with no buffer between [T10]. Both stand in `signoff/pending`, with the
+project's own flat timing check [K9]. No release was made,
 and the release run (one `make signoff` from an empty build folder) has not been made.
 
 ## RTL freeze
@@ -34,6 +36,7 @@ figures.
 | Run | What ran | Commit |
 |---|---|---|
 | S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
+| T10 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN; every timing item passes, `electrical` open) on the T9 database taken on by the last round `eco_slew` | `8c2b392` |
 | T9 | `signoff run signoff/gyrolite_mba.toml --record` on the seventh pass's top, built again from `eco_close` with the last rounds `eco_close`, `eco_si`, `eco_last`, `eco_trim` and `eco_vt` (every timing item passes; `electrical` open, 3 slew pins; the verdict reads FAIL only because `signoff/pending` still listed the slack row) | `1e8e12f` |
 | K9 | Own level checks on the T9 databases (four-state, SLVT, hold cells, chains, channels, skew), and flat timing and skew on T9's netlists and SPEF with the slice's of S6 | `1e8e12f` |
 | T8 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's `eco_last` database taken on by the first `eco_trim` and `eco_vt` | `2bb5ef4` |
@@ -54,10 +57,10 @@ figures.
 |---|---|---|---|
 | Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T9] |
 | Flag latency | at most 14 cycles | 12 [S6] | 12 [T9] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S6] | +4.3 ps func, capture and bist (`tap_desc[184]` to its edge register); +173.6 ps shift [T9] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +1.8 ps func (FF, a slice's record output into a merge FIFO); +3.2 ps shift (FF), +6.7 ps shift (SS) [T9] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S6] | +0.8 ps func, capture and bist (`tap_desc[356]` to its edge register); +169.5 ps shift [T10] (+4.3 ps before `eco_slew` [T9]) |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +2.5 ps func (FF, a slice's record output into a merge FIFO); +2.8 ps shift (FF), +4.6 ps shift (SS) [T10] |
 | Flat timing, every mode at SS and FF | passes | (at the top) | setup -1.0 ps func and bist at SS (`rpt_data[48]`), hold -2.4 ps func at FF; shift hold -1.4 ps at FF, +4.1 ps at SS [K9] |
-| Slew at SS | 0.32 ns | passes [S6] | 3 pins over, worst 0.410 ns [T9] (39 pins [T7]) |
+| Slew at SS | 0.32 ns | passes [S6] | 1 pin over, 0.328 ns [T10] (3 pins [T9], 39 [T7]) |
 | SLVT share | at most 25% | 4.9% [K6] | 9.4% [K9] |
 | Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.14 mV) at 658.0 mW [T9] |
 | Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops; 78.1 ps, 78.1 ps flat [K9]; clock slew 59.6 ps at TT [T9] |
@@ -83,7 +86,7 @@ note.
   to +3.2 ps, in every mode and corner: the new round `eco_trim` steps the delay cells
   on each functional input port's path in size and threshold voltage until setup and
   hold (func and shift, alone and as the flat check reads them) keep their margins.
-* Slew misses at SS from 39 pins [T7] to 3 [T9]. `eco_last` kept only the first
+* Slew misses at SS from 39 pins [T7] to 3 [T9] and 1 [T10]. `eco_last` kept only the first
   repeater of each chain, since `insert_buffer` renames the buffer it is given; both
   rounds now find the new buffer as the driver of its load, and `eco_trim` places
   repeaters along each net's global route, or along the channels where the route runs
@@ -131,13 +134,13 @@ records of the third and fourth full passes).
 
 ### Open
 
-* Sign-off's `electrical` [T9]: 3 pins over the 0.32 ns slew limit at SS, worst 0.410 ns
-  at the input of an `eco_last` repeater 129 um from the one that drives it, across a
-  slice. `eco_slew`, a last round after `eco_vt` that repeats `eco_trim`'s slew step on
-  the routed database, is in the flow since commit `8c2b392` and has not been signed off:
-  routing only the nets that it changed stopped on pin access and then left 343 shorts,
-  so it routes every wire from the guides, as `eco_trim` does (run record of the seventh
-  pass).
+* Sign-off's `electrical` [T10]: one pin over the 0.32 ns slew limit at SS (0.328 ns at
+  `_27276_/A`, not yet examined), after `eco_slew`, a last round that repeats
+  `eco_trim`'s slew step and routes every wire again from the guides (3 pins before it
+  [T9]); and `port_buffers`: `core_clk` meets the clock mux, an AO21, with no buffer
+  between. That second item failed in T7 and T8 as well, and was not listed in the
+  pending row or here until this pass. `eco_slew` took setup at SS from +4.3 ps [T9]
+  to +0.8 ps [T10].
 * Flat timing [K9]: hold -2.4 ps at FF in func (a slice's record output into a merge
   FIFO, which sign-off of the top alone reads at +1.8 ps) and -1.4 ps at FF in shift
   (merge FIFOs and one edge register), and setup -1.0 ps at SS in func and bist at the

@@ -554,8 +554,8 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
    * - ``build/gyrolite_mba/eco_slew.odb`` (top only)
      - ``eco_slew.odb``
      - ``flow/eco_slew.tcl``: ``eco_trim``'s slew step once more, on ``eco_vt``'s exact
-       parasitics; only the nets of the cells that it adds or moves are routed again,
-       every other wire stays
+       parasitics, and every signal wire routed again from the guides (a route of the
+       changed nets alone stopped on pin access and then left shorts)
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

@@ -239,3 +239,14 @@ mux at ``core_clk`` is an AO21 that the port drives directly). It stood under th
 ``gyrolite_mba:electrical`` pending row without being named there; the row now names it.
 The full route of ``eco_slew`` cost 3.5 ps of setup at SS on the edge registers, against
 the 10 ps margin that ``eco_trim`` had set on them in its own session.
+
+The verdict was SIGNOFF OPEN, 28 passed, with only ``electrical`` open. The rest of T10:
+clocks pass (port skew 22.4 ps on ``core_clk`` at SS, clock slew 58.8 ps at TT), IR
+0.97% (6.14 mV at 658.0 mW), DRC on 231 of 1,152 windows, LVS and routing pass, mutants
+28 of 30 and control 19 of 20, coverage 99.2% of lines and 94.7% of branches, cell area
+5,734 um2. The picture ``runs/pictures/gyrolite_mba_final.png`` is of this database.
+
+Not run on the T10 database: the own flat checks, the shift and BIST simulations of the
+final netlist and the views' read-back (K9 and V7 are the last of each). Next: the
+merge FIFOs' hold from the slices (flat), a buffer between ``core_clk`` and its clock
+mux, the last slew pin, and then the release run from an empty build folder.

@@ -8,7 +8,7 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the sixth pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the seventh pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 The design is **not signed off**. The slice, rebuilt from an empty build folder, signs
 off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's seventh pass, at its
@@ -36,7 +36,7 @@ figures.
 | Run | What ran | Commit |
 |---|---|---|
 | S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
-| T10 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN; every timing item passes, `electrical` open) on the T9 database taken on by the last round `eco_slew` | `8c2b392` |
+| T10 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 28 passed; every timing item passes, `electrical` open) on the T9 database taken on by the last round `eco_slew` | `8c2b392` |
 | T9 | `signoff run signoff/gyrolite_mba.toml --record` on the seventh pass's top, built again from `eco_close` with the last rounds `eco_close`, `eco_si`, `eco_last`, `eco_trim` and `eco_vt` (every timing item passes; `electrical` open, 3 slew pins; the verdict reads FAIL only because `signoff/pending` still listed the slack row) | `1e8e12f` |
 | K9 | Own level checks on the T9 databases (four-state, SLVT, hold cells, chains, channels, skew), and flat timing and skew on T9's netlists and SPEF with the slice's of S6 | `1e8e12f` |
 | T8 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 27 passed) on the sixth pass's `eco_last` database taken on by the first `eco_trim` and `eco_vt` | `2bb5ef4` |
@@ -55,25 +55,25 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T9] |
-| Flag latency | at most 14 cycles | 12 [S6] | 12 [T9] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T10] |
+| Flag latency | at most 14 cycles | 12 [S6] | 12 [T10] |
 | Setup at SS, worst mode | 0 | +11.4 ps [S6] | +0.8 ps func, capture and bist (`tap_desc[356]` to its edge register); +169.5 ps shift [T10] (+4.3 ps before `eco_slew` [T9]) |
 | Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +2.5 ps func (FF, a slice's record output into a merge FIFO); +2.8 ps shift (FF), +4.6 ps shift (SS) [T10] |
 | Flat timing, every mode at SS and FF | passes | (at the top) | setup -1.0 ps func and bist at SS (`rpt_data[48]`), hold -2.4 ps func at FF; shift hold -1.4 ps at FF, +4.1 ps at SS [K9] |
 | Slew at SS | 0.32 ns | passes [S6] | 1 pin over, 0.328 ns [T10] (3 pins [T9], 39 [T7]) |
 | SLVT share | at most 25% | 4.9% [K6] | 9.4% [K9] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.14 mV) at 658.0 mW [T9] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops; 78.1 ps, 78.1 ps flat [K9]; clock slew 59.6 ps at TT [T9] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.14 mV) at 658.0 mW [T10] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops; 78.1 ps, 78.1 ps flat [K9]; clock slew 58.8 ps at TT [T10] |
 | Hold buffers | under 8% of cell area | 1.37% [K6] | 7.29% (4,148 cells) [K9] |
 | Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K9] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T9] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T10] |
 | Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K7] | 0.479% at 1.25 x 63.7 mW [K7] |
-| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T9] |
+| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T10] |
 | Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K7] |
 | BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K7] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T9] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T9] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T10] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T10] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
@@ -149,7 +149,7 @@ records of the third and fourth full passes).
   the flat reference, 37.8 ps earlier than the top's own at SS.
 * The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6, V7]
   (203.6 ps [V4]), not yet explained.
-* The mutant survivors at the top [T9] (run record of the third mutant pass); the March
+* The mutant survivors at the top [T10] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).
 * No release was made, since the top is not signed off. `make signoff RELEASE=1`

@@ -199,15 +199,15 @@ of S6, at ``1e8e12f``:
    * - Flat timing, shift at FF
      - hold -1.4 ps FAIL (merge FIFOs, one edge register)
    * - Flat timing, func and bist at SS
-     - setup -1.0 ps FAIL (the output ``rpt_data[48]``, +22.8 ps at sign-off of the top
-       alone); capture +6.0 ps, shift +114.0 ps, hold +15.4 / +4.1 ps PASS
+     - setup -1.0 ps FAIL (the output ``rpt_data[48]``; sign-off of the top alone read it
+       at +22.8 ps in T8 and +19.8 ps in T10, and T9's tables were not kept); capture +6.0 ps, shift +114.0 ps, hold +15.4 / +4.1 ps PASS
 
 Against K7, flat hold went from -4.8 to -2.4 ps in func and from -10.1 to -1.4 ps at FF
 in shift. The margin of ``eco_trim``'s hold step (8 ps in its own session) is what the
 flat reading and the two tools' gap (about 3 ps) take up on the merge's FIFOs; a
 margin of about 12 ps would be the next step. The west outputs' budgets count from the
 same reference, so flat, with the reference 37.8 ps earlier at SS, the output
-``rpt_data[48]`` reads 23.8 ps tighter than alone.
+``rpt_data[48]`` reads some 20 to 24 ps tighter than alone.
 
 A last slew round (eco_slew)
 ----------------------------

@@ -83,7 +83,7 @@ note.
 ### Closed in the seventh pass
 
 * Setup at SS from -26.4 ps [T7] to +4.3 ps [T9], and hold at FF in shift from -1.7 ps
-  to +3.2 ps, in every mode and corner: the new round `eco_trim` steps the delay cells
+  [T7] to +3.2 ps [T9]; every timing item passes in every mode and corner [T9, T10]: the new round `eco_trim` steps the delay cells
   on each functional input port's path in size and threshold voltage until setup and
   hold (func and shift, alone and as the flat check reads them) keep their margins.
 * Slew misses at SS from 39 pins [T7] to 3 [T9] and 1 [T10]. `eco_last` kept only the first
@@ -138,23 +138,25 @@ records of the third and fourth full passes).
   `_27276_/A`, not yet examined), after `eco_slew`, a last round that repeats
   `eco_trim`'s slew step and routes every wire again from the guides (3 pins before it
   [T9]); and `port_buffers`: `core_clk` meets the clock mux, an AO21, with no buffer
-  between. That second item failed in T7 and T8 as well, and was not listed in the
-  pending row or here until this pass. `eco_slew` took setup at SS from +4.3 ps [T9]
+  between. That second item failed in T7 and T8 as well [T7, T8], and was not listed in
+  the pending row or here until this pass. `eco_slew` took setup at SS from +4.3 ps [T9]
   to +0.8 ps [T10].
 * Flat timing [K9]: hold -2.4 ps at FF in func (a slice's record output into a merge
-  FIFO, which sign-off of the top alone reads at +1.8 ps) and -1.4 ps at FF in shift
+  FIFO, which sign-off of the top alone reads at +1.8 ps [T9]) and -1.4 ps at FF in shift
   (merge FIFOs and one edge register), and setup -1.0 ps at SS in func and bist at the
   output `rpt_data[48]`. `eco_trim` repairs the hold paths to 8 ps in its own session,
   which sign-off's gap and the flat reading take up; the output's budget counts from
-  the flat reference, 37.8 ps earlier than the top's own at SS.
+  the flat reference, 37.8 ps earlier than the top's own at SS (`eco_trim`'s report in
+  the build of T9, `1e8e12f`).
 * The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6, V7]
   (203.6 ps [V4]), not yet explained.
 * The mutant survivors at the top [T10] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).
 * No release was made, since the top is not signed off. `make signoff RELEASE=1`
-  applies the release bars to each level with nothing in `signoff/pending`; the release
-  run from an empty build folder takes about five hours on this machine.
+  applies the release bars to each level with nothing in `signoff/pending`. The release
+  run from an empty build folder is estimated at about five hours on this machine, from
+  the sixth pass's build and sign-off times (run record of the sixth full pass).
 
 ## Using the repository
 

@@ -546,16 +546,20 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
        steps along the global route's path of each net whose far load is over 90% of
        the slew limit, or along the nearest channels where that path runs over a slice;
        one detailed route
-   * - ``build/gyrolite_mba/eco_vt.odb`` (top only)
-     - ``eco_vt.odb``
-     - ``flow/eco_vt.tcl``: threshold swaps on the routed wires, faster flavours on setup
-       misses at SS and slower ones on hold misses at FF, each kept only where the other
-       side holds; no wire changes
    * - ``build/gyrolite_mba/eco_slew.odb`` (top only)
      - ``eco_slew.odb``
-     - ``flow/eco_slew.tcl``: ``eco_trim``'s slew step once more, on ``eco_vt``'s exact
-       parasitics, and every signal wire routed again from the guides (a route of the
+     - ``flow/eco_slew.tcl``, on ``eco_trim``'s exact parasitics: a BUFx16f at the
+       ``core_clk`` port ahead of the clock muxes; hold of the paths from the slices'
+       outputs taken from 8 to 14 ps at FF; ``eco_trim``'s slew step once more, at 80%
+       of the limit; and every signal wire routed again from the guides (a route of the
        changed nets alone stopped on pin access and then left shorts)
+   * - ``build/gyrolite_mba/eco_vt.odb`` (top only)
+     - ``eco_vt.odb``
+     - ``flow/eco_vt.tcl``: threshold swaps on the routed wires, with no wire changed,
+       so that its parasitics stay exact: SLVT clock leaves and drivers of nets near the
+       slew limit, faster flavours on setup misses at SS (the outputs to their flat
+       budget) and slower ones on hold misses at FF, each kept only where the other
+       side holds
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

@@ -6,12 +6,22 @@ source flow/lib/stage_reports.tcl
 source flow/lib/repair.tcl
 source flow/lib/close.tcl
 source flow/lib/slew.tcl
+source flow/lib/block_hold.tcl
 
-# The last round on the routed top, after eco_vt: eco_trim's slew step once more, on
-# the parasitics of its own route, which are exact for every net. At the seventh
-# pass's sign-off three pins were left over the slew limit at SS (worst 0.410 ns, the
-# input of an eco_last repeater 129 um from the one that drives it, across a slice),
-# and every other check passed, with 1.8 ps of hold at FF.
+# A routed round on the top after eco_trim, on its parasitics, which are exact for
+# every net; eco_vt follows, and changes no wire. Three steps, then one route:
+# - A buffer between the core_clk port and the clock muxes, which sign-off's
+#   electrical check asks for at each port that switches (core_clk met the muxes'
+#   AO21 and AND2 directly in the seventh pass's sign-off).
+# - Hold of the paths from the slices' outputs, taken from eco_trim's 8 ps to a
+#   larger margin: the flat timing check read those paths 10.4 ps worse at FF than
+#   eco_trim's session did (-1.9 ps flat into a merge FIFO against at least 8 ps there,
+#   seventh pass).
+# - eco_trim's slew step once more. At the seventh pass's sign-off three pins were
+#   left over the slew limit at SS (worst 0.410 ns, the input of an eco_last
+#   repeater 129 um from the one that drives it, across a slice), and after this
+#   round's route, with eco_vt run before it, one (0.328 ns on a 123 um wire under
+#   the 90% threshold before the route), so the threshold is lower here.
 set stage eco_slew
 set input $::env(SLEW_INPUT)
 read_db $out_dir/$input.odb
@@ -39,10 +49,47 @@ set locations [cell_snapshot]
 set_global_routing_layer_adjustment [join $routing_layers -] 0.25
 global_route -start_incremental
 
+# CORE CLOCK PORT BUFFER
+# core_clk enters on the south edge at the middle channel and runs 121 um up it to
+# the clock muxes beside the spine. A strong buffer at the port drives that wire, so
+# that the port sees one input pin; it delays every register behind the muxes
+# alike, slices and top, and the port budgets count from their mean arrival.
+set clock_port [$block findBTerm core_clk]
+set clock_port_net [$clock_port getNet]
+set clock_port_loads {}
+foreach iterm [$clock_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend clock_port_loads $iterm
+    }
+}
+set port_buffered [expr {[llength $clock_port_loads] == 1
+    && [string match BUF* [[[[lindex $clock_port_loads 0] getInst] getMaster] getName]]}]
+if {!$port_buffered} {
+    set port_box [$clock_port getBBox]
+    set core [$block getCoreArea]
+    set port_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+        [expr {([$core yMin] / double($dbu)) + 1.0}]]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$primary_vt -net core_clk -location $port_location \
+        -buffer_name core_clk_port_buffer -net_name core_clk_port
+    set port_buffer [[driver_of [[lindex $clock_port_loads 0] getNet]] getInst]
+    [[$port_buffer findITerm Y] getNet] setSigType CLOCK
+    $port_buffer setDoNotTouch 1
+    append_report repair.txt "$stage: [$port_buffer getName] ([[$port_buffer getMaster] getName]) between core_clk and [llength $clock_port_loads] loads"
+}
+
+# HOLD FROM THE SLICES' OUTPUTS
+# 14 ps here against 8 ps in eco_trim: the 9.9 ps or more read worse flat, and 4 ps
+# more. The hold cells stay under 7.9% of the cell area, against the 8% target.
+set block_hold_margin 14.0              ;# ps, fast corner
+set block_setup_reserve 30.0            ;# ps, slow corner
+append_report repair.txt "$stage: [repair_block_hold $block_hold_margin 0.078 0.079 $block_setup_reserve]"
+
 # SIGNAL SLEW
-# As in eco_trim: a net over 90% of the limit takes a larger driver where its path is
-# short, and otherwise repeaters along its global route or the channels.
-set slew_threshold [expr {0.9 * 320.0}] ;# ps
+# As in eco_trim: a net over the threshold takes a larger driver where its path is
+# short, and otherwise repeaters along its global route or the channels. The route
+# moved one wire's far load from under 288 ps to 328 ps on the seventh pass, so the
+# threshold is 80% of the limit here.
+set slew_threshold [expr {0.8 * 320.0}] ;# ps
 set repeater_spacing 60.0               ;# um of routed path
 
 set slew_nets {}

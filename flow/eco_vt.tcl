@@ -98,10 +98,14 @@ proc swap_vt {inst vt} {
 # The endpoint and the instances of each path under a slack, latest stage first for
 # each. Path ends are read out before any other query, since a timing update frees
 # them.
-proc collect_paths {side corner slack_max} {
+proc collect_paths {side corner slack_max {to {}}} {
     set paths {}
-    foreach path_end [find_timing_paths -path_delay $side -corner $corner -slack_max $slack_max \
-        -group_path_count 500 -endpoint_path_count 1] {
+    set options [list -path_delay $side -corner $corner -slack_max $slack_max \
+        -group_path_count 500 -endpoint_path_count 1]
+    if {[llength $to] > 0} {
+        lappend options -to $to
+    }
+    foreach path_end [find_timing_paths {*}$options] {
         set endpoint [get_property $path_end endpoint]
         set previous ""
         set delays {}
@@ -169,21 +173,42 @@ foreach net [$block getNets] {
 }
 append_report repair.txt "$stage: $swapped_drivers signal drivers made SLVT for slew"
 
+# OUTPUT PORTS
+# An output's budget counts from the registers' mean arrival, which the flat timing
+# check takes over the slices' registers as well: flat_offsets puts that mean 37.8
+# ps earlier at SS than the top's own (eco_trim's reading on the seventh pass), and
+# the check read rpt_data[48] 22.4 ps worse than sign-off of the top alone (-2.6
+# against +19.8 ps). Outputs take setup to the margin plus that offset here, with
+# eco_trim's flat_credit of 4 ps back, as it reads the inputs.
+set func_flat [flat_offsets core_clk]
+set output_setup_margin [expr {$vt_setup_margin - min(0.0, [dict get $func_flat slow]) - 4.0}]
+append_report repair.txt [format "%s: outputs taken to %.1f ps of setup at slow (flat offset %.1f ps)" \
+    $stage $output_setup_margin [dict get $func_flat slow]]
+
+proc setup_margin_of {endpoint} {
+    global vt_setup_margin output_setup_margin
+    if {[get_property $endpoint is_port]} {
+        return [expr {max($vt_setup_margin, $output_setup_margin)}]
+    }
+    return $vt_setup_margin
+}
+
 # SETUP
-# Each endpoint under the margin takes faster flavours on its worst path, the stage
+# Each endpoint under its margin takes faster flavours on its worst path, the stage
 # with the largest delay first, one step at a time, while hold through the cell stays
 # above the floor or no worse than before.
 set swaps 0
 set reverted 0
 for {set pass 0} {$pass < 6} {incr pass} {
-    set paths [collect_paths max slow $vt_setup_margin]
+    set paths [concat [collect_paths max slow $vt_setup_margin] \
+        [collect_paths max slow [expr {max($vt_setup_margin, $output_setup_margin)}] [all_outputs]]]
     if {[llength $paths] == 0} {
         break
     }
     set progress 0
     foreach {endpoint insts} $paths {
         foreach inst $insts {
-            if {[endpoint_slack $endpoint max] >= $vt_setup_margin} {
+            if {[endpoint_slack $endpoint max] >= [setup_margin_of $endpoint]} {
                 break
             }
             if {![swappable $inst]} {

@@ -20,7 +20,8 @@ gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_s
 # The top takes its last rounds on the routed database before the finish: the clock
 # round (eco_close), hold of the chains in shift (eco_si), slew, setup and hold in
 # func with one route for both (eco_last), the port paths' delay cells in both modes
-# and repeaters along the routed path of long wires (eco_trim), the core_clk port
+# and repeaters along the routed path of long wires (eco_trim), delay cells at the
+# scan inputs' sinks for hold in shift as flat timing reads it (eco_scan), the core_clk port
 # buffer, hold from the slices' outputs to a wider margin and the slew step once more,
 # with every wire routed again (eco_slew), and threshold swaps, which change no wire,
 # for setup, the flat budget of the outputs, slew and hold (eco_vt).
@@ -66,9 +67,11 @@ $(if $($(1)_LAST_ROUNDS),\
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_trim,eco_last,flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/lib/close.tcl,TRIM_INPUT=eco_last))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_slew,eco_trim,flow/eco_slew.tcl flow/lib/slew.tcl flow/lib/block_hold.tcl flow/lib/close.tcl,SLEW_INPUT=eco_trim))
+	$(call backend_stage,$(1),eco_scan,eco_trim,flow/eco_scan.tcl flow/lib/close.tcl,SCAN_INPUT=eco_trim))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_vt,eco_slew,flow/eco_vt.tcl flow/lib/close.tcl,VT_INPUT=eco_slew))
+	$(call backend_stage,$(1),eco_slew,eco_scan,flow/eco_slew.tcl flow/lib/slew.tcl flow/lib/block_hold.tcl flow/lib/close.tcl,SLEW_INPUT=eco_scan))
+$(if $($(1)_LAST_ROUNDS),\
+	$(call backend_stage,$(1),eco_vt,eco_slew,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,VT_INPUT=eco_slew))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS

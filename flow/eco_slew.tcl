@@ -8,8 +8,9 @@ source flow/lib/close.tcl
 source flow/lib/slew.tcl
 source flow/lib/block_hold.tcl
 
-# A routed round on the top after eco_trim, on its parasitics, which are exact for
-# every net; eco_vt follows, and changes no wire. Three steps, then one route:
+# A routed round on the top after eco_trim and eco_scan, on eco_trim's parasitics,
+# exact for every net but the scan inputs' that eco_scan split; eco_vt follows, and
+# changes no wire. Three steps, then one route:
 # - A buffer between the core_clk port and the clock muxes, which sign-off's
 #   electrical check asks for at each port that switches (core_clk met the muxes'
 #   AO21 and AND2 directly in the seventh pass's sign-off).
@@ -105,12 +106,25 @@ set detoured 0
 set left {}
 foreach net $slew_nets {
     set name [$net getName]
+    # An input port's net starts at its pin on the edge: on the eighth pass's first
+    # sign-off two scan inputs' wires ran 160 um from the north edge to their first
+    # buffer (0.380 ns at SS), and such a net takes repeaters along its path too.
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
-        lappend left "$name (port net)"
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+        if {$driver ne "NULL" || [llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} {
+            lappend left "$name (port net)"
+            continue
+        }
+        set pin_box [[lindex $bterms 0] getBBox]
+        set from [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    } elseif {$driver eq "NULL"} {
+        lappend left "$name (no driver)"
         continue
+    } else {
+        set from [iterm_centre $driver]
     }
-    set from [iterm_centre $driver]
     set loads {}
     set far_load NULL
     set far 0.0
@@ -131,6 +145,10 @@ foreach net $slew_nets {
         set points [list $from [iterm_centre $far_load]]
     }
     set length [path_length $points]
+    if {$length <= $repeater_spacing && $driver eq "NULL"} {
+        lappend left [format "%s (port net, %.0f um)" $name $length]
+        continue
+    }
     if {$length <= $repeater_spacing} {
         set inst [$driver getInst]
         while {[worst_load_slew $net] > $slew_threshold} {

@@ -21,8 +21,26 @@ read_constraints
 apply_dont_use
 set block [ord::get_db_block]
 read_spef $out_dir/$input.spef
+# The reference registers are chosen again on the extracted parasitics, and only
+# those choices are kept for flat_offsets below.
+array unset ::clock_arrival::chosen
 read_constraints
 report_stage_timing ${stage}_before
+
+# Hold in shift at the functional input ports' sinks, read in a session of its own.
+set trim_ports {tap_valid* tap_desc* cfg_valid cfg_data* rpt_ready}
+set shift_tsv $out_dir/reports/$stage.shift_hold.tsv
+exec env VT_DB=$out_dir/$input.odb VT_SPEF=$out_dir/$input.spef VT_SHIFT_TSV=$shift_tsv VT_PORTS=$trim_ports \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_vt_shift.tcl \
+    > $out_dir/logs/$stage.shift.log 2>@1
+set shift_hold {}
+set channel [open $shift_tsv]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] name slow fast
+    dict set shift_hold $name [dict create slow $slow fast $fast]
+}
+close $channel
+set shift_flat [dict get $shift_hold flat]
 
 # Setup is taken to a margin at the slow corner and hold kept above a floor at the
 # fast one, for every path through a swapped cell. The setup margin covers the gap
@@ -236,6 +254,89 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
 }
 append_report repair.txt "$stage: $swaps threshold swaps for setup, $reverted taken back for hold"
+
+# PORT SINKS, AS FLAT TIMING READS THEM
+# eco_trim sets each functional input's delay cells for hold in func and shift,
+# alone and flat, before the last route; that route moved them, and the flat check
+# read the descriptor edge registers at -0.3 ps at FF in func and -3.0 ps in shift
+# on the eighth pass's first build. Here each sink under port_flat_floor in any of
+# those four readings at either corner takes slower flavours on the delay cells and
+# buffers that drive only the next cell of its path, one step at a time, nearest the
+# pin first, while its setup at SS keeps the margin. The flat terms use the offsets as read, with no credit back.
+set port_flat_floor 3.0                 ;# ps
+set shift_offset {}
+set port_sinks {}
+foreach port [get_ports $trim_ports] {
+    foreach iterm [port_endpoints [get_full_name $port]] {
+        set pin [sta_pin $iterm]
+        set name [get_full_name $pin]
+        if {![dict exists $shift_hold $name]} {
+            error "$stage: no shift hold read for $name"
+        }
+        foreach corner {slow fast} {
+            dict set shift_offset $name $corner \
+                [expr {[corner_slack $pin min $corner] - [dict get $shift_hold $name $corner]}]
+        }
+        lappend port_sinks $pin
+    }
+}
+proc sink_flat_hold {pin} {
+    global shift_offset func_flat shift_flat
+    set name [get_full_name $pin]
+    set hold 1e9
+    foreach corner {slow fast} {
+        set func_hold [corner_slack $pin min $corner]
+        set shift_hold [expr {$func_hold - [dict get $shift_offset $name $corner]}]
+        set hold [expr {min($hold, $func_hold, $shift_hold, $func_hold + [dict get $func_flat $corner],
+            $shift_hold + [dict get $shift_flat $corner])}]
+    }
+    return $hold
+}
+set port_swaps 0
+set port_short {}
+foreach pin $port_sinks {
+    if {[sink_flat_hold $pin] >= $port_flat_floor} {
+        continue
+    }
+    set stepped 1
+    while {$stepped && [sink_flat_hold $pin] < $port_flat_floor} {
+        set stepped 0
+        foreach inst [chain_insts $pin] {
+            set loads 0
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads != 1} {
+                break
+            }
+            lassign [vt_of [[$inst getMaster] getName]] stem vt
+            set index [lsearch -exact $vt_order $vt]
+            if {$stem eq "" || $index <= 0} {
+                continue
+            }
+            set before [sink_flat_hold $pin]
+            swap_vt $inst [lindex $vt_order [expr {$index - 1}]]
+            if {[corner_slack $pin max slow] < $vt_setup_margin || [sink_flat_hold $pin] <= $before} {
+                swap_vt $inst $vt
+                continue
+            }
+            incr port_swaps
+            set stepped 1
+            break
+        }
+    }
+    if {[sink_flat_hold $pin] < $port_flat_floor} {
+        lappend port_short [format "%s %.1f ps flat, setup %.1f ps" [get_full_name $pin] [sink_flat_hold $pin] \
+            [corner_slack $pin max slow]]
+    }
+}
+append_report repair.txt [format "%s: shift flat offsets %.1f / %.1f ps; %d port sinks, %d slower swaps for flat hold, %d left under %.0f ps" \
+    $stage [dict get $shift_flat slow] [dict get $shift_flat fast] [llength $port_sinks] $port_swaps [llength $port_short] $port_flat_floor]
+foreach line $port_short {
+    append_report repair.txt "$stage: port sink $line"
+}
 
 # HOLD
 # Each endpoint under the floor at the fast corner takes slower flavours on its

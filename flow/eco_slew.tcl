@@ -93,13 +93,46 @@ append_report repair.txt "$stage: [repair_block_hold $block_hold_margin 0.078 0.
 set slew_threshold [expr {0.8 * 320.0}] ;# ps
 set repeater_spacing 60.0               ;# um of routed path
 
+# An input port's net has no driver to size and its slew rests on the route: on the
+# eighth pass two scan inputs' wires of about 160 um read under the threshold on
+# eco_trim's parasitics and 0.322 and 0.379 ns at SS after this round's route. Such a
+# net over port_net_reach from its pin to its farthest load takes repeaters whatever
+# its slew reads.
+set port_net_reach 100.0                ;# um, Manhattan
+proc long_port_net {net} {
+    global port_net_reach dbu
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT" || [driver_of $net] ne "NULL"} {
+        return 0
+    }
+    set box [[lindex $bterms 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [iterm_centre $iterm] lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $port_net_reach} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set slew_nets {}
+set long_port_nets 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [worst_load_slew $net] <= $slew_threshold} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
         continue
     }
-    lappend slew_nets $net
+    if {[worst_load_slew $net] > $slew_threshold} {
+        lappend slew_nets $net
+    } elseif {[long_port_net $net]} {
+        lappend slew_nets $net
+        incr long_port_nets
+    }
 }
+append_report repair.txt "$stage: $long_port_nets input port nets over $port_net_reach um under the slew threshold taken too"
 set resized 0
 set repeaters 0
 set detoured 0

@@ -546,13 +546,20 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
        steps along the global route's path of each net whose far load is over 90% of
        the slew limit, or along the nearest channels where that path runs over a slice;
        one detailed route
+   * - ``build/gyrolite_mba/eco_scan.odb`` (top only)
+     - ``eco_scan.odb``
+     - ``flow/eco_scan.tcl``: in shift, a delay cell ahead of each scan input's sink
+       whose hold, read as flat timing reads it, is under 6 ps at either corner; placed
+       and globally routed, not detailed-routed
    * - ``build/gyrolite_mba/eco_slew.odb`` (top only)
      - ``eco_slew.odb``
-     - ``flow/eco_slew.tcl``, on ``eco_trim``'s exact parasitics: a BUFx16f at the
-       ``core_clk`` port ahead of the clock muxes; hold of the paths from the slices'
-       outputs taken from 8 to 14 ps at FF; ``eco_trim``'s slew step once more, at 80%
-       of the limit; and every signal wire routed again from the guides (a route of the
-       changed nets alone stopped on pin access and then left shorts)
+     - ``flow/eco_slew.tcl``, on ``eco_trim``'s parasitics: a BUFx16f at the ``core_clk``
+       port ahead of the clock muxes; hold of the paths from the slices' outputs taken
+       from 8 to 14 ps at FF; ``eco_trim``'s port trim again, to 14 ps of setup at SS;
+       ``eco_trim``'s slew step once more, at 80% of the limit, with a buffer at the
+       first place off the slices on each input port net over 100 um; and every signal
+       wire routed again from the guides (a route of the changed nets alone stopped on
+       pin access and then left shorts)
    * - ``build/gyrolite_mba/eco_vt.odb`` (top only)
      - ``eco_vt.odb``
      - ``flow/eco_vt.tcl``: threshold swaps on the routed wires, with no wire changed,

@@ -69,7 +69,7 @@ $(if $($(1)_LAST_ROUNDS),\
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_scan,eco_trim,flow/eco_scan.tcl flow/lib/close.tcl,SCAN_INPUT=eco_trim))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_slew,eco_scan,flow/eco_slew.tcl flow/lib/slew.tcl flow/lib/block_hold.tcl flow/lib/close.tcl,SLEW_INPUT=eco_scan))
+	$(call backend_stage,$(1),eco_slew,eco_scan,flow/eco_slew.tcl flow/lib/slew.tcl flow/lib/block_hold.tcl flow/lib/port_trim.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,SLEW_INPUT=eco_scan))
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_vt,eco_slew,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,VT_INPUT=eco_slew))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))

@@ -35,6 +35,9 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 read_spef $out_dir/$input.spef
+# The reference registers are chosen again on the extracted parasitics, and only
+# those choices are kept for flat_offsets below.
+array unset ::clock_arrival::chosen
 read_constraints
 report_stage_timing ${stage}_before
 
@@ -84,6 +87,61 @@ if {!$port_buffered} {
 set block_hold_margin 14.0              ;# ps, fast corner
 set block_setup_reserve 30.0            ;# ps, slow corner
 append_report repair.txt "$stage: [repair_block_hold $block_hold_margin 0.078 0.079 $block_setup_reserve]"
+
+# PORT PATHS
+# eco_trim takes each functional input's path to 10 ps of setup at SS, and the route
+# of this round moved the descriptor edge registers by up to 11 ps (tap_desc[590]:
+# +1.2 ps after eco_vt on the eighth pass's first build, -0.9 ps on the second, all its
+# cells SLVT, so that eco_vt could not mend it). eco_trim's trim runs again here, to
+# setup faster only, with 14 ps of margin, while hold in func and shift, alone and as
+# flat timing reads it (no credit back), keeps 6 ps at both corners.
+source flow/lib/port_trim.tcl
+set trim_ports {tap_valid* tap_desc* cfg_valid cfg_data* rpt_ready}
+set shift_tsv $out_dir/reports/$stage.shift_hold.tsv
+exec env VT_DB=$out_dir/$input.odb VT_SPEF=$out_dir/$input.spef VT_SHIFT_TSV=$shift_tsv VT_PORTS=$trim_ports \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_vt_shift.tcl \
+    > $out_dir/logs/$stage.shift.log 2>@1
+set shift_hold {}
+set channel [open $shift_tsv]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] sink slow fast
+    dict set shift_hold $sink [dict create slow $slow fast $fast]
+}
+close $channel
+set shift_flat [dict get $shift_hold flat]
+set func_flat [flat_offsets core_clk]
+set flat_credit 0.0
+set trim_setup_margin 14.0              ;# ps, slow corner
+set trim_hold_floor 6.0                 ;# ps, fast and slow corners
+set delay_ladder {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set vt_order {SL L R}
+set shift_offset {}
+set trimmed 0
+set trim_short 0
+foreach port [get_ports $trim_ports] {
+    foreach iterm [port_endpoints [get_full_name $port]] {
+        set pin [sta_pin $iterm]
+        set sink [get_full_name $pin]
+        if {![dict exists $shift_hold $sink]} {
+            error "$stage: no shift hold read for $sink"
+        }
+        foreach corner {slow fast} {
+            dict set shift_offset $sink $corner \
+                [expr {[corner_slack $pin min $corner] - [dict get $shift_hold $sink $corner]}]
+        }
+        lassign [port_slacks $pin] setup hold
+        if {$setup < $trim_setup_margin && $hold > $trim_hold_floor} {
+            incr trimmed [trim_pin $pin faster]
+            lassign [port_slacks $pin] setup hold
+            if {$setup < $trim_setup_margin} {
+                incr trim_short
+            }
+        }
+    }
+}
+append_report repair.txt [format "%s: flat offsets %.1f / %.1f ps in func, %.1f / %.1f ps in shift; %d chain cells made faster, %d port sinks left under %.0f ps of setup" \
+    $stage [dict get $func_flat slow] [dict get $func_flat fast] [dict get $shift_flat slow] [dict get $shift_flat fast] \
+    $trimmed $trim_short $trim_setup_margin]
 
 # SIGNAL SLEW
 # As in eco_trim: a net over the threshold takes a larger driver where its path is
@@ -136,6 +194,7 @@ append_report repair.txt "$stage: $long_port_nets input port nets over $port_net
 set resized 0
 set repeaters 0
 set detoured 0
+set port_entries 0
 set left {}
 foreach net $slew_nets {
     set name [$net getName]
@@ -172,6 +231,35 @@ foreach net $slew_nets {
             set far $distance
             set far_load $iterm
         }
+    }
+    # An input port's pin may stand over a slice, where no cell can, and its route
+    # then runs far before a repeater: on the eighth pass scan_in[35]'s pin, over
+    # slice 1, drove a repeater 155 um away that fed the others back up the channel.
+    # The port's net takes one buffer first, at the first place off the slices along
+    # the channels from the pin; the net that it drives is then taken as any other.
+    if {$driver eq "NULL"} {
+        set detour [channel_path $from [iterm_centre $far_load]]
+        set detour_length [path_length $detour]
+        set entry {}
+        for {set step 0.0} {$step <= $detour_length} {set step [expr {$step + 1.0}]} {
+            set point [off_slice [path_point $detour $step]]
+            if {[llength $point] > 0 && [in_core $point]} {
+                set entry $point
+                break
+            }
+        }
+        if {[llength $entry] == 0} {
+            lappend left "$name (port net, no place off the slices)"
+            continue
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_vt -net $name -load_pins $loads \
+            -location $entry -buffer_name trim_repeater_$repeaters -net_name trim_net_$repeaters
+        incr repeaters
+        incr port_entries
+        set net [$far_load getNet]
+        set name [$net getName]
+        set driver [driver_of $net]
+        set from $entry
     }
     set points [guide_path $net $from [iterm_centre $far_load]]
     if {[llength $points] == 0} {
@@ -237,8 +325,8 @@ foreach net $slew_nets {
         lappend left [format "%s (%.0f um, %d of %d repeaters placed off the slices)" $name $length $placed $count]
     }
 }
-append_report repair.txt [format "%s: %d nets over %.0f ps, %d size steps and %d repeaters (%d nets by a channel), %d nets left" \
-    $stage [llength $slew_nets] $slew_threshold $resized $repeaters $detoured [llength $left]]
+append_report repair.txt [format "%s: %d nets over %.0f ps, %d size steps and %d repeaters (%d nets by a channel, %d at input ports' entries), %d nets left" \
+    $stage [llength $slew_nets] $slew_threshold $resized $repeaters $detoured $port_entries [llength $left]]
 foreach line $left {
     append_report repair.txt "$stage: slew on net $line"
 }

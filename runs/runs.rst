@@ -460,6 +460,36 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      -
      -
+   * - eighth pass, first build, sign-off (T11)
+     - gyrolite_mba
+     - sign-off
+     - +1.5
+     -
+     - +1.7
+     -
+     - 0
+     - 5,843
+     -
+   * - eighth pass, second build, eco_vt, flow report
+     - gyrolite_mba
+     - routing
+     - -0.9
+     - -2
+     - +3.1
+     -
+     - 0
+     -
+     -
+   * - eighth pass, second build, sign-off stopped after slack (T12)
+     - gyrolite_mba
+     - sign-off
+     - -0.7
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -484,3 +514,4 @@ Records
    fifth_full_pass
    sixth_full_pass
    seventh_pass
+   eighth_pass

@@ -1,0 +1,145 @@
+Eighth pass: the port buffer, the last slew pins and flat timing
+================================================================
+
+The seventh pass left the top with one sign-off item open (T10): ``electrical``, with
+one pin over the slew limit at SS and ``core_clk`` meeting its clock mux with no
+buffer between, and the project's flat timing check failing on hold at FF and on one
+output's setup at SS (K9). This pass changed only the top's last rounds, which run on
+the routed database from ``eco_trim`` on; the slice (S6) and every stage up to
+``eco_trim`` are unchanged. This record gives what was read, the rounds, and the runs.
+
+Runs: T11 and T12 are ``signoff run signoff/gyrolite_mba.toml --record`` at the commits
+named below; K11 and K12 are ``make check-flat-timing check-flat-skew`` on each one's
+sign-off netlists and SPEF, with the slice's of S6.
+
+What was read
+-------------
+
+**Port buffer.** ``core_clk`` enters on the south edge at the middle channel and ran
+121 um up it to an AO21 and an AND2 beside the spine, the clock muxes of the four
+stagger groups after synthesis. ``tck`` also meets logic (the TAP's clock mux, an
+AOI21) and passes sign-off's item, so the item reads ``core_clk`` alone.
+
+**Slew pin of T10.** ``_27276_/A`` (0.328 ns at SS) is the input of an inverter 123 um
+from the BUFx3 that drives it, a placement buffer. Before the last route its slew read
+under the 90% threshold of the slew step, and the route moved it over the limit.
+
+**Flat hold (K9 and K10).** K10 is the flat check on T10's netlists. Its func hold at FF
+(-1.9 ps) is a slice's record output into a merge FIFO entry through one AO21: the
+slice's flop is clocked at 267.4 ps and the FIFO's at 327.1 ps, so the path needs its
+delay; ``eco_trim`` had taken it to 8 ps in its own reading. Its shift hold at FF
+(-2.2 ps) is ``tap_desc[255]`` into its edge register, and its setup at SS (-2.6 ps) is
+``rpt_data[48]``, from the report reset synchronizer's last stage through the output
+gating (flat required time 950.0 ps, 22.4 ps tighter than sign-off of the top alone,
++19.8 ps in T10).
+
+The rounds
+----------
+
+The top's last rounds now run ``eco_trim``, ``eco_scan``, ``eco_slew``, ``eco_vt``, then
+the finish. ``eco_vt`` moved last, since it changes no wire, so its parasitics and its
+slack are those that sign-off reads.
+
+* ``eco_slew`` (``flow/eco_slew.tcl``): a BUFx16f at the ``core_clk`` port, 1 um inside
+  the core's south edge, ahead of the muxes; it delays every register behind them
+  alike. Hold of the paths from the slices' outputs taken from 8 to 14 ps at FF
+  (``flow/lib/block_hold.tcl``; 966 endpoints, 376 cells). The slew step at 80% of the
+  limit in place of 90%, and input port nets over 100 um from pin to farthest load
+  given repeaters whatever their slew reads before the route. Then every signal wire
+  routed again from the guides.
+* ``eco_scan`` (``flow/eco_scan.tcl``, new, before ``eco_slew``): in shift, each scan
+  input's sink whose hold, read as the flat check reads it, is under 6 ps at either
+  corner takes a delay cell ahead of its pin. The flat offset is the flat mean arrival
+  less the reference register's; groups 1 to 3 clock no register of the top's own, have
+  no reference register, and count from the ideal edge alone and flat alike. 32 of the
+  160 sinks are checked at this level (the slice's model checks no hold at its scan
+  inputs), and 5 took a cell.
+* ``eco_vt`` (``flow/eco_vt.tcl``): outputs taken to their flat budget (the setup margin
+  plus the flat offset at SS), and the functional input ports' sinks stepped to slower
+  flavours, one step at a time, until hold in func and shift, alone and flat, reaches
+  3 ps at both corners while setup at SS keeps 4 ps. Shift hold at those sinks is read
+  in a session of its own (``flow/eco_vt_shift.tcl``).
+
+A fault found on the way: the reference registers of the port budgets are chosen by
+the constraints each time they are read, and a session that reads them before and
+after its parasitics keeps both choices. ``flat_offsets`` took whichever the array gave
+first: in ``eco_vt`` the flat offset of ``core_clk`` read -39.1 ps at SS with both, and
+-27.9 ps with only the choice on the parasitics; for ``scan_clk_0`` -37.8 ps against
+-24.4 ps. ``eco_scan``, ``eco_vt`` and ``eco_vt_shift`` now keep only the second choice
+and stop where a clock has more than one. ``eco_trim`` and ``eco_trim_shift`` still read
+both (their offsets in the seventh pass, -37.8 / -17.1 ps and -23.6 / -9.0 ps, agree
+with the flat check's readings), and are unchanged here so that their stage is not
+built again.
+
+T11: first build (commit ``cda44cb``)
+-------------------------------------
+
+The port buffer and the hold and slew steps of ``eco_slew``, and the output budget of
+``eco_vt``. SIGNOFF OPEN, 28 passed, ``electrical`` open:
+
+* ``port_buffers`` passes.
+* Slew: 2 pins at SS, ``wire760/A`` 0.380 ns and ``wire750/A`` 0.322 ns, the first
+  buffers of ``scan_in[138]`` and ``scan_in[36]``, about 160 um and 155 um (Manhattan)
+  from their pins on the north edge and fed by the port alone. The slew step had passed over both, since
+  their slew on ``eco_trim``'s parasitics was under the threshold, and it left port
+  nets alone.
+* Setup +1.5 ps at SS (``tap_desc[590]`` into its edge register), hold +4.3 ps at FF in
+  func (a chain's SI), shift hold +1.7 ps at FF (``scan_in[20]`` into a chain head) and
+  +4.0 ps at SS. Clocks, IR (0.97% VDD, 6.11 mV at 658.3 mW), DRC, LVS and routing pass;
+  cell area 5,843 um2.
+
+K11: flat setup passes at SS in every mode (+10.9 ps; -2.6 ps in K10), and flat skew is
+77.4 ps on ``core_clk`` and on ``scan_clk_0``. Flat hold at FF in func reads -0.3 ps
+(``edge_desc_q[229]``; -1.9 ps in K10, where the FIFOs were worst), and in shift -3.5 ps
+at SS and -7.6 ps at FF, both at ``scan_in[20]``'s chain head, which sign-off of the top
+alone reads at +1.7 ps. These gave ``eco_scan``, the port sink step of ``eco_vt`` and the
+port nets of ``eco_slew``.
+
+T12: second build (commit ``5c6f88c``)
+--------------------------------------
+
+With ``eco_scan``, the port sink step of ``eco_vt`` and repeaters on input port nets
+over 100 um. ``eco_scan`` found 5 of the 32 checked scan input sinks under 6 ps flat
+and gave each a delay cell; ``eco_slew`` took 33 input port nets besides the 203 over
+the threshold; ``eco_vt`` made 321 slower swaps at the port sinks and left 26 under
+3 ps (worst -2.3 ps in its flat reading), held by setup. ``eco_vt``'s own reading ended
+at setup -0.9 ps at SS (``tap_desc[590]``, every cell of its path SLVT) and hold +3.1 ps
+at FF.
+
+The sign-off was stopped after its ``slack`` and ``electrical`` checks, since both
+had failed, to free the machine; it wrote no record. Every check that ran before the
+stop passed except those two:
+
+* ``slack``: setup -0.7 ps at SS in func, capture and bist, ``tap_desc[590]`` into its
+  edge register, 3 endpoints, 1.7 ps in all. The last route moved this port path by
+  about 2 ps against T11 and by about 11 ps against ``eco_trim``'s reading.
+* ``electrical``: one pin over the slew limit at SS, ``trim_repeater_18013124/A``
+  0.330 ns. ``scan_in[35]``'s pin stands over slice 1; the repeaters that the round
+  placed along the channels were chained from the loads back towards the port, and the
+  port drove the one 155 um away, at the spine, which fed the others back up the west
+  margin. ``port_buffers`` passes, as in T11.
+
+After T12
+---------
+
+Two changes to ``eco_slew`` are committed, and their build was started but not
+finished in this pass, so neither has a figure:
+
+* Each long input port net takes one buffer first, at the first place off the slices
+  along the channels from the pin, and the net that it drives is then repaired as any
+  other.
+* ``eco_trim``'s port trim (moved into ``flow/lib/port_trim.tcl`` for this round) runs
+  again before the route, to setup faster only, with 14 ps of margin at SS while hold
+  in func and shift, alone and flat with no credit back, keeps 6 ps.
+
+That build ran ``eco_slew`` up to its route before the pass ended: the port trim made
+20 chain cells faster and left 16 sinks under 14 ps of setup in its reading (flat
+offsets -28.3 / -12.8 ps in func and -24.4 / -9.5 ps in shift), and the slew step put a
+first buffer on 34 input port nets, with 436 repeaters in all (17 nets by a channel).
+
+Not run in this pass: the own level checks and the final-netlist shift and BIST
+simulations on a T11 or T12 database, views read-back (views were written from both
+databases), the flat checks on T12, and the pictures. The flow's hold cell count
+(``flow/lib/repair.tcl``) does not match pads named ``hold_N`` that stay BUFx2, while
+the project's check does (``checks/hold_buffer_area.tcl``); the flow's figure of 7.59%
+in T12's build can therefore read low by the area of such pads.

@@ -11,13 +11,16 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 ![Top level after routing in the seventh pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 The design is **not signed off**. The slice, rebuilt from an empty build folder, signs
-off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's seventh pass, at its
-locked outline, meets every timing item of sign-off in every mode and corner (setup
-+0.8 ps at SS, hold +2.5 ps at FF [T10]). Its sign-off misses are in `electrical`: one
-pin over the slew limit at SS (0.328 ns against 0.32 ns), and `core_clk` entering the
-clock mux with no buffer between [T10]. Both stand in `signoff/pending`, with the
-project's own flat timing check [K9]. No release was made,
-and the release run (one `make signoff` from an empty build folder) has not been made.
+off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's eighth pass, at its
+locked outline, closed sign-off's `port_buffers` item with a buffer at the `core_clk`
+port and the flat check's output setup and merge FIFO hold [T11, K11]. Its first build
+ended SIGNOFF OPEN with every timing item passing (setup +1.5 ps at SS, hold +1.7 ps at
+FF) and two slew pins on scan input nets [T11]; its second missed setup by 0.7 ps at SS
+on one descriptor edge register and kept one slew pin [T12]. The flow changes that
+answer both are committed and were not built to the end in this pass. The open items
+stand in `signoff/pending`, with the project's own flat timing check [K11]. No release
+was made, and the release run (one `make signoff` from an empty build folder) has not
+been made.
 
 ## RTL freeze
 
@@ -36,6 +39,10 @@ figures.
 | Run | What ran | Commit |
 |---|---|---|
 | S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
+| T12 | `signoff run signoff/gyrolite_mba.toml` on the eighth pass's second build (last rounds through `eco_scan` and `eco_vt`), stopped after `slack` (FAIL, setup -0.7 ps) and `electrical` (1 slew pin); no record written (run record of the eighth pass) | `5c6f88c` |
+| T11 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 28 passed, `electrical` open with 2 slew pins) on the eighth pass's first build: `core_clk` port buffer, hold from the slices to 14 ps, `eco_vt` last; its row is in runs/signoff.csv | `cda44cb` |
+| K11 | `make check-flat-timing check-flat-skew` on T11's netlists and SPEF with the slice's of S6 | `cda44cb` |
+| K10 | The same on T10's | `f95931a` |
 | T10 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 28 passed; every timing item passes, `electrical` open) on the T9 database taken on by the last round `eco_slew` | `8c2b392` |
 | T9 | `signoff run signoff/gyrolite_mba.toml --record` on the seventh pass's top, built again from `eco_close` with the last rounds `eco_close`, `eco_si`, `eco_last`, `eco_trim` and `eco_vt` (every timing item passes; `electrical` open, 3 slew pins; the verdict reads FAIL only because `signoff/pending` still listed the slack row) | `1e8e12f` |
 | K9 | Own level checks on the T9 databases (four-state, SLVT, hold cells, chains, channels, skew), and flat timing and skew on T9's netlists and SPEF with the slice's of S6 | `1e8e12f` |
@@ -57,23 +64,23 @@ figures.
 |---|---|---|---|
 | Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T10] |
 | Flag latency | at most 14 cycles | 12 [S6] | 12 [T10] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S6] | +0.8 ps func, capture and bist (`tap_desc[356]` to its edge register); +169.5 ps shift [T10] (+4.3 ps before `eco_slew` [T9]) |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +2.5 ps func (FF, a slice's record output into a merge FIFO); +2.8 ps shift (FF), +4.6 ps shift (SS) [T10] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | setup -1.0 ps func and bist at SS (`rpt_data[48]`), hold -2.4 ps func at FF; shift hold -1.4 ps at FF, +4.1 ps at SS [K9] |
-| Slew at SS | 0.32 ns | passes [S6] | 1 pin over, 0.328 ns [T10] (3 pins [T9], 39 [T7]) |
+| Setup at SS, worst mode | 0 | +11.4 ps [S6] | -0.7 ps func, capture and bist (`tap_desc[590]` to its edge register) [T12]; +1.5 ps [T11]; +0.8 ps [T10] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +4.3 ps func (FF), +1.7 ps shift (FF, `scan_in[20]` into a chain head), +4.0 ps shift (SS) [T11] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | setup +10.9 ps at SS in every mode; hold -0.3 ps func at FF (`edge_desc_q[229]`), shift hold -3.5 ps at SS and -7.6 ps at FF (`scan_in[20]` into its chain head) [K11]; setup -2.6 ps, hold -1.9 ps func [K10] |
+| Slew at SS | 0.32 ns | passes [S6] | 1 pin over, 0.330 ns [T12]; 2 pins, 0.380 ns [T11]; 1 pin, 0.328 ns [T10] |
 | SLVT share | at most 25% | 4.9% [K6] | 9.4% [K9] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.14 mV) at 658.0 mW [T10] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops; 78.1 ps, 78.1 ps flat [K9]; clock slew 58.8 ps at TT [T10] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.11 mV) at 658.3 mW [T11] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops [K9]; 77.4 ps, 77.4 ps flat [K11]; clock slew 57.7 ps at TT [T11] |
 | Hold buffers | under 8% of cell area | 1.37% [K6] | 7.29% (4,148 cells) [K9] |
 | Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K9] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
 | Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T10] |
 | Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K7] | 0.479% at 1.25 x 63.7 mW [K7] |
-| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T10] |
+| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T11] |
 | Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K7] |
 | BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K7] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T10] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T10] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T11] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T11] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
@@ -132,25 +139,40 @@ the top's grid and IR drop, the strip's balance with the spine and the descripto
 ports' delay cells, the shift paths and `tdo`, and the final-netlist simulations (run
 records of the third and fourth full passes).
 
+### Closed in the eighth pass
+
+* Sign-off's `port_buffers` item [T11, T12]: `eco_slew` puts a BUFx16f at the
+  `core_clk` port, ahead of the clock muxes, which delays every register behind them
+  alike.
+* Flat setup at SS from -2.6 ps [K10] to +10.9 ps [K11]: `eco_vt`, now the last round,
+  takes the outputs to their flat budget. Flat func hold at FF from -1.9 ps at the
+  merge FIFOs [K10] to -0.3 ps at an edge register [K11], after `eco_slew` repaired the
+  paths from the slices to 14 ps.
+* A fault in reading the flat offsets: a session that reads the constraints before and
+  after its parasitics kept two reference registers for each clock and used either.
+  The eighth pass's new rounds keep only the choice on the parasitics (run record of
+  the eighth pass).
+
 ### Open
 
-* Sign-off's `electrical` [T10]: one pin over the 0.32 ns slew limit at SS (0.328 ns at
-  `_27276_/A`, not yet examined), after `eco_slew`, a last round that repeats
-  `eco_trim`'s slew step and routes every wire again from the guides (3 pins before it
-  [T9]); and `port_buffers`: `core_clk` meets the clock mux, an AO21, with no buffer
-  between. That second item failed in T7 and T8 as well [T7, T8], and was not listed in
-  the pending row or here until this pass. `eco_slew` took setup at SS from +4.3 ps [T9]
-  to +0.8 ps [T10].
-* Flat timing [K9]: hold -2.4 ps at FF in func (a slice's record output into a merge
-  FIFO, which sign-off of the top alone reads at +1.8 ps [T9]) and -1.4 ps at FF in shift
-  (merge FIFOs and one edge register), and setup -1.0 ps at SS in func and bist at the
-  output `rpt_data[48]`. `eco_trim` repairs the hold paths to 8 ps in its own session,
-  which sign-off's gap and the flat reading take up; the output's budget counts from
-  the flat reference, 37.8 ps earlier than the top's own at SS (`eco_trim`'s report in
-  the build of T9, `1e8e12f`).
+* Sign-off's `slack` [T12]: setup -0.7 ps at SS at `tap_desc[590]`'s edge register,
+  whose path `eco_slew`'s route moved by about 11 ps from `eco_trim`'s reading with
+  every cell already SLVT (+1.5 ps in T11). `eco_slew` now trims the port paths to
+  14 ps before its route; committed, not yet built to the end.
+* Sign-off's `electrical` [T12]: one slew pin, 0.330 ns at the first repeater of
+  `scan_in[35]`, whose pin stands over slice 1 (T11: two such pins). `eco_slew` now
+  puts a buffer at the first place off the slices along the channels from each long
+  input port net; committed, not yet built to the end.
+* Flat timing [K11]: hold -0.3 ps at FF in func and -3.5 / -7.6 ps at SS / FF in shift
+  (`scan_in[20]` into its chain head, +1.7 ps at sign-off of the top alone). `eco_scan`
+  and `eco_vt`'s port sink step answer these, and were not read flat on a finished
+  build.
+* Not run on an eighth-pass database: own level checks, final-netlist shift and BIST
+  simulations, views read-back (K9, K7 and V7 are the last), pictures (the README's is
+  T10's database).
 * The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6, V7]
   (203.6 ps [V4]), not yet explained.
-* The mutant survivors at the top [T10] (run record of the third mutant pass); the March
+* The mutant survivors at the top [T11] (run record of the third mutant pass); the March
   test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
   check still passes with one via left under a pad (design review row D6).
 * No release was made, since the top is not signed off. `make signoff RELEASE=1`

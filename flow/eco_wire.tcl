@@ -1,0 +1,287 @@
+source flow/lib/load.tcl
+source flow/lib/reports.tcl
+source flow/lib/objects.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/stage_reports.tcl
+source flow/lib/repair.tcl
+source flow/lib/close.tcl
+source flow/lib/slew.tcl
+
+# A routed round on the top after eco_slew, before eco_vt: slew read on the wires as
+# routed. eco_slew chooses its repeaters on the parasitics of the round before and
+# then routes every signal wire again from the guides, and that route can move a
+# net's slew far from what the round read: on the eighth pass's third build the
+# wire from wire11155 to the output buffer of scan_out[33], 204 um across the
+# north-west corner with the same wire capacitance (31.0 and 31.7 fF), read 234 ps at
+# SS on eco_trim's parasitics and 344 ps after eco_slew's route (sign-off: 0.3438 ns
+# against the 0.32 ns limit, the only pin over). This round reads slew on the
+# extracted parasitics of eco_slew's route, takes each net whose worst load is over
+# the limit, and gives it a larger driver or else repeaters; every signal wire is then
+# routed again from the guides. eco_vt follows, and retimes on this round's
+# parasitics.
+set stage eco_wire
+set input $::env(WIRE_INPUT)
+read_db $out_dir/$input.odb
+read_timing_libraries {slow fast}
+set ::clock_tree_built 1
+set ::env(SDC_FILES) constraints/$level/func.sdc
+read_constraints
+apply_dont_use
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+read_spef $out_dir/$input.spef
+# The port budgets' reference registers are chosen again on the extracted
+# parasitics, as in eco_vt, so that the slack reported is the one that eco_vt reads.
+array unset ::clock_arrival::chosen
+read_constraints
+report_stage_timing ${stage}_before
+
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend slice_boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}]
+    }
+}
+
+# The limit itself, so that the round changes as little as it can. A first version
+# took every net over 90% (6 nets, 13 repeaters at 60 um): the changed nets' route
+# left 77 violations, and a route of every wire from the guides stopped improving at
+# 80, shorts of the new repeaters' nets in the south and west margins and a column
+# channel, where the slices leave 7 to 10 um. So the round takes only the nets over
+# the limit, tries a larger driver first, and otherwise places repeaters 100 um
+# apart, each at the emptiest place near its share of the path.
+set slew_threshold 320.0                ;# ps, slow corner
+set repeater_spacing 100.0              ;# um of routed path
+
+# Cell area in bins of 5 um, for the emptiest place near a repeater's share of the path.
+set bin 5.0
+array set bin_area {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {int([$box xMin] / $dbu / $bin)}],[expr {int([$box yMin] / $dbu / $bin)}]"
+    set area [expr {[$box getDX] * [$box getDY] / double($dbu) / $dbu}]
+    if {[info exists bin_area($key)]} {
+        set bin_area($key) [expr {$bin_area($key) + $area}]
+    } else {
+        set bin_area($key) $area
+    }
+}
+proc crowding {point} {
+    global bin bin_area
+    lassign $point x y
+    set bx [expr {int($x / $bin)}]
+    set by [expr {int($y / $bin)}]
+    set area 0.0
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            set key "[expr {$bx + $i}],[expr {$by + $j}]"
+            if {[info exists bin_area($key)]} {
+                set area [expr {$area + $bin_area($key)}]
+            }
+        }
+    }
+    return $area
+}
+proc emptiest_places {points count} {
+    set step [expr {[path_length $points] / ($count + 1)}]
+    set places {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set best {}
+        set best_area 1e9
+        for {set offset [expr {-$step / 4.0}]} {$offset <= $step / 4.0} {set offset [expr {$offset + 2.0}]} {
+            set point [off_slice [path_point $points [expr {$index * $step + $offset}]]]
+            if {[llength $point] == 0 || ![in_core $point]} {
+                continue
+            }
+            set area [crowding $point]
+            if {$area < $best_area} {
+                set best_area $area
+                set best $point
+            }
+        }
+        lappend places $best
+    }
+    return $places
+}
+
+set slew_nets {}
+set left {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    if {[worst_load_slew $net] > $slew_threshold} {
+        if {[llength [$net getBTerms]] > 0 || [driver_of $net] eq "NULL"} {
+            # A port's own wire: an output port's slew is its buffer's, and an input
+            # port's net has no driver here. Listed, not changed.
+            lappend left [format "%s (port net, %.0f ps)" [$net getName] [worst_load_slew $net]]
+        } else {
+            lappend slew_nets $net
+        }
+    }
+}
+
+set locations [cell_snapshot]
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+global_route -start_incremental
+
+set resized 0
+set repeaters 0
+set detoured 0
+foreach net $slew_nets {
+    set name [$net getName]
+    set before [worst_load_slew $net]
+    set driver [driver_of $net]
+    set from [iterm_centre $driver]
+    set loads {}
+    set far_load NULL
+    set far 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend loads [sta_pin $iterm]
+        lassign [iterm_centre $iterm] x y
+        set distance [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+        if {$distance >= $far} {
+            set far $distance
+            set far_load $iterm
+        }
+    }
+    set points [guide_path $net $from [iterm_centre $far_load]]
+    if {[llength $points] == 0} {
+        set points [list $from [iterm_centre $far_load]]
+    }
+    set length [path_length $points]
+    # A larger driver first: it changes two nets' pins and no route's topology. It is
+    # kept where it takes the worst load under 95% of the limit on these parasitics,
+    # and otherwise undone for repeaters. On the eighth pass two repeaters on
+    # net11153 left 13 shorts on M6 in the spine that no route removed, while a
+    # BUFx12f or BUFx16f in place of its BUFx3 read 297 or 294 ps against 355.
+    set inst [$driver getInst]
+    set original [[$inst getMaster] getName]
+    while {[worst_load_slew $net] > $slew_threshold * 0.9} {
+        set step_before [worst_load_slew $net]
+        set master [[$inst getMaster] getName]
+        if {![upsize $inst]} {
+            break
+        }
+        if {[worst_load_slew $net] >= $step_before} {
+            replace_cell [string map {\\ ""} [$inst getName]] $master
+            break
+        }
+        incr resized
+    }
+    if {[worst_load_slew $net] <= $slew_threshold * 0.95 || $length <= $repeater_spacing} {
+        append_report repair.txt [format "%s: %s (%.0f um of route) %.0f ps, driver %s to %s, %.0f ps" \
+            $stage $name $length $before $original [[$inst getMaster] getName] [worst_load_slew $net]]
+        if {[worst_load_slew $net] > $slew_threshold} {
+            lappend left [format "%s (%.0f um, %.0f ps after sizing)" $name $length [worst_load_slew $net]]
+        }
+        continue
+    }
+    if {[[$inst getMaster] getName] ne $original} {
+        replace_cell [string map {\\ ""} [$inst getName]] $original
+    }
+    # Repeater places along the route's path, or down the nearest channel where the
+    # path crosses a slice, as eco_slew places them but at the emptiest place within a
+    # quarter step; the one nearest the loads first.
+    set count [expr {int(ceil($length / $repeater_spacing)) - 1}]
+    set places [emptiest_places $points $count]
+    if {[llength [lsearch -all -exact $places {}]] > 0} {
+        set detour [channel_path $from [iterm_centre $far_load]]
+        set detour_places [emptiest_places $detour [expr {int(ceil([path_length $detour] / $repeater_spacing)) - 1}]]
+        if {[llength [lsearch -all -exact $detour_places {}]] == 0} {
+            set places $detour_places
+            set count [llength $places]
+            incr detoured
+        }
+    }
+    set placed 0
+    set anchor $far_load
+    foreach location [lreverse $places] {
+        if {[llength $location] == 0} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$primary_vt -net $name -load_pins $loads \
+            -location $location -buffer_name wire_repeater_$repeaters -net_name wire_net_$repeaters
+        set anchor [[[driver_of [$anchor getNet]] getInst] findITerm A]
+        set loads [list [sta_pin $anchor]]
+        incr repeaters
+        incr placed
+    }
+    append_report repair.txt [format "%s: %s (%.0f um of route) %.0f ps, %d of %d repeaters placed" \
+        $stage $name $length $before $placed $count]
+    if {$placed < $count} {
+        lappend left [format "%s (%.0f um, %d of %d repeaters placed off the slices)" $name $length $placed $count]
+    }
+}
+append_report repair.txt [format "%s: %d nets over %.0f ps, %d size steps and %d repeaters (%d nets by a channel), %d nets left" \
+    $stage [llength $slew_nets] $slew_threshold $resized $repeaters $detoured [llength $left]]
+foreach line $left {
+    append_report repair.txt "$stage: slew on net $line"
+}
+
+# PLACEMENT
+# Every cell that the round did not add or resize is locked while the new ones are
+# legalized, so that no other cell moves and the guides of the nets left alone stay.
+set changed_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $locations $inst_name]
+        || [lindex [dict get $locations $inst_name] 1] ne [[$inst getMaster] getName]} {
+        lappend changed_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+legalize {20 10}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$stage.rpt
+global_connect
+
+# ROUTE
+# Every signal wire from the guides, as eco_slew routes, which are unchanged for the
+# nets that the round left alone. Routing only the changed nets was tried on the
+# eighth pass and never came out clean: with 13 repeaters on 6 nets, 77 violations;
+# with net11153's driver made a BUFx16f in place, 11 to 47 shorts of that net at 4 um
+# steps along one track of M6 (under slice 1's edge) or M4 (with the driver moved
+# into the spine), after every net named in them had lost its wires too, four routes
+# each, and a pin without access point (DRT-1231) on a scan enable net at every
+# first route.
+foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
+    file delete $report
+}
+append_report repair.txt "$stage: [cells_changed $locations] cells added, resized or moved"
+route_from_guides $stage
+set channel [open $out_dir/reports/route.txt]
+set route_lines [split [string trim [read $channel]] \n]
+close $channel
+if {![regexp "^$stage detailed route: 0 violations" [lindex $route_lines end]]} {
+    error "$stage: [lindex $route_lines end]"
+}
+write_db $out_dir/$stage.odb.tmp
+
+# TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$stage.spef
+read_spef $out_dir/$stage.spef
+array unset ::clock_arrival::chosen
+read_constraints
+report_stage_timing $stage
+report_hold_buffers $stage
+utl::redirectStringBegin
+report_check_types -max_slew -violators -scenes slow
+set slew_log [utl::redirectStringEnd]
+append_report repair.txt "$stage: [regexp -all -line {VIOLATED} $slew_log] pins over the slew limit at slow after the route"
+file rename -force $out_dir/$stage.odb.tmp $out_dir/$stage.odb

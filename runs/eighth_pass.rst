@@ -143,3 +143,64 @@ databases), the flat checks on T12, and the pictures. The flow's hold cell count
 (``flow/lib/repair.tcl``) does not match pads named ``hold_N`` that stay BUFx2, while
 the project's check does (``checks/hold_buffer_area.tcl``); the flow's figure of 7.59%
 in T12's build can therefore read low by the area of such pads.
+
+T13: third build (commit ``be740ca``)
+-------------------------------------
+
+The build of the two ``eco_slew`` changes above, from ``eco_scan`` on, and
+``signoff run signoff/gyrolite_mba.toml --record`` on it (its row is in
+runs/signoff.csv). ``eco_slew`` made 20 chain cells faster and left 16 port sinks
+under 14 ps of setup, put 436 repeaters on 203 nets over 256 ps (34 at input ports'
+entries), and ended with setup -0.3 ps and hold +3.0 ps in its own reading and one
+pin over the slew limit at SS; ``eco_vt`` ended at setup -0.2 ps and hold +2.3 ps, with
+40 port sinks left under 3 ps of flat hold, held by setup.
+
+SIGNOFF FAIL, 27 passed, ``slack`` failed and ``electrical`` open:
+
+* ``slack`` fails only on its pending row: every timing item passes, and sign-off asks
+  for the row to go. Setup +0.1 ps at SS in func, capture and bist (``tap_desc[592]``
+  into its edge register, through two hold buffers and four port delay cells, every
+  one SLVT), +164.6 ps in shift; hold +3.7 ps at FF in every mode, +10.5 ps at SS in
+  func and +7.1 ps at SS in shift.
+* ``electrical``: one pin over the slew limit, ``output6282/A`` 0.3438 ns at SS and
+  0.3234 ns at TT, in every mode. It is the output buffer of ``scan_out[33]``, whose
+  pin stands over slice 1 on the north edge; the placer put its buffer in the west
+  margin, 51 um from the pin, and ``wire11155`` (BUFx3, in the spine) drives it over
+  203 um of route. On ``eco_trim``'s parasitics that wire read 234 ps at SS with a
+  wire capacitance of 31.0 fF; after ``eco_slew``'s route of every wire from the guides
+  it read 344 ps with 31.7 fF, so its resistance, not its length, moved, and the slew
+  step before the route could not see it.
+* Every other item passes: clocks (clock slew 59.3 ps at TT against 60, port skew
+  25.5 ps at SS against 42), IR (VDD 0.97%, 6.10 mV; VSS 5.80 mV, at 658.3 mW), DRC on
+  231 windows, LVS, routing, SDC, coverage (lines 99.2%, branches 94.7%) and mutants;
+  cell area 5,864.9 um2.
+
+After T13: the round ``eco_wire``
+---------------------------------
+
+A new round between ``eco_slew`` and ``eco_vt`` (``flow/eco_wire.tcl``) reads slew on
+the extracted parasitics of ``eco_slew``'s route and takes each net over the limit at
+SS. Its versions, each built from ``eco_slew``'s database of T13:
+
+* Every net over 90% of the limit (6 nets, 13 repeaters 60 um apart), and only the
+  changed nets routed again: the router stopped on a pin without access point
+  (DRT-1231, the scan enable pin of a merge FIFO entry, a net the round had not
+  touched), and with that net's wires removed too it ended with 77 violations. A route
+  of every wire from the guides then stayed at 80 violations from its tenth to its
+  twentieth iteration, and was stopped: shorts of the new repeaters' nets in the south
+  and west margins and in the column channel between slices 2 and 4, where the slices
+  leave 7 to 10 um.
+* Only the nets over the limit (``net11153``), two repeaters 100 um apart at the
+  emptiest place near their shares of the path, the changed nets routed alone: 13
+  shorts on M6 along slice 1's lower edge, the same after both nets in them were routed
+  again.
+* A larger driver in place of repeaters: ``wire11155`` as BUFx16f reads 296 ps on the
+  same parasitics (BUFx12f 297 ps, against 355 ps in this round's reading and 343.8 ps
+  at sign-off). Routed alone, ``net11153`` left 16 shorts on M6 at 4 um steps under
+  slice 1, unchanged after the seven nets named in them had lost their wires too (four
+  routes). With the driver moved 8 um into the spine, 59 violations, 47 of them on
+  ``net11153`` at 4 um steps along M4.
+
+The committed round keeps the larger driver and routes every signal wire from the
+guides, as ``eco_slew`` does. Routing the changed nets alone never came out clean on
+this database.

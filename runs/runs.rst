@@ -490,6 +490,46 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      -
      -
      -
+   * - eighth pass, third build, eco_vt, flow report
+     - gyrolite_mba
+     - routing
+     - -0.2
+     - -0
+     - +2.3
+     -
+     - 0
+     -
+     -
+   * - eighth pass, third build, sign-off (T13)
+     - gyrolite_mba
+     - sign-off
+     - +0.1
+     -
+     - +3.7
+     -
+     - 0
+     - 5,865
+     -
+   * - eighth pass, eco_wire on the third build, flow report
+     - gyrolite_mba
+     - routing
+     - -1.2
+     - -1
+     - +3.1
+     -
+     - 0
+     -
+     -
+   * - eighth pass, eco_wire build, eco_vt, flow report
+     - gyrolite_mba
+     - routing
+     - +0.6
+     - 0
+     - +3.1
+     -
+     - 0
+     -
+     -
 
 Records
 -------

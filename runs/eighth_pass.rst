@@ -8,9 +8,13 @@ output's setup at SS (K9). This pass changed only the top's last rounds, which r
 the routed database from ``eco_trim`` on; the slice (S6) and every stage up to
 ``eco_trim`` are unchanged. This record gives what was read, the rounds, and the runs.
 
-Runs: T11 and T12 are ``signoff run signoff/gyrolite_mba.toml --record`` at the commits
-named below; K11 and K12 are ``make check-flat-timing check-flat-skew`` on each one's
-sign-off netlists and SPEF, with the slice's of S6.
+Runs: T11, T13 and T14 are ``signoff run signoff/gyrolite_mba.toml --record`` at the
+commits named below, and T12 the same without a record; K11 is ``make
+check-flat-timing check-flat-skew`` on T11's sign-off netlists and SPEF with the
+slice's of S6, and K14 the project's own checks on the T14 databases with the flat
+checks on T14's and S7's sign-off outputs. S7 is ``signoff run
+signoff/port_slice.toml`` on the slice's unchanged databases, and V14 the views of the
+T14 database read back.
 
 What was read
 -------------
@@ -204,3 +208,59 @@ SS. Its versions, each built from ``eco_slew``'s database of T13:
 The committed round keeps the larger driver and routes every signal wire from the
 guides, as ``eco_slew`` does. Routing the changed nets alone never came out clean on
 this database.
+
+T14: the build with ``eco_wire`` (flow ``09a06ea``)
+---------------------------------------------------
+
+``eco_wire`` on ``eco_slew``'s database of T13: ``net11153`` (203 um of route, 355 ps in
+the round's reading) took ``wire11155`` from BUFx3 to BUFx16f (296 ps on the same
+parasitics), and every signal wire was routed again from the guides, with 0 violations
+after the route and 0 pins over the slew limit at SS; setup -1.2 ps and hold +3.1 ps in
+its reading. ``eco_vt`` then made 29 clock leaves and 2 signal drivers SLVT for slew and
+7 swaps for setup, took the outputs to 26.9 ps of setup at SS, made 508 slower swaps at
+the port sinks for flat hold and left 39 under 3 ps, and ended at setup +0.6 ps and
+hold +3.1 ps. Before its sign-off the top's ``slack`` and ``electrical`` rows left
+``signoff/pending`` (commit ``ee76285``).
+
+SIGNOFF PASS, 29 checks, not applicable: frozen, antenna, rebuilt, faults, record:
+
+* Setup +0.8 ps at SS in func, capture and bist (``tap_desc[592]`` into its edge
+  register), +177.1 ps in shift; +116.6 ps at FF. Hold +4.5 ps at FF in every mode (a
+  chain's scan input), +15.2 ps at SS in func and +7.1 ps in shift.
+* Slew: no pin over, worst 0.3024 ns at SS. Clock slew 59.9 ps at TT against 60, port
+  skew 20.8 ps at SS on ``core_clk`` against 42.
+* IR: VDD 0.97% (6.10 mV), VSS 0.92% (5.79 mV) at 658.3 mW.
+* DRC on 231 of 1,152 windows, LVS, routing, SDC, constrained, exceptions pass; cell
+  area 5,865.1 um2, 26,446 cells buffers and ties aside; mutants 28 of 30 and 19 of 20;
+  coverage 99.2% of lines and 94.7% of branches.
+
+S7: the slice's sign-off again, for the flat checks' inputs (its sign-off folder of S6
+held no layout or SPEF any more): SIGNOFF PASS, 29 checks, every figure equal to the
+record row.
+
+K14, own checks on the T14 databases:
+
+* Four-state netlist: 0 unknown values in 351 samples. SLVT 8.3% (3,124 of 37,652
+  cells). Hold cells 7.58% of cell area (4,529 cells, 444.8 of 5,865.1 um2). Chains:
+  232 flops in the longest of 160, 35,093 flops on chains. Channels: 9.94 um the
+  widest. Skew on the top's own flops 47.2 ps on ``core_clk`` and 51.2 ps on
+  ``scan_clk_0``.
+* Shift simulation of the final netlists: 0 of 49,388 bits wrong in 160 chains.
+  BIST simulation: no failing macro from random and from all-ones contents.
+* Shift-mode IR drop on the final grid, full chains of random data at 1.25 times: top
+  0.475% at 63.8 mW, slice 0.062% at 6.3 mW.
+* Flat skew 77.3 ps on ``core_clk`` and on ``scan_clk_0``. Flat timing passes at SS in
+  every mode (setup +11.4 ps, hold +15.2 ps; shift +119.2 / +7.1 ps). At FF one
+  endpoint misses hold: ``cfg_data[12]`` into ``time_value[12]``, -0.24 ps in func,
+  capture and bist and -2.07 ps in shift (+129.4 ps of setup). ``eco_vt`` read that
+  sink at -2.3 ps flat in shift and could not step it: its hold buffers and OA21 are
+  RVT already, and the port's input buffer is not among the cells it swaps. A delay
+  cell needs a routed round.
+
+V14: the views of the T14 database read back at each corner; the block's model places
+and times 17 port groups and clocks, and its largest difference from the routed layout
+is ``rpt_last`` against ``core_clk``, +203.1 ps at SS, +153.4 ps at TT and +124.8 ps at
+FF.
+
+Not run on the T14 databases: the slice's own level checks (its databases are those of
+K6) and the release run.

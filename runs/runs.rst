@@ -530,6 +530,16 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      -
      -
+   * - eighth pass, eco_wire build, sign-off (T14)
+     - gyrolite_mba
+     - sign-off
+     - +0.8
+     -
+     - +4.5
+     -
+     - 0
+     - 5,865
+     - 26,446
 
 Records
 -------

@@ -8,19 +8,19 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the seventh pass, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the eighth pass (T14), cells by unit](runs/pictures/gyrolite_mba_final.png)
 
-The design is **not signed off**. The slice, rebuilt from an empty build folder, signs
-off at its locked outline (SIGNOFF PASS, 29 checks [S6]). The top's eighth pass, at its
-locked outline, closed sign-off's `port_buffers` item with a buffer at the `core_clk`
-port and the flat check's output setup and merge FIFO hold [T11, K11]. Its first build
-ended SIGNOFF OPEN with every timing item passing (setup +1.5 ps at SS, hold +1.7 ps at
-FF) and two slew pins on scan input nets [T11]; its second missed setup by 0.7 ps at SS
-on one descriptor edge register and kept one slew pin [T12]. The flow changes that
-answer both are committed and were not built to the end in this pass. The open items
-stand in `signoff/pending`, with the project's own flat timing check [K11]. No release
-was made, and the release run (one `make signoff` from an empty build folder) has not
-been made.
+Both levels sign off at their locked outlines in sign-off's own runs: the slice
+(SIGNOFF PASS, 29 checks [S6], again in this pass [S7]) and the top (SIGNOFF PASS, 29
+checks [T14]), with setup +0.8 ps at SS and hold +4.5 ps at FF, every mode. The top's
+last open sign-off item, one pin over the slew limit [T13], closed with the new round
+`eco_wire`. The project's own checks on the final databases [K14; the slice's level
+checks K6, on the same slice databases] pass but one: flat timing misses hold at FF by
+0.24 ps in func and 2.07 ps in shift at one endpoint, `cfg_data[12]` into
+`time_value[12]`; it stands in `signoff/pending`. The release run, one `make signoff
+RELEASE=1` from an empty build folder, has not been made: it takes about five hours on
+this machine, and its build, started in this pass, did not finish, so there is no
+release yet.
 
 ## RTL freeze
 
@@ -38,6 +38,11 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T14 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with the new round `eco_wire` after `eco_slew`; its row is in runs/signoff.csv (run record of the eighth pass) | flow of `09a06ea`, sign-off at `ee76285` |
+| S7 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks, its figures compared with the record row of S5) on the slice's databases of S6, for the flat checks' inputs | `ee76285` |
+| V14 | `make views-read-gyrolite_mba-*` on the views written from the T14 database | `5307dc1` |
+| K14 | Own checks on the T14 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-*` of both levels, and `check-flat-timing` and `check-flat-skew` on T14's and S7's sign-off netlists and SPEF | `5307dc1` |
+| T13 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: every timing item passes and `slack` asks for its pending row to go; `electrical` open with 1 slew pin) on the eighth pass's third build | `be740ca` |
 | S6 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks), on the slice rebuilt from an empty build folder in the sixth pass; figures equal to S5 (run record of the sixth full pass) | flow and configuration of `bcfcd49` |
 | T12 | `signoff run signoff/gyrolite_mba.toml` on the eighth pass's second build (last rounds through `eco_scan` and `eco_vt`), stopped after `slack` (FAIL, setup -0.7 ps) and `electrical` (1 slew pin); no record written (run record of the eighth pass) | `5c6f88c` |
 | T11 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF OPEN, 28 passed, `electrical` open with 2 slew pins) on the eighth pass's first build: `core_clk` port buffer, hold from the slices to 14 ps, `eco_vt` last; its row is in runs/signoff.csv | `cda44cb` |
@@ -62,25 +67,25 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S6] | 595.24 Mpps [T10] |
-| Flag latency | at most 14 cycles | 12 [S6] | 12 [T10] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S6] | -0.7 ps func, capture and bist (`tap_desc[590]` to its edge register) [T12]; +1.5 ps [T11]; +0.8 ps [T10] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S6] | +4.3 ps func (FF), +1.7 ps shift (FF, `scan_in[20]` into a chain head), +4.0 ps shift (SS) [T11] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | setup +10.9 ps at SS in every mode; hold -0.3 ps func at FF (`edge_desc_q[229]`), shift hold -3.5 ps at SS and -7.6 ps at FF (`scan_in[20]` into its chain head) [K11]; setup -2.6 ps, hold -1.9 ps func [K10] |
-| Slew at SS | 0.32 ns | passes [S6] | 1 pin over, 0.330 ns [T12]; 2 pins, 0.380 ns [T11]; 1 pin, 0.328 ns [T10] |
-| SLVT share | at most 25% | 4.9% [K6] | 9.4% [K9] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% (6.11 mV) at 658.3 mW [T11] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 51.2 ps, 51.8 ps on the top's own flops [K9]; 77.4 ps, 77.4 ps flat [K11]; clock slew 57.7 ps at TT [T11] |
-| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.29% (4,148 cells) [K9] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block [K9] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T14] |
+| Flag latency | at most 14 cycles | 12 [S7] | 12 [T14] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +0.8 ps func, capture and bist (`tap_desc[592]` into its edge register), +177.1 ps shift [T14]; +0.1 ps [T13] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.5 ps at FF in every mode (a chain's scan input), +15.2 ps func and +7.1 ps shift at SS [T14] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS (setup +11.4 ps, hold +15.2 ps func, +7.1 ps shift); at FF hold -0.24 ps func, capture and bist, -2.07 ps shift, one endpoint (`cfg_data[12]` into `time_value[12]`), setup +129.4 ps [K14]; setup +10.9 ps at SS, hold -0.3 ps func and -7.6 ps shift at FF [K11] |
+| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.302 ns [T14]; 1 pin over, 0.344 ns [T13] |
+| SLVT share | at most 25% | 4.9% [K6] | 8.3% [K14] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T14] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 47.2 ps, 51.2 ps on the top's own flops [K14]; 77.3 ps, 77.3 ps flat [K14]; clock slew 59.9 ps at TT (limit 60) [T14] |
+| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.58% (4,529 cells, 444.8 of 5,865.1 um2) [K14] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K14] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T10] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K7] | 0.479% at 1.25 x 63.7 mW [K7] |
-| DRC, LVS, routing | clean | pass [S6] | pass, DRC on 231 of 1,152 windows [T11] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K7] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K7] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T11] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T11] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T14] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.475% at 1.25 x 63.8 mW [K14] |
+| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T14] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K14] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K14] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T14] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T14] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
@@ -141,13 +146,20 @@ records of the third and fourth full passes).
 
 ### Closed in the eighth pass
 
-* Sign-off's `port_buffers` item [T11, T12]: `eco_slew` puts a BUFx16f at the
-  `core_clk` port, ahead of the clock muxes, which delays every register behind them
-  alike.
-* Flat setup at SS from -2.6 ps [K10] to +10.9 ps [K11]: `eco_vt`, now the last round,
-  takes the outputs to their flat budget. Flat func hold at FF from -1.9 ps at the
-  merge FIFOs [K10] to -0.3 ps at an edge register [K11], after `eco_slew` repaired the
-  paths from the slices to 14 ps.
+* Sign-off of the top: SIGNOFF PASS, 29 checks [T14]. Sign-off's `port_buffers` item
+  [T11]: `eco_slew` puts a BUFx16f at the `core_clk` port, ahead of the clock muxes.
+  Setup at SS from -0.7 ps [T12] to +0.1 ps [T13] and +0.8 ps [T14], after `eco_slew`
+  trims the port paths to 14 ps of setup before its route. Slew at SS from 2 pins [T11]
+  and 1 [T12, T13] to none [T14]: input port nets over 100 um take a first buffer off the
+  slices, and the new round `eco_wire` reads slew on `eco_slew`'s routed wires and gives
+  the one net over the limit (0.344 ns at sign-off) a BUFx16f driver, then routes every
+  wire again from the guides (run record of the eighth pass).
+* Flat timing at SS in every mode [K14], and flat hold at FF from -0.3 ps func and
+  -7.6 ps shift [K11] to -0.24 ps and -2.07 ps at one endpoint [K14].
+* Own checks on the final databases [K14]: four-state, SLVT 8.3%, hold cells 7.58% of
+  cell area, chains of at most 232 flops, channels, skew 47.2 / 51.2 ps on the top's
+  own flops and 77.3 / 77.3 ps flat, and the final-netlist shift and BIST simulations.
+  Views written from the T14 database and read back [V14].
 * A fault in reading the flat offsets: a session that reads the constraints before and
   after its parasitics kept two reference registers for each clock and used either.
   The eighth pass's new rounds keep only the choice on the parasitics (run record of
@@ -155,30 +167,24 @@ records of the third and fourth full passes).
 
 ### Open
 
-* Sign-off's `slack` [T12]: setup -0.7 ps at SS at `tap_desc[590]`'s edge register,
-  whose path `eco_slew`'s route moved by about 11 ps from `eco_trim`'s reading with
-  every cell already SLVT (+1.5 ps in T11). `eco_slew` now trims the port paths to
-  14 ps before its route; committed, not yet built to the end.
-* Sign-off's `electrical` [T12]: one slew pin, 0.330 ns at the first repeater of
-  `scan_in[35]`, whose pin stands over slice 1 (T11: two such pins). `eco_slew` now
-  puts a buffer at the first place off the slices along the channels from each long
-  input port net; committed, not yet built to the end.
-* Flat timing [K11]: hold -0.3 ps at FF in func and -3.5 / -7.6 ps at SS / FF in shift
-  (`scan_in[20]` into its chain head, +1.7 ps at sign-off of the top alone). `eco_scan`
-  and `eco_vt`'s port sink step answer these, and were not read flat on a finished
-  build.
-* Not run on an eighth-pass database: own level checks, final-netlist shift and BIST
-  simulations, views read-back (K9, K7 and V7 are the last), pictures (the README's is
-  T10's database).
-* The top's timing model reads `rpt_last` 212.1 ps later than its layout at SS [V6, V7]
-  (203.6 ps [V4]), not yet explained.
-* The mutant survivors at the top [T11] (run record of the third mutant pass); the March
-  test's polarity is unchecked by the bench. The pad via test of the floorplan's grid
-  check still passes with one via left under a pad (design review row D6).
-* No release was made, since the top is not signed off. `make signoff RELEASE=1`
-  applies the release bars to each level with nothing in `signoff/pending`. The release
-  run from an empty build folder is estimated at about five hours on this machine, from
-  the sixth pass's build and sign-off times (run record of the sixth full pass).
+* Flat timing at FF [K14]: hold -0.24 ps in func, capture and bist and -2.07 ps in
+  shift at `cfg_data[12]` into `time_value[12]`. Every cell of its path but the port's
+  input buffer is already the slowest flavour, so `eco_vt` could not step it; a delay
+  cell needs a routed round, which this pass did not build (`signoff/pending`).
+* No release. The release run (`make signoff RELEASE=1` from an empty build folder) takes
+  about five hours on this machine (run record of the sixth full pass); its build was
+  started from an empty folder at `be740ca` and reached only the top's routing stages
+  in this pass. Sign-off's `slack` and clock slew pass with little room: setup +0.8 ps
+  at SS and clock slew 59.9 ps at TT against 60 [T14], so a rebuild must be signed off
+  again rather than assumed.
+* The top's timing model reads `rpt_last` 203.1 ps later than its layout at SS [V14]
+  (212.1 ps [V7]), not yet explained.
+* The mutant survivors at the top [T14] (28 of 30 and 19 of 20 caught; run record of the
+  third mutant pass); the March test's polarity is unchecked by the bench. The pad via
+  test of the floorplan's grid check still passes with one via left under a pad (design
+  review row D6).
+* The flow's hold cell count (`flow/lib/repair.tcl`) misses pads named `hold_N` that stay
+  BUFx2; the project's check (`checks/hold_buffer_area.tcl`) counts them.
 
 ## Using the repository
 

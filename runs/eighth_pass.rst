@@ -264,3 +264,14 @@ FF.
 
 Not run on the T14 databases: the slice's own level checks (its databases are those of
 K6) and the release run.
+
+A clean build (``make THREADS=12 VIEW_STAGE=final`` of both levels in a fresh clone at
+``be740ca`` with an empty build folder) ran beside these runs and was stopped at the
+top's ``eco_trim``, 5 h 13 min after it started, so that the pass could land. The
+slice's final DEF came out equal to the signed-off slice's (same MD5). The top's did
+not: its stage reports equal those of the T14 database through placement and the
+clock tree, and differ from global routing on (setup after ``groute``'s repair
+-30.5 ps against -18.8 ps, after ``route`` -45.2 against -48.1 ps, after ``eco_last``
+-21.8 against -30.7 ps). The T14 database's stages up to ``eco_trim`` were built in
+earlier passes, not all with this thread count or tool build recorded, so a release
+built from empty gives a different top, which needs a sign-off of its own.

@@ -173,8 +173,12 @@ records of the third and fourth full passes).
   cell needs a routed round, which this pass did not build (`signoff/pending`).
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder) takes
   about five hours on this machine (run record of the sixth full pass); its build was
-  started from an empty folder at `be740ca` and reached only the top's routing stages
-  in this pass. Sign-off's `slack` and clock slew pass with little room: setup +0.8 ps
+  started from an empty folder at `be740ca` and was stopped at the top's `eco_trim`
+  (5 h 13 min in, every earlier stage done). Its slice's final DEF equals the signed-off
+  slice's, but its top differs from T14's from `groute` on (the flow's report after
+  `groute` repair: setup -30.5 ps against -18.8 ps; after `eco_last`: -21.8 ps against
+  -30.7 ps; placement and the tree equal), so the T14 database is not reproduced by a
+  clean build, and a release build must be signed off on its own. Sign-off's `slack` and clock slew pass with little room: setup +0.8 ps
   at SS and clock slew 59.9 ps at TT against 60 [T14], so a rebuild must be signed off
   again rather than assumed.
 * The top's timing model reads `rpt_last` 203.1 ps later than its layout at SS [V14]

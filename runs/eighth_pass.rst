@@ -273,5 +273,5 @@ not: its stage reports equal those of the T14 database through placement and the
 clock tree, and differ from global routing on (setup after ``groute``'s repair
 -30.5 ps against -18.8 ps, after ``route`` -45.2 against -48.1 ps, after ``eco_last``
 -21.8 against -30.7 ps). The T14 database's stages up to ``eco_trim`` were built in
-earlier passes, not all with this thread count or tool build recorded, so a release
-built from empty gives a different top, which needs a sign-off of its own.
+earlier passes; the cause of the difference was not looked for in this pass. A release
+built from empty therefore gives a different top, which needs a sign-off of its own.

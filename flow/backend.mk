@@ -23,8 +23,9 @@ gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_s
 # and repeaters along the routed path of long wires (eco_trim), delay cells at the
 # scan inputs' sinks for hold in shift as flat timing reads it (eco_scan), the core_clk port
 # buffer, hold from the slices' outputs to a wider margin and the slew step once more,
-# with every wire routed again (eco_slew), repeaters on the nets whose slew reads over
-# 90% of the limit on that route, with only those nets routed again (eco_wire), and
+# with every wire routed again (eco_slew), a larger driver or repeaters on the nets
+# whose slew reads over the limit on that route and the input ports' delay cells
+# stepped for hold as flat timing reads it, with every wire routed again (eco_wire), and
 # threshold swaps, which change no wire, for setup, the flat budget of the outputs,
 # slew and hold (eco_vt).
 port_slice_FINAL_INPUT := eco_setup
@@ -73,7 +74,7 @@ $(if $($(1)_LAST_ROUNDS),\
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_slew,eco_scan,flow/eco_slew.tcl flow/lib/slew.tcl flow/lib/block_hold.tcl flow/lib/port_trim.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,SLEW_INPUT=eco_scan))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_wire,eco_slew,flow/eco_wire.tcl flow/lib/slew.tcl flow/lib/close.tcl,WIRE_INPUT=eco_slew))
+	$(call backend_stage,$(1),eco_wire,eco_slew,flow/eco_wire.tcl flow/lib/slew.tcl flow/lib/port_trim.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,WIRE_INPUT=eco_slew))
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_vt,eco_wire,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,VT_INPUT=eco_wire))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))

@@ -18,7 +18,9 @@ source flow/lib/slew.tcl
 # extracted parasitics of eco_slew's route, takes each net whose worst load is over
 # the limit, and gives it a larger driver or else repeaters; every signal wire is then
 # routed again from the guides. eco_vt follows, and retimes on this round's
-# parasitics.
+# parasitics. Ahead of the route, the functional input ports' delay cells are also
+# stepped slower where hold, as flat timing reads it, is under a floor (PORT SINKS
+# below).
 set stage eco_wire
 set input $::env(WIRE_INPUT)
 read_db $out_dir/$input.odb
@@ -227,17 +229,99 @@ foreach line $left {
     append_report repair.txt "$stage: slew on net $line"
 }
 
+# PORT SINKS
+# eco_vt steps only threshold voltage, so a port path whose cells are all of the
+# slowest flavour already cannot gain hold there. On the eighth pass's T14 build the
+# flat timing check read cfg_data[12] into time_value[12] at -0.24 ps at FF in func and
+# -2.07 ps in shift (eco_vt's own flat reading of its sink, _29142_/A1, was -3.0 ps),
+# with every cell on the path RVT but the port's input buffer, which drives other
+# sinks too. Here, ahead of the route, each functional input's sink under
+# port_hold_floor in any reading (func and shift, alone and flat, no credit back, at
+# both corners) steps its delay cells slower through the ladder of eco_trim, while
+# setup at SS, flat, keeps port_setup_margin; a sink with no such cell to step takes
+# one ahead of its pin where setup has room. The floor leaves room for the route's
+# change, which moved such sinks by up to 3 ps between eco_slew and eco_vt. Only
+# sinks with port_setup_margin of setup are stepped: a first trial with the 14 ps of
+# eco_slew's trim stepped 580 sinks with less than 30 ps, the descriptor edge
+# registers above all, whose window between the two margins eco_trim and eco_slew
+# have set already, whose flat hold passed in the check, and whose setup the route
+# can move by up to 11 ps; the 60 sinks with more (the configuration paths, 140 ps
+# and more) all reached the floor.
+source flow/lib/port_trim.tcl
+set trim_ports {tap_valid* tap_desc* cfg_valid cfg_data* rpt_ready}
+set shift_tsv $out_dir/reports/$stage.shift_hold.tsv
+exec env VT_DB=$out_dir/$input.odb VT_SPEF=$out_dir/$input.spef VT_SHIFT_TSV=$shift_tsv VT_PORTS=$trim_ports \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_vt_shift.tcl \
+    > $out_dir/logs/$stage.shift.log 2>@1
+set shift_hold {}
+set channel [open $shift_tsv]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] sink slow fast
+    dict set shift_hold $sink [dict create slow $slow fast $fast]
+}
+close $channel
+set shift_flat [dict get $shift_hold flat]
+set func_flat [flat_offsets core_clk]
+set flat_credit 0.0
+set port_hold_floor 6.0                 ;# ps, fast and slow corners
+set port_setup_margin 30.0              ;# ps, slow corner
+set trim_setup_margin $port_setup_margin
+set trim_hold_floor $port_hold_floor
+set delay_ladder {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set vt_order {SL L R}
+set shift_offset {}
+set port_sinks 0
+set stepped 0
+set added 0
+set short {}
+foreach port [get_ports $trim_ports] {
+    foreach iterm [port_endpoints [get_full_name $port]] {
+        set pin [sta_pin $iterm]
+        set sink [get_full_name $pin]
+        if {![dict exists $shift_hold $sink]} {
+            error "$stage: no shift hold read for $sink"
+        }
+        foreach corner {slow fast} {
+            dict set shift_offset $sink $corner \
+                [expr {[corner_slack $pin min $corner] - [dict get $shift_hold $sink $corner]}]
+        }
+        incr port_sinks
+        lassign [port_slacks $pin] setup hold
+        if {$hold >= $port_hold_floor || $setup <= $port_setup_margin} {
+            continue
+        }
+        set before $hold
+        incr stepped [trim_pin $pin slower]
+        lassign [port_slacks $pin] setup hold
+        if {$hold < $port_hold_floor && $setup > $port_setup_margin + 20.0} {
+            # Named port_delay_N by insert_buffer's numbering, as the other port
+            # delay cells, which the hold cell count takes in and later rounds keep.
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
+                -location [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] \
+                -buffer_name port_delay_ -net_name port_delay_wire_$added
+            incr added
+            incr stepped [trim_pin $pin slower]
+            lassign [port_slacks $pin] setup hold
+        }
+        append_report repair.txt [format "%s: port sink %s hold %.1f to %.1f ps, setup %.1f ps" \
+            $stage $sink $before $hold $setup]
+        if {$hold < $port_hold_floor} {
+            lappend short $sink
+        }
+    }
+}
+append_report repair.txt [format "%s: %d port sinks, %d delay cell steps slower, %d delay cells added, %d left under %.0f ps of hold" \
+    $stage $port_sinks $stepped $added [llength $short] $port_hold_floor]
+
 # PLACEMENT
 # Every cell that the round did not add or resize is locked while the new ones are
 # legalized, so that no other cell moves and the guides of the nets left alone stay.
-set changed_insts {}
 set locked {}
 foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {![dict exists $locations $inst_name]
-        || [lindex [dict get $locations $inst_name] 1] ne [[$inst getMaster] getName]} {
-        lappend changed_insts $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $locations $inst_name]
+        && [lindex [dict get $locations $inst_name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

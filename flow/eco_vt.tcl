@@ -191,6 +191,17 @@ foreach net [$block getNets] {
 }
 append_report repair.txt "$stage: $swapped_drivers signal drivers made SLVT for slew"
 
+# The leaves' swaps move their flops' clock arrival, and the port budgets count from
+# the registers' mean arrival, so the reference registers are chosen again before
+# the swaps for setup and hold. On the ninth pass, with 32 leaves swapped and the
+# budgets of the round's first reading kept for the swaps, a new reading after them
+# put the descriptor edge register of tap_desc[592] at -1.8 ps (+0.4 ps before the
+# round).
+read_spef $out_dir/$input.spef
+array unset ::clock_arrival::chosen
+read_constraints
+report_stage_timing ${stage}_leaves
+
 # OUTPUT PORTS
 # An output's budget counts from the registers' mean arrival, which the flat timing
 # check takes over the slices' registers as well: flat_offsets puts that mean 37.8

@@ -39,6 +39,35 @@ array unset ::clock_arrival::chosen
 read_constraints
 report_stage_timing ${stage}_before
 
+# CLOCK LEAVES
+# eco_vt gives a clock leaf whose worst sink reads over 55 ps at SS the SLVT flavour
+# of its size, for the clock slew limit at TT; that moves its flops' clock earlier.
+# On the ninth pass the strip's leaf strip_clock_tree_1_1_0_0_1_buffer took it in
+# eco_vt after this round's route, and the descriptor edge register of tap_desc[592]
+# went from +2.9 to -1.8 ps of setup at SS, with every cell of its port path SLVT
+# already. The same leaves are swapped here, ahead of the port paths' trim below, so
+# that the trim reads the clock that the block keeps; eco_vt still swaps any leaf that
+# the route takes over.
+set leaf_slew_limit 55.0                ;# ps, slow corner, as in eco_vt
+set swapped_leaves 0
+foreach inst [$block getInsts] {
+    if {![regexp {_tree(_[01])*_buffer$} [$inst getName]]
+        || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]
+        || [worst_load_slew [[$inst findITerm Y] getNet]] <= $leaf_slew_limit} {
+        continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [string map {\\ ""} [$inst getName]] ${stem}SL
+    $inst setDoNotTouch $held
+    incr swapped_leaves
+}
+append_report repair.txt "$stage: $swapped_leaves clock leaves made SLVT for slew"
+read_spef $out_dir/$input.spef
+array unset ::clock_arrival::chosen
+read_constraints
+report_stage_timing ${stage}_leaves
+
 set slice_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -246,7 +275,9 @@ foreach line $left {
 # registers above all, whose window between the two margins eco_trim and eco_slew
 # have set already, whose flat hold passed in the check, and whose setup the route
 # can move by up to 11 ps; the 60 sinks with more (the configuration paths, 140 ps
-# and more) all reached the floor.
+# and more) all reached the floor. A sink under the setup margin of eco_slew's trim
+# (14 ps, flat) with hold over the floor steps faster in the same way, as eco_slew
+# does, since the clock leaves above may have moved its capture clock.
 source flow/lib/port_trim.tcl
 set trim_ports {tap_valid* tap_desc* cfg_valid cfg_data* rpt_ready}
 set shift_tsv $out_dir/reports/$stage.shift_hold.tsv
@@ -265,13 +296,15 @@ set func_flat [flat_offsets core_clk]
 set flat_credit 0.0
 set port_hold_floor 6.0                 ;# ps, fast and slow corners
 set port_setup_margin 30.0              ;# ps, slow corner
-set trim_setup_margin $port_setup_margin
+set port_fast_margin 14.0               ;# ps, slow corner, as eco_slew's trim
 set trim_hold_floor $port_hold_floor
 set delay_ladder {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set vt_order {SL L R}
 set shift_offset {}
 set port_sinks 0
 set stepped 0
+set faster 0
+set fast_short 0
 set added 0
 set short {}
 foreach port [get_ports $trim_ports] {
@@ -287,9 +320,22 @@ foreach port [get_ports $trim_ports] {
         }
         incr port_sinks
         lassign [port_slacks $pin] setup hold
+        if {$setup < $port_fast_margin && $hold > $port_hold_floor} {
+            set trim_setup_margin $port_fast_margin
+            set before $setup
+            incr faster [trim_pin $pin faster]
+            lassign [port_slacks $pin] setup hold
+            append_report repair.txt [format "%s: port sink %s setup %.1f to %.1f ps, hold %.1f ps" \
+                $stage $sink $before $setup $hold]
+            if {$setup < $port_fast_margin} {
+                incr fast_short
+            }
+            continue
+        }
         if {$hold >= $port_hold_floor || $setup <= $port_setup_margin} {
             continue
         }
+        set trim_setup_margin $port_setup_margin
         set before $hold
         incr stepped [trim_pin $pin slower]
         lassign [port_slacks $pin] setup hold
@@ -310,8 +356,8 @@ foreach port [get_ports $trim_ports] {
         }
     }
 }
-append_report repair.txt [format "%s: %d port sinks, %d delay cell steps slower, %d delay cells added, %d left under %.0f ps of hold" \
-    $stage $port_sinks $stepped $added [llength $short] $port_hold_floor]
+append_report repair.txt [format "%s: %d port sinks, %d delay cell steps slower, %d delay cells added, %d left under %.0f ps of hold; %d steps faster, %d left under %.0f ps of setup" \
+    $stage $port_sinks $stepped $added [llength $short] $port_hold_floor $faster $fast_short $port_fast_margin]
 
 # PLACEMENT
 # Every cell that the round did not add or resize is locked while the new ones are

@@ -65,12 +65,16 @@ proc vt_of {master_name} {
 # Cells that may swap: standard cells off the clock network and not flops, whose
 # library has the other flavours. The port delay cells, which earlier rounds hold
 # against resizing, keep their size here and change flavour only.
-proc swappable {inst} {
+proc swappable {inst {flops 0}} {
     set master [$inst getMaster]
     if {[$master isBlock] || [llength [vt_of [$master getName]]] == 0} {
         return 0
     }
-    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAPCELL|TIE|FILLER|DECAP)} [$master getName]]} {
+    set flop [regexp {^(DFF|SDF)} [$master getName]]
+    if {$flop && $flops} {
+        return 1
+    }
+    if {$flop || [regexp {^(DHL|DLL|ICG|TAPCELL|TIE|FILLER|DECAP)} [$master getName]]} {
         return 0
     }
     foreach iterm [$inst getITerms] {
@@ -351,8 +355,31 @@ foreach line $port_short {
 
 # HOLD
 # Each endpoint under the floor at the fast corner takes slower flavours on its
-# worst path, while setup through the cell keeps the margin or gets no worse.
+# worst path, while setup through the cell keeps the margin or gets no worse. The
+# launching flop may step too, since a chain's path from one flop to the next one's
+# scan input often has no other cell: on the ninth pass eco_wire's route left
+# edge_desc_q[357] into edge_desc_q[349]'s scan input at -1.6 ps at FF, the two flops
+# on leaves 43 ps apart. A flop keeps a step only where setup through it and at its
+# own data pins keeps the margin or gets no worse, and hold at its own pins keeps the
+# floor or gets no worse.
+proc flop_pin_slacks {inst} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "direction==input"] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        foreach {side name} {max setup min hold} {
+            set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+            if {[string is double -strict $slack]} {
+                set $name [expr {min([set $name], $slack)}]
+            }
+        }
+    }
+    return [list $setup $hold]
+}
 set swaps 0
+set flop_swaps 0
 set reverted 0
 for {set pass 0} {$pass < 6} {incr pass} {
     set paths [collect_paths min fast $vt_hold_floor]
@@ -365,7 +392,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
             if {[endpoint_slack $endpoint min] >= $vt_hold_floor} {
                 break
             }
-            if {![swappable $inst]} {
+            if {![swappable $inst 1]} {
                 continue
             }
             lassign [vt_of [[$inst getMaster] getName]] stem vt
@@ -373,14 +400,25 @@ for {set pass 0} {$pass < 6} {incr pass} {
             if {$index == 0} {
                 continue
             }
+            set flop [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
             set setup_before [through_slack $inst max]
+            if {$flop} {
+                lassign [flop_pin_slacks $inst] pin_setup_before pin_hold_before
+            }
             swap_vt $inst [lindex $vt_order [expr {$index - 1}]]
             set setup_after [through_slack $inst max]
-            if {$setup_after < $vt_setup_margin && $setup_after < $setup_before} {
+            set keep [expr {$setup_after >= $vt_setup_margin || $setup_after >= $setup_before}]
+            if {$flop && $keep} {
+                lassign [flop_pin_slacks $inst] pin_setup_after pin_hold_after
+                set keep [expr {($pin_setup_after >= $vt_setup_margin || $pin_setup_after >= $pin_setup_before)
+                    && ($pin_hold_after >= $vt_hold_floor || $pin_hold_after >= $pin_hold_before)}]
+            }
+            if {!$keep} {
                 swap_vt $inst $vt
                 incr reverted
             } else {
                 incr swaps
+                incr flop_swaps $flop
                 incr progress
             }
         }
@@ -389,7 +427,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         break
     }
 }
-append_report repair.txt "$stage: $swaps threshold swaps for hold, $reverted taken back for setup"
+append_report repair.txt "$stage: $swaps threshold swaps for hold ($flop_swaps of flops), $reverted taken back for setup"
 
 # The worst slack that the session keeps across the swaps read -561 ps on a trial
 # where every path passed in a fresh session, so the report follows a new read of the

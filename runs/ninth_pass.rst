@@ -1,0 +1,73 @@
+Ninth pass: flat hold at the configuration port, the clock leaves and a second build
+===================================================================================
+
+The eighth pass signed the top off (T14) and left one own check open: flat timing
+missed hold at FF at one endpoint, ``cfg_data[12]`` into ``time_value[12]`` (-0.24 ps in
+func, capture and bist, -2.07 ps in shift; K14). It also found that a clean build of
+the top did not reproduce T14's stage reports from global routing on. This pass
+changed only the top's last rounds ``eco_wire`` and ``eco_vt``; the slice (S6) and every
+stage of the top up to ``eco_slew`` are unchanged. This record gives what was read, the
+changes, and the runs.
+
+Runs: T15 is ``signoff run signoff/gyrolite_mba.toml --record`` on the main build
+after the changes below, K15 the project's own checks on the T15 databases, V15 the
+T15 views read back. R1 is the second build (a fresh clone built from an empty build
+folder at ``be740ca`` in the eighth pass, continued at this pass's head from
+``eco_trim`` on) and its sign-off. D1 is the clock tree stage run again from the same
+input, described below.
+
+What was read
+-------------
+
+**The flat hold miss of K14.** In the flat check at FF the input budget of
+``cfg_data[12]`` counts from a reference register clocked at 294.6 ps, and
+``time_value[12]`` is clocked at 359.2 ps; the path (the port, two hold buffers, the
+port's input buffer, one more hold buffer, an OA21 and a last hold buffer) had 374.5 ps
+of arrival against 374.7 ps required. The top's own sign-off reads the same path
+against a reference register among the top's flops alone, nearer the capture clock,
+so it passed there. Every cell on the path was RVT but the input buffer, an LVT
+BUFx2 that drives other sinks too, so ``eco_vt``, which steps threshold voltage only
+and only on cells that drive the next cell of the path alone, could not gain the
+2 ps; its own flat reading of the sink, ``_29142_/A1``, was -3.0 ps.
+
+**D1: the clock tree stage is not repeatable.** The second build's database after
+``stitch`` is identical to the main build's (same MD5), and after ``cts`` it is not.
+Written as DEF, the two differ in the orientation of five cells (N against FN, S
+against FS), three of them clock delay buffers, at the same places. The stage was then
+run twice more from the main build's ``stitch.odb`` at 12 threads: each run differed
+from the other and from both builds in one to five such flips, always among the same
+six cells. With ``optimize_mirroring`` run on one thread (a scratch copy of the stage),
+two more runs still differed in four flips. The placement and every other line of the
+DEF agree. So the clock tree stage, through ``optimize_mirroring`` or an order that it
+reads, gives a slightly different database from run to run with the same inputs and
+the thread count pinned, and global routing and everything after it follow from that
+difference. A clean build therefore gives a top of its own each time, which needs a
+sign-off of its own; the flow was not changed for this in this pass.
+
+The changes
+-----------
+
+* ``eco_wire`` (``flow/eco_wire.tcl``), ahead of its route of every wire from the
+  guides: each functional input's sink whose hold, read as ``eco_vt`` reads it (func
+  and shift, alone and flat, no credit back, at both corners), is under 6 ps steps its
+  delay cells slower through ``eco_trim``'s ladder (BUFx2, HB1xp67 to HB4xp67, each
+  flavour) while setup at SS keeps 30 ps, and takes a delay cell ahead of its pin where
+  it has none to step. A first trial with 14 ps of setup kept stepped 580 sinks with
+  less than 30 ps, the descriptor edge registers above all, whose window between the
+  margins ``eco_trim`` and ``eco_slew`` set already and whose flat hold passed in K14;
+  it was stopped before its route. With 30 ps the step takes the configuration paths
+  (140 ps and more of setup).
+* ``eco_vt`` (``flow/eco_vt.tcl``): after its clock leaf and slew swaps, the parasitics
+  and constraints are read again, so that the port budgets' reference registers follow
+  the leaves' new arrival before the swaps for setup and hold.
+* ``eco_wire`` also swaps the clock leaves whose worst sink reads over 55 ps at SS to
+  SLVT, as ``eco_vt`` does, before its port step, and steps port paths under 14 ps of
+  setup faster with hold kept at 6 ps, as ``eco_slew`` does. On the first build with
+  the hold step alone, ``eco_wire`` ended at setup +0.4 ps and hold +3.7 ps with 0
+  violations after its route and no slew pin; ``eco_vt`` then made the strip's leaf
+  ``strip_clock_tree_1_1_0_0_1_buffer`` SLVT (32 leaves in all), and the descriptor
+  edge register of ``tap_desc[592]`` went from +2.9 to -1.8 ps of setup at SS (its
+  capture clock earlier, its port path SLVT throughout: two hold buffers, the input
+  buffer and four port delay cells, one an HB4xp67 of 61.6 ps). Reading the budgets
+  again in ``eco_vt`` gave the same -1.8 ps, so the leaves moved into ``eco_wire``,
+  ahead of the trim that can still resize the port delay cells before a route.

@@ -71,3 +71,50 @@ The changes
   buffer and four port delay cells, one an HB4xp67 of 61.6 ps). Reading the budgets
   again in ``eco_vt`` gave the same -1.8 ps, so the leaves moved into ``eco_wire``,
   ahead of the trim that can still resize the port delay cells before a route.
+* ``eco_vt``, a second time: its hold step may now step the launching flop slower
+  (LVT to RVT, the same layout), keeping the swap only where setup through the flop
+  and at its own data pins keeps the 4 ps margin or gets no worse and hold at its own
+  pins keeps the 8 ps floor or gets no worse. ``eco_wire``'s route of the build below
+  left a chain path, ``edge_desc_q[357]`` into ``edge_desc_q[349]``'s scan input, at
+  -1.6 ps at FF in the round's reading: the two flops hang on leaves 43 ps apart (the
+  launching one among those made SLVT) and nothing stands between QN and SI.
+
+T15: the build (flow ``534bf3a``)
+---------------------------------
+
+From ``eco_slew``'s database of T13/T14, unchanged: ``eco_wire`` made 32 clock leaves
+SLVT, gave ``wire11155`` a BUFx16f in place of its BUFx3 as in T14 (``net11153``,
+355 ps to 296 ps in the round's reading), stepped 87 port delay cells slower and added
+5 (79 sinks left under 6 ps of hold, all with less than 30 ps of setup, the
+descriptor edge registers), and 34 faster (61 sinks left under 14 ps of setup, where
+every cell is the fastest step of the ladder already). The route of every wire ended
+with 0 violations and no slew pin; the round's reading was setup -0.2 ps at SS and
+hold -1.6 ps at FF. ``eco_vt`` made 9 more leaves and 2 signal drivers SLVT, made 12
+swaps for setup and 388 slower swaps at the port sinks (11 left under 3 ps in its
+flat reading), 26 flop swaps for hold, and ended at setup +0.3 ps and hold +7.3 ps.
+
+SIGNOFF PASS, 29 checks, not applicable: frozen, antenna, rebuilt, faults, record
+(``signoff run signoff/gyrolite_mba.toml --record``; its row is in runs/signoff.csv):
+
+* Setup +0.6 ps at SS in func, capture and bist (``tap_desc[372]`` into its edge
+  register), +168.3 ps in shift; +119.0 ps at FF. Hold +4.7 ps at FF in shift
+  (``bist_done`` into the TAP's synchronizer), +5.1 ps at FF in func, capture and
+  bist; at SS +22.7 ps in func and +8.4 ps in shift.
+* Slew: no pin over, worst 0.3012 ns at SS. Clock slew 58.4 ps at TT against 60, port
+  skew 22.3 ps at SS on ``core_clk`` against 42.
+* IR: VDD 0.97% (6.10 mV), VSS 0.92% (5.79 mV) at 658.3 mW.
+* DRC on 231 of 1,152 windows, LVS, routing, SDC, constrained, exceptions pass; cell
+  area 5,865.2 um2, 26,446 cells buffers and ties aside; mutants 28 of 30 and 19 of 20
+  (survivors as in T14); coverage 99.2% of lines and 94.7% of branches.
+
+K15, own checks on the T15 databases (the slice's databases are those of S6, so its
+level checks stand at K6 and its shift IR at K14):
+
+* Four-state netlist: 0 unknown values in 351 samples. SLVT 8.5% (3,200 of 37,657
+  cells). Hold cells 7.59% of cell area (4,536 cells, 445.1 of 5,865.2 um2). Chains:
+  232 flops in the longest of 160, 35,093 flops on chains. Channels: 9.94 um the
+  widest. Skew on the top's own flops 48.4 ps on ``core_clk`` and 51.1 ps on
+  ``scan_clk_0``.
+* Shift simulation of the final netlists: 0 of 49,388 bits wrong in 160 chains (528
+  shifts). BIST simulation: no failing macro and no failed expectation from random
+  and from all-ones contents.

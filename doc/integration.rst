@@ -20,17 +20,17 @@ marked as such (run record of the second full pass, commit ``1f88f40``, on outli
 108.0 x 103.68 um and 476.28 x 238.14 um). The views compared below are the sixth
 pass's, written from its final databases.
 
-The eighth pass signed the block off (T14, SIGNOFF PASS, flow of commit ``09a06ea``),
-with the slice of S6 unchanged. Its figures that an integrator uses first, where they
-differ from the sixth pass's tables below: mean ``core_clk`` insertion at the flops,
-late and early, 550.65 / 480.76 ps at SS, 421.18 / 368.78 ps at TT and
-345.42 / 303.61 ps at FF (the views' insertion files of the T14 database); power
+The ninth pass signed the block off again (T15, SIGNOFF PASS, flow of commit
+``534bf3a``), with the slice of S6 unchanged, and every project check passes on its
+databases, flat timing included [K15]. Its figures that an integrator uses first,
+where they differ from the sixth pass's tables below: mean ``core_clk`` insertion at
+the flops, late and early, 550.60 / 480.78 ps at SS, 421.09 / 368.73 ps at TT and
+345.33 / 303.55 ps at FF (the views' insertion files of the T15 database); power
 658.3 mW at 1.0 times, and static IR drop 0.97% on VDD (6.10 mV) and 0.92% on VSS
-(5.79 mV) [T14]; the longest chain 232 flops [K14]; the model's largest port
-difference from the layout, ``rpt_last`` against ``core_clk``, +203.1 ps at SS,
-+153.4 ps at TT and +124.8 ps at FF [V14]. The tables below were not rewritten from
-the T14 views. One own check stays open in ``signoff/pending``: flat hold at FF at
-``cfg_data[12]`` into ``time_value[12]`` (-0.24 ps in func, -2.07 ps in shift) [K14]. Figures that rest on the register file's
+(5.79 mV) [T15]; the longest chain 232 flops [K15]; the model's largest port
+difference from the layout, ``rpt_last`` against ``core_clk``, +207.2 ps at SS,
++155.7 ps at TT and +126.2 ps at FF [V15]. The tables below were not rewritten from
+the T15 views. Figures that rest on the register file's
 typical-only model are estimates, as listed at the end.
 
 Views

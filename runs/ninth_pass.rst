@@ -1,5 +1,5 @@
 Ninth pass: flat hold at the configuration port, the clock leaves and a second build
-===================================================================================
+====================================================================================
 
 The eighth pass signed the top off (T14) and left one own check open: flat timing
 missed hold at FF at one endpoint, ``cfg_data[12]`` into ``time_value[12]`` (-0.24 ps in
@@ -118,3 +118,17 @@ level checks stand at K6 and its shift IR at K14):
 * Shift simulation of the final netlists: 0 of 49,388 bits wrong in 160 chains (528
   shifts). BIST simulation: no failing macro and no failed expectation from random
   and from all-ones contents.
+* Shift-mode IR drop on the final grid, full chains of random data at 1.25 times: top
+  0.474% at 63.8 mW (the slice's 0.062% [K14] stands, on the same slice databases).
+* Flat skew 75.9 ps on ``core_clk`` and on ``scan_clk_0``. Flat timing passes in every
+  mode at both corners: at SS setup +8.4 ps (+110.2 ps in shift) and hold +21.0 ps
+  (+8.4 ps in shift); at FF setup +132.0 ps and hold +1.0 ps in func, capture and bist
+  (``u_slice_2``'s record output ``res_rec_data[15]`` into a merge FIFO entry) and
+  +0.7 ps in shift (``tap_desc[378]`` into its edge register). ``cfg_data[12]`` into
+  ``time_value[12]`` is no longer the worst. ``signoff/pending`` is empty after this.
+
+V15: the views of the T15 database read back at each corner; the block's model places
+and times 17 port groups and clocks, and its largest difference from the routed layout
+is ``rpt_last`` against ``core_clk``, +207.2 ps at SS, +155.7 ps at TT and +126.2 ps at
+FF. The mean ``core_clk`` insertion at the flops, late and early, is 550.60 / 480.78 ps
+at SS, 421.09 / 368.73 ps at TT and 345.33 / 303.55 ps at FF.

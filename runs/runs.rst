@@ -540,6 +540,46 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,865
      - 26,446
+   * - ninth pass, eco_wire with the port step and the leaves, flow report
+     - gyrolite_mba
+     - routing
+     - -0.2
+     - 0
+     - -1.6
+     -
+     - 0
+     -
+     -
+   * - ninth pass, eco_vt with flop swaps for hold, flow report
+     - gyrolite_mba
+     - routing
+     - +0.3
+     - 0
+     - +7.3
+     -
+     - 0
+     -
+     -
+   * - ninth pass, sign-off (T15)
+     - gyrolite_mba
+     - sign-off
+     - +0.6
+     -
+     - +4.7
+     -
+     - 0
+     - 5,865
+     - 26,446
+   * - ninth pass, second build (R1), eco_vt, flow report
+     - gyrolite_mba
+     - routing
+     - +0.3
+     - 0
+     - +8.0
+     -
+     - 0
+     -
+     -
 
 Records
 -------
@@ -565,3 +605,4 @@ Records
    sixth_full_pass
    seventh_pass
    eighth_pass
+   ninth_pass

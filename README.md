@@ -8,19 +8,20 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the eighth pass (T14), cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the ninth pass (T15), cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 Both levels sign off at their locked outlines in sign-off's own runs: the slice
-(SIGNOFF PASS, 29 checks [S6], again in this pass [S7]) and the top (SIGNOFF PASS, 29
-checks [T14]), with setup +0.8 ps at SS and hold +4.5 ps at FF, every mode. The top's
-last open sign-off item, one pin over the slew limit [T13], closed with the new round
-`eco_wire`. The project's own checks on the final databases [K14; the slice's level
-checks K6, on the same slice databases] pass but one: flat timing misses hold at FF by
-0.24 ps in func and 2.07 ps in shift at one endpoint, `cfg_data[12]` into
-`time_value[12]`; it stands in `signoff/pending`. The release run, one `make signoff
-RELEASE=1` from an empty build folder, has not been made: it takes about five hours on
-this machine, and its build, started in this pass, did not finish, so there is no
-release yet.
+(SIGNOFF PASS, 29 checks [S6], again [S7]) and the top (SIGNOFF PASS, 29 checks [T15]),
+with setup +0.6 ps at SS and hold +4.7 ps at FF, every mode. Every project check on
+the final databases passes [K15; the slice's level checks K6, on the same slice
+databases], flat timing of both netlists included (hold +1.0 ps at FF in func, +0.7 ps
+in shift), and `signoff/pending` is empty. A second build of the top, from a clean
+checkout whose build folder started empty (R1), also signs off; it is not the
+release run, since it was built in two parts at two commits. The clock tree stage
+does not give the same database twice from the same inputs [D1], so each clean
+build is a top of its own and must be signed off on its own. There is no release
+yet: the release run, one `make signoff RELEASE=1` from an empty build folder, takes
+about 7.5 hours on this machine (see Open), longer than a working session leaves.
 
 ## RTL freeze
 
@@ -38,6 +39,11 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T15 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with `eco_wire`'s port step and clock leaves and `eco_vt`'s flop swaps, from T14's `eco_slew` database; its row is in runs/signoff.csv (run record of the ninth pass) | `534bf3a` |
+| K15 | Own checks on the T15 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T15's and S7's sign-off netlists and SPEF | `534bf3a` |
+| V15 | `make views-read-gyrolite_mba-*` on the views written from the T15 database | `534bf3a` |
+| R1 | `signoff run signoff/gyrolite_mba.toml` (no record) on the second build: a fresh clone built from an empty build folder at `be740ca` up to the top's `eco_last`, and continued at `4711536`/`534bf3a` from `eco_trim` on (run record of the ninth pass) | stages to `eco_last` at `be740ca`, from `eco_trim` at `534bf3a` |
+| D1 | The top's `cts` stage run four more times from the main build's `stitch.odb` at 12 threads, two of them with `optimize_mirroring` on one thread, and each database written as DEF and compared (run record of the ninth pass) | `efcb9ae` |
 | T14 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with the new round `eco_wire` after `eco_slew`; its row is in runs/signoff.csv (run record of the eighth pass) | flow of `09a06ea`, sign-off at `ee76285` |
 | S7 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks, its figures compared with the record row of S5) on the slice's databases of S6, for the flat checks' inputs | `ee76285` |
 | V14 | `make views-read-gyrolite_mba-*` on the views written from the T14 database | `5307dc1` |
@@ -67,30 +73,46 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T14] |
-| Flag latency | at most 14 cycles | 12 [S7] | 12 [T14] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +0.8 ps func, capture and bist (`tap_desc[592]` into its edge register), +177.1 ps shift [T14]; +0.1 ps [T13] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.5 ps at FF in every mode (a chain's scan input), +15.2 ps func and +7.1 ps shift at SS [T14] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS (setup +11.4 ps, hold +15.2 ps func, +7.1 ps shift); at FF hold -0.24 ps func, capture and bist, -2.07 ps shift, one endpoint (`cfg_data[12]` into `time_value[12]`), setup +129.4 ps [K14]; setup +10.9 ps at SS, hold -0.3 ps func and -7.6 ps shift at FF [K11] |
-| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.302 ns [T14]; 1 pin over, 0.344 ns [T13] |
-| SLVT share | at most 25% | 4.9% [K6] | 8.3% [K14] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T14] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 47.2 ps, 51.2 ps on the top's own flops [K14]; 77.3 ps, 77.3 ps flat [K14]; clock slew 59.9 ps at TT (limit 60) [T14] |
-| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.58% (4,529 cells, 444.8 of 5,865.1 um2) [K14] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K14] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T15] |
+| Flag latency | at most 14 cycles | 12 [S7] | 12 [T15] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +0.6 ps func, capture and bist (`tap_desc[372]` into its edge register), +168.3 ps shift [T15]; +0.8 ps [T14] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.7 ps at FF in shift (`bist_done` into the TAP's synchronizer), +5.1 ps at FF in func, capture and bist, +22.7 ps func and +8.4 ps shift at SS [T15] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS and FF: setup +8.4 ps at SS (+110.2 ps shift), hold +1.0 ps at FF in func, capture and bist (a slice's output into a merge FIFO entry) and +0.7 ps in shift (`tap_desc[378]` into its edge register), +21.0 ps and +8.4 ps at SS [K15]; at FF hold -0.24 ps func and -2.07 ps shift at `cfg_data[12]` into `time_value[12]` [K14] |
+| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.301 ns [T15]; 1 pin over, 0.344 ns [T13] |
+| SLVT share | at most 25% | 4.9% [K6] | 8.5% [K15] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T15] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 48.4 ps, 51.1 ps on the top's own flops [K15]; 75.9 ps, 75.9 ps flat [K15]; clock slew 58.4 ps at TT (limit 60) [T15] |
+| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.59% (4,536 cells, 445.1 of 5,865.2 um2) [K15] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K15] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T14] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.475% at 1.25 x 63.8 mW [K14] |
-| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T14] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K14] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K14] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T14] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T14] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T15] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.474% at 1.25 x 63.8 mW [K15] |
+| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T15] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K15] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K15] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T15] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T15] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
+
+### Closed in the ninth pass
+
+* Flat timing at FF [K15]: hold from -0.24 ps in func and -2.07 ps in shift at
+  `cfg_data[12]` into `time_value[12]` [K14] to +1.0 ps and +0.7 ps at the worst
+  endpoints. `eco_wire` now steps the input ports' delay cells slower, ahead of its
+  route, where hold as the flat check reads it is under 6 ps and setup keeps 30 ps;
+  that path's sink went from -2.3 to 9.8 ps in the round's reading. `signoff/pending`
+  is empty.
+* Clock leaves and setup: a leaf made SLVT for clock slew in `eco_vt` moved its flops'
+  clock earlier and took `tap_desc[592]`'s edge register to -1.8 ps; `eco_wire` now
+  makes those leaves SLVT ahead of its port trim, which also steps port paths under
+  14 ps of setup faster, and `eco_vt` chooses the budgets' reference registers again
+  after its own leaf swaps. Hold on a chain path between two leaves (-1.6 ps in the
+  flow's reading) closed with the launching flop made RVT by `eco_vt` [T15].
+* A second build from a clean checkout signs off too [R1], with its own global route.
 
 ### Closed in the seventh pass
 
@@ -167,23 +189,25 @@ records of the third and fourth full passes).
 
 ### Open
 
-* Flat timing at FF [K14]: hold -0.24 ps in func, capture and bist and -2.07 ps in
-  shift at `cfg_data[12]` into `time_value[12]`. Every cell of its path but the port's
-  input buffer is already the slowest flavour, so `eco_vt` could not step it; a delay
-  cell needs a routed round, which this pass did not build (`signoff/pending`).
-* No release. The release run (`make signoff RELEASE=1` from an empty build folder) takes
-  about five hours on this machine (run record of the sixth full pass); its build was
-  started from an empty folder at `be740ca` and was stopped at the top's `eco_trim`
-  (5 h 13 min in, every earlier stage done). Its slice's final DEF equals the signed-off
-  slice's, but its top differs from T14's from `groute` on (the flow's report after
-  `groute` repair: setup -30.5 ps against -18.8 ps; after `eco_last`: -21.8 ps against
-  -30.7 ps; placement and the tree equal), so the T14 database is not reproduced by a
-  clean build, and a release build must be signed off on its own. Sign-off's `slack` and clock slew pass with little room: setup +0.8 ps
-  at SS and clock slew 59.9 ps at TT against 60 [T14], so a rebuild must be signed off
-  again rather than assumed.
-* The top's timing model reads `rpt_last` 203.1 ps later than its layout at SS [V14]
-  (212.1 ps [V7]), not yet explained.
-* The mutant survivors at the top [T14] (28 of 30 and 19 of 20 caught; run record of the
+* No release. The release run (`make signoff RELEASE=1` from an empty build folder)
+  was not made: its stages take about 7.5 hours on this machine (the slice about an
+  hour; the top's stages up to `eco_last` 2 h 46 min by the main build's stage times,
+  from `eco_trim` to the GDS 3 h 0 min at 8 threads beside other runs [R1], and the
+  top's sign-off 49 min at 7 jobs [T15]), more than a working session leaves. Sign-off's release bars were
+  run on the T15 and S6 databases (`signoff run --release`, run record of the ninth
+  pass), which is not the release run.
+* The clock tree stage is not repeatable [D1]: from the same `stitch.odb` and at a
+  pinned thread count, it flips the orientation of one to five of the same six cells
+  from run to run, also with `optimize_mirroring` on one thread, and every later stage
+  follows from that difference. A clean build is therefore a top of its own, which must
+  be signed off on its own (R1 did, T15 did); the cause inside the tool and a way to
+  make the stage repeat were not found.
+* Thin margins: setup +0.6 ps at SS and clock slew 58.4 ps at TT against 60 [T15]; flat
+  hold +0.7 ps at FF in shift and +1.0 ps in func [K15]. A rebuild must be signed off
+  and checked again rather than assumed.
+* The top's timing model reads `rpt_last` 207.2 ps later than its layout at SS [V15]
+  (203.1 ps [V14]), not yet explained.
+* The mutant survivors at the top [T15] (28 of 30 and 19 of 20 caught; run record of the
   third mutant pass); the March test's polarity is unchecked by the bench. The pad via
   test of the floorplan's grid check still passes with one via left under a pad (design
   review row D6).

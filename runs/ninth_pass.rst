@@ -132,3 +132,44 @@ and times 17 port groups and clocks, and its largest difference from the routed 
 is ``rpt_last`` against ``core_clk``, +207.2 ps at SS, +155.7 ps at TT and +126.2 ps at
 FF. The mean ``core_clk`` insertion at the flops, late and early, is 550.60 / 480.78 ps
 at SS, 421.09 / 368.73 ps at TT and 345.33 / 303.55 ps at FF.
+
+R1: the second build
+--------------------
+
+A fresh clone at ``be740ca`` was built from an empty build folder in the eighth pass,
+up to the top's ``eco_last`` (its slice's final DEF equals S6's). In this pass the
+clone was brought to ``efcb9ae`` and built on from ``eco_trim``: the stage stamps of
+every earlier stage were unchanged, so make kept them. ``eco_trim``, ``eco_scan`` and
+``eco_slew`` ran at ``efcb9ae``, ``eco_wire`` at ``4711536`` and ``eco_vt``, the finish
+and the GDS at ``534bf3a``, so the build is the flow of ``534bf3a`` from ``eco_wire`` on.
+Stage times at 8 threads, beside the main build's runs: ``eco_trim`` 49 min, ``eco_scan``
+1 min, ``eco_slew`` 75 min (its route took 20 iterations), ``eco_wire`` 49 min,
+``eco_vt`` 4 min, finish and GDS under 2 min.
+
+Flow readings: after ``eco_slew`` setup -5.9 ps and hold +1.1 ps with 2 slew pins;
+``eco_wire`` made 26 leaves SLVT, gave one net a larger driver and another two
+repeaters, stepped 106 port delay cells slower, added 15 and stepped 36 faster, and
+after its route read setup -7.4 ps, hold +4.2 ps and no slew pin; ``eco_vt`` (10 more
+leaves, 16 swaps for setup, 742 at the port sinks, 26 flop swaps for hold) ended at
+setup +0.3 ps and hold +8.0 ps.
+
+``signoff run signoff/gyrolite_mba.toml`` in the clone, without a record: SIGNOFF FAIL,
+27 passed, ``clocks``, ``levels`` and ``record`` failed.
+
+* ``clocks``: clock slew 61.6 ps at TT against 60 at ``u_jtag_tap.dr_shift_q[36]``, in
+  every mode; port skew 20.5 ps at SS. The pin's leaf, ``tap_clk_tree_1_0_1_0_buffer``,
+  is a BUFx16f in SLVT in both builds already, the largest and fastest that the
+  rounds give; the same pin is the worst of T15 at 58.4 ps and read 59.9 ps in T14, so
+  its slew follows the leaf net's route. Splitting or moving that leaf belongs in the
+  clock round ``eco_close``, which this pass did not change.
+* ``levels``: no slice sign-off had run in the clone's folder, so its slice GDS was
+  judged by no run of its own. For the same reason ``power`` counted the top's own
+  cells alone (20.7 mW against the 658.3 mW of the record, which fails ``record``), and
+  the ``ir`` item's 0.39% was read at that power; neither figure stands.
+* Every other item passes: setup +0.3 ps at SS (``tap_desc[171]`` into its edge
+  register), hold +3.7 ps (shift at SS), +7.0 ps at FF in func and +4.2 ps in shift;
+  no slew pin (worst 0.302 ns); DRC on 231 windows, LVS, routing; cell area
+  5,871.3 um2.
+
+So the flow closes timing and slew on a second global route, but not the clock slew of
+the test access port's leaf.

@@ -16,10 +16,13 @@ with setup +0.6 ps at SS and hold +4.7 ps at FF, every mode. Every project check
 the final databases passes [K15; the slice's level checks K6, on the same slice
 databases], flat timing of both netlists included (hold +1.0 ps at FF in func, +0.7 ps
 in shift), and `signoff/pending` is empty. A second build of the top, from a clean
-checkout whose build folder started empty (R1), also signs off; it is not the
-release run, since it was built in two parts at two commits. The clock tree stage
-does not give the same database twice from the same inputs [D1], so each clean
-build is a top of its own and must be signed off on its own. There is no release
+checkout whose build folder started empty (R1), does not sign off: its setup, hold,
+slew and DRC pass, but one clock pin reads 61.6 ps of slew at TT against 60 (58.4 ps
+in T15), and its folder has no slice run of its own, which fails `levels` and leaves
+the slices' power out of `power` and `ir`. The clock tree stage does not give the same
+database twice from the same inputs [D1], so each clean build is a top of its own,
+and this one shows that the clock slew of the test access port's leaf is not held by
+the flow. There is no release
 yet: the release run, one `make signoff RELEASE=1` from an empty build folder, takes
 about 7.5 hours on this machine (see Open), longer than a working session leaves.
 
@@ -42,7 +45,7 @@ figures.
 | T15 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with `eco_wire`'s port step and clock leaves and `eco_vt`'s flop swaps, from T14's `eco_slew` database; its row is in runs/signoff.csv (run record of the ninth pass) | `534bf3a` |
 | K15 | Own checks on the T15 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T15's and S7's sign-off netlists and SPEF | `534bf3a` |
 | V15 | `make views-read-gyrolite_mba-*` on the views written from the T15 database | `534bf3a` |
-| R1 | `signoff run signoff/gyrolite_mba.toml` (no record) on the second build: a fresh clone built from an empty build folder at `be740ca` up to the top's `eco_last`, and continued at `4711536`/`534bf3a` from `eco_trim` on (run record of the ninth pass) | stages to `eco_last` at `be740ca`, from `eco_trim` at `534bf3a` |
+| R1 | `signoff run signoff/gyrolite_mba.toml` (no record; SIGNOFF FAIL: `clocks`, and `levels` and `record` for want of a slice run in its folder) on the second build: a fresh clone built from an empty build folder at `be740ca` up to the top's `eco_last`, and continued at `4711536`/`534bf3a` from `eco_trim` on (run record of the ninth pass) | stages to `eco_last` at `be740ca`, from `eco_trim` at `534bf3a` |
 | D1 | The top's `cts` stage run four more times from the main build's `stitch.odb` at 12 threads, two of them with `optimize_mirroring` on one thread, and each database written as DEF and compared (run record of the ninth pass) | `efcb9ae` |
 | T14 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with the new round `eco_wire` after `eco_slew`; its row is in runs/signoff.csv (run record of the eighth pass) | flow of `09a06ea`, sign-off at `ee76285` |
 | S7 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks, its figures compared with the record row of S5) on the slice's databases of S6, for the flat checks' inputs | `ee76285` |
@@ -112,8 +115,6 @@ note.
   14 ps of setup faster, and `eco_vt` chooses the budgets' reference registers again
   after its own leaf swaps. Hold on a chain path between two leaves (-1.6 ps in the
   flow's reading) closed with the launching flop made RVT by `eco_vt` [T15].
-* A second build from a clean checkout signs off too [R1], with its own global route.
-
 ### Closed in the seventh pass
 
 * Setup at SS from -26.4 ps [T7] to +4.3 ps [T9], and hold at FF in shift from -1.7 ps
@@ -200,8 +201,15 @@ records of the third and fourth full passes).
   pinned thread count, it flips the orientation of one to five of the same six cells
   from run to run, also with `optimize_mirroring` on one thread, and every later stage
   follows from that difference. A clean build is therefore a top of its own, which must
-  be signed off on its own (R1 did, T15 did); the cause inside the tool and a way to
+  be signed off on its own (T15 passes, R1 fails on clock slew); the cause inside the tool and a way to
   make the stage repeat were not found.
+* Clock slew of the test access port's leaf: `tap_clk_tree_1_0_1_0_buffer`, already a
+  BUFx16f in SLVT, drives `u_jtag_tap.dr_shift_q[36]` at 58.4 ps at TT [T15], 59.9 ps
+  [T14] and 61.6 ps [R1] against 60, as its route falls in each build. No round can
+  size it further; the leaf needs splitting or moving in the clock round (`eco_close`),
+  which was not rebuilt in this pass. R1's other failures, `levels` and `record`
+  (power 20.7 mW against 658.3 mW recorded), come from its folder holding no slice
+  sign-off, so its `power` and `ir` items read the top's own cells alone.
 * Thin margins: setup +0.6 ps at SS and clock slew 58.4 ps at TT against 60 [T15]; flat
   hold +0.7 ps at FF in shift and +1.0 ps in func [K15]. A rebuild must be signed off
   and checked again rather than assumed.

@@ -173,3 +173,21 @@ setup +0.3 ps and hold +8.0 ps.
 
 So the flow closes timing and slew on a second global route, but not the clock slew of
 the test access port's leaf.
+
+Release bars on the signed-off databases
+----------------------------------------
+
+``signoff run --release`` on the T15 databases (T15R) and on the slice's of S6 (S8),
+each into a folder of its own: SIGNOFF PASS at both, 30 checks at the top (``levels``
+and ``record`` judged, the record compared with T15's row) and 29 at the slice (its
+record compared with S5's row). These are sign-off's release bars on the main build,
+whose stages were made over several passes; they are not the release run, which is
+one ``make signoff RELEASE=1`` from an empty build folder and was not made.
+
+Not run in this pass
+--------------------
+
+The release run; the slice's own level checks on its databases (they are those of
+K6, unchanged); a sign-off of the slice in R1's folder, and so R1's ``levels``,
+``power`` and ``ir``; the flat checks, own checks and views on R1; a change to the
+clock round for the test access port's leaf; a repeatable clock tree stage (D1).

@@ -43,6 +43,8 @@ figures.
 | Run | What ran | Commit |
 |---|---|---|
 | T15 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with `eco_wire`'s port step and clock leaves and `eco_vt`'s flop swaps, from T14's `eco_slew` database; its row is in runs/signoff.csv (run record of the ninth pass) | `534bf3a` |
+| T15R | `signoff run signoff/gyrolite_mba.toml --release` on the T15 databases (SIGNOFF PASS, 30 checks, `record` compared with T15's row); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `a4b029b` |
+| S8 | `signoff run signoff/port_slice.toml --release` on the slice's databases of S6 (SIGNOFF PASS, 29 checks, `record` compared with S5's row) | `a4b029b` |
 | K15 | Own checks on the T15 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T15's and S7's sign-off netlists and SPEF | `534bf3a` |
 | V15 | `make views-read-gyrolite_mba-*` on the views written from the T15 database | `534bf3a` |
 | R1 | `signoff run signoff/gyrolite_mba.toml` (no record; SIGNOFF FAIL: `clocks`, and `levels` and `record` for want of a slice run in its folder) on the second build: a fresh clone built from an empty build folder at `be740ca` up to the top's `eco_last`, and continued at `4711536`/`534bf3a` from `eco_trim` on (run record of the ninth pass) | stages to `eco_last` at `be740ca`, from `eco_trim` at `534bf3a` |
@@ -194,9 +196,8 @@ records of the third and fourth full passes).
   was not made: its stages take about 7.5 hours on this machine (the slice about an
   hour; the top's stages up to `eco_last` 2 h 46 min by the main build's stage times,
   from `eco_trim` to the GDS 3 h 0 min at 8 threads beside other runs [R1], and the
-  top's sign-off 49 min at 7 jobs [T15]), more than a working session leaves. Sign-off's release bars were
-  run on the T15 and S6 databases (`signoff run --release`, run record of the ninth
-  pass), which is not the release run.
+  top's sign-off 49 min at 7 jobs [T15]), more than a working session leaves. Sign-off's release bars
+  pass on the T15 and S6 databases [T15R, S8], which is not the release run.
 * The clock tree stage is not repeatable [D1]: from the same `stitch.odb` and at a
   pinned thread count, it flips the orientation of one to five of the same six cells
   from run to run, also with `optimize_mirroring` on one thread, and every later stage

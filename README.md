@@ -15,7 +15,8 @@ Both levels sign off at their locked outlines in sign-off's own runs: the slice
 with setup +0.6 ps at SS and hold +4.7 ps at FF, every mode. Every project check on
 the final databases passes [K15; the slice's level checks K6, on the same slice
 databases], flat timing of both netlists included (hold +1.0 ps at FF in func, +0.7 ps
-in shift), and `signoff/pending` is empty. A second build of the top, from a clean
+in shift), and `signoff/pending` is empty; sign-off's release bars pass at both
+levels on these databases [T15R, S8]. A second build of the top, from a clean
 checkout whose build folder started empty (R1), does not sign off: its setup, hold,
 slew and DRC pass, but one clock pin reads 61.6 ps of slew at TT against 60 (58.4 ps
 in T15), and its folder has no slice run of its own, which fails `levels` and leaves

@@ -160,8 +160,12 @@ setup +0.3 ps and hold +8.0 ps.
   every mode; port skew 20.5 ps at SS. The pin's leaf, ``tap_clk_tree_1_0_1_0_buffer``,
   is a BUFx16f in SLVT in both builds already, the largest and fastest that the
   rounds give; the same pin is the worst of T15 at 58.4 ps and read 59.9 ps in T14, so
-  its slew follows the leaf net's route. Splitting or moving that leaf belongs in the
-  clock round ``eco_close``, which this pass did not change.
+  its slew follows the leaf net's route. Read from both final databases after the
+  run: the leaf stands at (246.8, 121.0) um and drives six TAP flops, five of them
+  within 23 um of it and ``dr_shift_q[36]`` at (326.6, 113.4) um, 80 um east, in
+  both builds. That one far sink sets the slew; giving it a leaf of its own (or
+  placing it with the other five) belongs in the clock round ``eco_close``, which this
+  pass did not change.
 * ``levels``: no slice sign-off had run in the clone's folder, so its slice GDS was
   judged by no run of its own. For the same reason ``power`` counted the top's own
   cells alone (20.7 mW against the 658.3 mW of the record, which fails ``record``), and

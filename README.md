@@ -208,8 +208,9 @@ records of the third and fourth full passes).
 * Clock slew of the test access port's leaf: `tap_clk_tree_1_0_1_0_buffer`, already a
   BUFx16f in SLVT, drives `u_jtag_tap.dr_shift_q[36]` at 58.4 ps at TT [T15], 59.9 ps
   [T14] and 61.6 ps [R1] against 60, as its route falls in each build. No round can
-  size it further; the leaf needs splitting or moving in the clock round (`eco_close`),
-  which was not rebuilt in this pass. R1's other failures, `levels` and `record`
+  size it further. Five of its six sinks lie within 23 um of it, and
+  `dr_shift_q[36]` 80 um east: that sink needs a leaf of its own, or a place with the
+  others, in the clock round (`eco_close`), which was not rebuilt in this pass. R1's other failures, `levels` and `record`
   (power 20.7 mW against 658.3 mW recorded), come from its folder holding no slice
   sign-off, so its `power` and `ir` items read the top's own cells alone.
 * Thin margins: setup +0.6 ps at SS and clock slew 58.4 ps at TT against 60 [T15]; flat

@@ -125,7 +125,8 @@ level checks stand at K6 and its shift IR at K14):
   (+8.4 ps in shift); at FF setup +132.0 ps and hold +1.0 ps in func, capture and bist
   (``u_slice_2``'s record output ``res_rec_data[15]`` into a merge FIFO entry) and
   +0.7 ps in shift (``tap_desc[378]`` into its edge register). ``cfg_data[12]`` into
-  ``time_value[12]`` is no longer the worst. ``signoff/pending`` is empty after this.
+  ``time_value[12]`` is no longer the worst, and its row ``flat_timing`` left
+  ``signoff/pending``.
 
 V15: the views of the T15 database read back at each corner; the block's model places
 and times 17 port groups and clocks, and its largest difference from the routed layout
@@ -176,7 +177,10 @@ setup +0.3 ps and hold +8.0 ps.
   5,871.3 um2.
 
 So the flow closes timing and slew on a second global route, but not the clock slew of
-the test access port's leaf.
+the test access port's leaf. That miss stands in ``signoff/pending`` as
+``gyrolite_mba:clocks``, with R1's figure; T15's database passes the item, so
+under that list its sign-off would ask for the row to go, as T13's did for ``slack``
+(not run).
 
 Release bars on the signed-off databases
 ----------------------------------------

@@ -15,17 +15,19 @@ Both levels sign off at their locked outlines in sign-off's own runs: the slice
 with setup +0.6 ps at SS and hold +4.7 ps at FF, every mode. Every project check on
 the final databases passes [K15; the slice's level checks K6, on the same slice
 databases], flat timing of both netlists included (hold +1.0 ps at FF in func, +0.7 ps
-in shift), and `signoff/pending` is empty; sign-off's release bars pass at both
-levels on these databases [T15R, S8]. A second build of the top, from a clean
+in shift [K15]), and sign-off's release bars pass at both levels on these databases
+[T15R, S8]. A second build of the top, from a clean
 checkout whose build folder started empty (R1), does not sign off: its setup, hold,
-slew and DRC pass, but one clock pin reads 61.6 ps of slew at TT against 60 (58.4 ps
-in T15), and its folder has no slice run of its own, which fails `levels` and leaves
+slew and DRC pass, but one clock pin reads 61.6 ps of slew at TT against 60 [R1]
+(58.4 ps [T15]), and its folder has no slice run of its own, which fails `levels` and leaves
 the slices' power out of `power` and `ir`. The clock tree stage does not give the same
 database twice from the same inputs [D1], so each clean build is a top of its own,
 and this one shows that the clock slew of the test access port's leaf is not held by
-the flow. There is no release
+the flow; that miss is the one row of `signoff/pending` (`gyrolite_mba:clocks`), and T15's
+database passes that item, so under the current list its sign-off would ask for the
+row to go, as T13's did for `slack`. There is no release
 yet: the release run, one `make signoff RELEASE=1` from an empty build folder, takes
-about 7.5 hours on this machine (see Open), longer than a working session leaves.
+about 8 hours on this machine (see Open), longer than a working session leaves.
 
 ## RTL freeze
 
@@ -44,8 +46,8 @@ figures.
 | Run | What ran | Commit |
 |---|---|---|
 | T15 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with `eco_wire`'s port step and clock leaves and `eco_vt`'s flop swaps, from T14's `eco_slew` database; its row is in runs/signoff.csv (run record of the ninth pass) | `534bf3a` |
-| T15R | `signoff run signoff/gyrolite_mba.toml --release` on the T15 databases (SIGNOFF PASS, 30 checks, `record` compared with T15's row); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `a4b029b` |
-| S8 | `signoff run signoff/port_slice.toml --release` on the slice's databases of S6 (SIGNOFF PASS, 29 checks, `record` compared with S5's row) | `a4b029b` |
+| T15R | `signoff run signoff/gyrolite_mba.toml --release` on the T15 databases (SIGNOFF PASS, 30 checks, `record` compared with T15's row); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `92febe3` |
+| S8 | `signoff run signoff/port_slice.toml --release` on the slice's databases of S6 (SIGNOFF PASS, 29 checks, `record` compared with S5's row) | `92febe3` |
 | K15 | Own checks on the T15 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T15's and S7's sign-off netlists and SPEF | `534bf3a` |
 | V15 | `make views-read-gyrolite_mba-*` on the views written from the T15 database | `534bf3a` |
 | R1 | `signoff run signoff/gyrolite_mba.toml` (no record; SIGNOFF FAIL: `clocks`, and `levels` and `record` for want of a slice run in its folder) on the second build: a fresh clone built from an empty build folder at `be740ca` up to the top's `eco_last`, and continued at `4711536`/`534bf3a` from `eco_trim` on (run record of the ninth pass) | stages to `eco_last` at `be740ca`, from `eco_trim` at `534bf3a` |
@@ -110,8 +112,8 @@ note.
   `cfg_data[12]` into `time_value[12]` [K14] to +1.0 ps and +0.7 ps at the worst
   endpoints. `eco_wire` now steps the input ports' delay cells slower, ahead of its
   route, where hold as the flat check reads it is under 6 ps and setup keeps 30 ps;
-  that path's sink went from -2.3 to 9.8 ps in the round's reading. `signoff/pending`
-  is empty.
+  that path's sink went from -2.3 to 9.8 ps in the round's reading. Its row
+  left `signoff/pending`.
 * Clock leaves and setup: a leaf made SLVT for clock slew in `eco_vt` moved its flops'
   clock earlier and took `tap_desc[592]`'s edge register to -1.8 ps; `eco_wire` now
   makes those leaves SLVT ahead of its port trim, which also steps port paths under
@@ -194,8 +196,8 @@ records of the third and fourth full passes).
 ### Open
 
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder)
-  was not made: its stages take about 7.5 hours on this machine (the slice about an
-  hour; the top's stages up to `eco_last` 2 h 46 min by the main build's stage times,
+  was not made: its stages take about 8 hours on this machine (the slice about an
+  hour and a quarter (78 min of stage times in R1's folder, built in the eighth pass at `be740ca`); the top's stages up to `eco_last` 2 h 46 min by the stage logs of T15's database [T15],
   from `eco_trim` to the GDS 3 h 0 min at 8 threads beside other runs [R1], and the
   top's sign-off 49 min at 7 jobs [T15]), more than a working session leaves. Sign-off's release bars
   pass on the T15 and S6 databases [T15R, S8], which is not the release run.
@@ -205,7 +207,7 @@ records of the third and fourth full passes).
   follows from that difference. A clean build is therefore a top of its own, which must
   be signed off on its own (T15 passes, R1 fails on clock slew); the cause inside the tool and a way to
   make the stage repeat were not found.
-* Clock slew of the test access port's leaf: `tap_clk_tree_1_0_1_0_buffer`, already a
+* Clock slew of the test access port's leaf (`signoff/pending`, `gyrolite_mba:clocks`): `tap_clk_tree_1_0_1_0_buffer`, already a
   BUFx16f in SLVT, drives `u_jtag_tap.dr_shift_q[36]` at 58.4 ps at TT [T15], 59.9 ps
   [T14] and 61.6 ps [R1] against 60, as its route falls in each build. No round can
   size it further. Five of its six sinks lie within 23 um of it, and

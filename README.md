@@ -112,14 +112,17 @@ note.
   `cfg_data[12]` into `time_value[12]` [K14] to +1.0 ps and +0.7 ps at the worst
   endpoints. `eco_wire` now steps the input ports' delay cells slower, ahead of its
   route, where hold as the flat check reads it is under 6 ps and setup keeps 30 ps;
-  that path's sink went from -2.3 to 9.8 ps in the round's reading. Its row
+  that path's sink went from -2.3 to 9.8 ps in the round's reading (flow report of
+  T15's build, commit `59eed16`). Its row
   left `signoff/pending`.
 * Clock leaves and setup: a leaf made SLVT for clock slew in `eco_vt` moved its flops'
-  clock earlier and took `tap_desc[592]`'s edge register to -1.8 ps; `eco_wire` now
+  clock earlier and took `tap_desc[592]`'s edge register to -1.8 ps (flow report of a
+  build at `59eed16`, run record of the ninth pass); `eco_wire` now
   makes those leaves SLVT ahead of its port trim, which also steps port paths under
   14 ps of setup faster, and `eco_vt` chooses the budgets' reference registers again
   after its own leaf swaps. Hold on a chain path between two leaves (-1.6 ps in the
-  flow's reading) closed with the launching flop made RVT by `eco_vt` [T15].
+  flow's reading, `4711536`) closed with the launching flop made RVT by `eco_vt` [T15].
+
 ### Closed in the seventh pass
 
 * Setup at SS from -26.4 ps [T7] to +4.3 ps [T9], and hold at FF in shift from -1.7 ps

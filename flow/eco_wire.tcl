@@ -49,11 +49,93 @@ report_stage_timing ${stage}_before
 # that the trim reads the clock that the block keeps; eco_vt still swaps any leaf that
 # the route takes over.
 set leaf_slew_limit 55.0                ;# ps, slow corner, as in eco_vt
+
+# FAR SINKS
+# A leaf's slew can come from one sink that the tree builder clustered with others far
+# away. On the ninth pass the TAP's leaf tap_clk_tree_1_0_1_0_buffer, a BUFx16f SLVT
+# at (247.7, 121.1) um, drove five TAP flops within 23 um and dr_shift_q[36] 87 um
+# east, 9 um from its sibling leaf tap_clk_tree_1_0_1_1_buffer: that sink read 58.4 ps
+# at TT in sign-off on one build and 61.6 ps on a clean build, against the 60 ps limit,
+# and no size or flavour of the leaf removes a wire's delay. Such a sink (over the limit
+# here, and more than twice as far from its own leaf as from a sibling leaf under the
+# same parent, by 30 um at least) moves to the sibling, which keeps its clock path above
+# the leaves. The moves are made once the incremental global route has begun, below;
+# the leaf swap that follows reads the leaf without the sinks that leave it. Only the
+# TAP's clock is taken: on the same database the rule also chose 17 port registers of
+# core_clk on two strip leaves (63 to 65 ps at SS, 56.6 ps at most at TT in sign-off),
+# whose capture clock eco_slew's port trim has set already and which this round reads
+# on the parasitics of the wires as they were before the move.
+set far_sink_clocks {tck}
+set far_sink_ratio 2.0
+set far_sink_gain 30.0                  ;# um
+set far_sinks {}
+set leaving {}
+foreach inst [$block getInsts] {
+    if {![regexp {_tree(_[01])*_buffer$} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[worst_load_slew $net] <= $leaf_slew_limit} {
+        continue
+    }
+    set parent [[$inst findITerm A] getNet]
+    set siblings {}
+    foreach iterm [$parent getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isInputSignal] && $other ne $inst && [regexp {_tree(_[01])*_buffer$} [$other getName]]} {
+            lappend siblings $other
+        }
+    }
+    lassign [iterm_centre [$inst findITerm Y]] leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [get_property [sta_pin $iterm] slew_max] <= $leaf_slew_limit} {
+            continue
+        }
+        set sink_clocks [lmap clock [get_property [sta_pin $iterm] clocks] {get_name $clock}]
+        set other_clocks [lmap clock $sink_clocks {
+            if {$clock in $far_sink_clocks} continue
+            set clock
+        }]
+        if {[llength $sink_clocks] == 0 || [llength $other_clocks] > 0} {
+            continue
+        }
+        lassign [iterm_centre $iterm] x y
+        set own [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        set nearest NULL
+        set nearest_distance 1e9
+        foreach sibling $siblings {
+            lassign [iterm_centre [$sibling findITerm Y]] sibling_x sibling_y
+            set distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $sibling
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest ne "NULL" && $own > $far_sink_ratio * $nearest_distance
+            && $own - $nearest_distance >= $far_sink_gain} {
+            lappend far_sinks [list $iterm [[$nearest findITerm Y] getNet]]
+            dict set leaving [$iterm getId] 1
+            append_report repair.txt [format "%s: clock sink %s/%s (%.1f ps at SS) from %s (%.1f um) to %s (%.1f um)" \
+                $stage [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                [get_property [sta_pin $iterm] slew_max] [$inst getName] $own [$nearest getName] $nearest_distance]
+        }
+    }
+}
+proc staying_slew {net leaving} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $leaving [$iterm getId]]} {
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
 set swapped_leaves 0
 foreach inst [$block getInsts] {
     if {![regexp {_tree(_[01])*_buffer$} [$inst getName]]
         || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]
-        || [worst_load_slew [[$inst findITerm Y] getNet]] <= $leaf_slew_limit} {
+        || [staying_slew [[$inst findITerm Y] getNet] $leaving] <= $leaf_slew_limit} {
         continue
     }
     set held [$inst isDoNotTouch]
@@ -160,6 +242,13 @@ foreach net [$block getNets] {
 set locations [cell_snapshot]
 set_global_routing_layer_adjustment [join $routing_layers -] 0.25
 global_route -start_incremental
+
+foreach move $far_sinks {
+    lassign $move iterm to_net
+    $iterm disconnect
+    $iterm connect $to_net
+}
+append_report repair.txt "$stage: [llength $far_sinks] clock sinks moved to a sibling leaf"
 
 set resized 0
 set repeaters 0

@@ -178,6 +178,13 @@ signoff:
 	$(MAKE) -k VIEW_STAGE=final checks checks-final views-read || failed=1; \
 	exit $$failed
 
+# INTEGRATION NOTE
+# The view tables of doc/integration.rst, from the reports of views-read at every
+# corner of both levels; VIEWS_RUN names the run in the tables' titles.
+.PHONY: integration-tables
+integration-tables:
+	python3 flow/integration_tables.py --run $(VIEWS_RUN)
+
 # TESTS
 .PHONY: test model-check
 test:

@@ -229,8 +229,31 @@ proc setup_margin_of {endpoint} {
 # SETUP
 # Each endpoint under its margin takes faster flavours on its worst path, the stage
 # with the largest delay first, one step at a time, while hold through the cell stays
-# above the floor or no worse than before.
+# above the floor or no worse than before. A capturing flop steps last, once no cell of
+# its path has a faster flavour left: on the tenth pass the descriptor port path of
+# tap_desc[371] (two hold buffers, the input buffer and three port delay cells, all
+# SLVT) read -0.6 ps here and -0.9 ps in sign-off, and its edge register in SLVT gains
+# 3.0 ps of setup time with hold at its pin 0.3 ps better. The flop keeps the step
+# only where hold through its outputs and at its own pins keeps the floor or gets no
+# worse.
+proc flop_pin_slacks {inst} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "direction==input"] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        foreach {side name} {max setup min hold} {
+            set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+            if {[string is double -strict $slack]} {
+                set $name [expr {min([set $name], $slack)}]
+            }
+        }
+    }
+    return [list $setup $hold]
+}
 set swaps 0
+set capture_swaps 0
 set reverted 0
 for {set pass 0} {$pass < 6} {incr pass} {
     set paths [concat [collect_paths max slow $vt_setup_margin] \
@@ -263,12 +286,40 @@ for {set pass 0} {$pass < 6} {incr pass} {
                 incr progress
             }
         }
+        if {[endpoint_slack $endpoint max] >= [setup_margin_of $endpoint] || [get_property $endpoint is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || ![swappable $inst 1]} {
+            continue
+        }
+        lassign [vt_of [[$inst getMaster] getName]] stem vt
+        set index [lsearch -exact $vt_order $vt]
+        if {$index == [llength $vt_order] - 1} {
+            continue
+        }
+        set setup_before [endpoint_slack $endpoint max]
+        set hold_before [through_slack $inst min]
+        lassign [flop_pin_slacks $inst] pin_setup_before pin_hold_before
+        swap_vt $inst [lindex $vt_order [expr {$index + 1}]]
+        set hold_after [through_slack $inst min]
+        lassign [flop_pin_slacks $inst] pin_setup_after pin_hold_after
+        if {[endpoint_slack $endpoint max] > $setup_before
+            && ($hold_after >= $vt_hold_floor || $hold_after >= $hold_before)
+            && ($pin_hold_after >= $vt_hold_floor || $pin_hold_after >= $pin_hold_before)} {
+            incr swaps
+            incr capture_swaps
+            incr progress
+        } else {
+            swap_vt $inst $vt
+            incr reverted
+        }
     }
     if {$progress == 0} {
         break
     }
 }
-append_report repair.txt "$stage: $swaps threshold swaps for setup, $reverted taken back for hold"
+append_report repair.txt "$stage: $swaps threshold swaps for setup ($capture_swaps of capturing flops), $reverted taken back for hold"
 
 # PORT SINKS, AS FLAT TIMING READS THEM
 # eco_trim sets each functional input's delay cells for hold in func and shift,
@@ -362,22 +413,6 @@ foreach line $port_short {
 # on leaves 43 ps apart. A flop keeps a step only where setup through it and at its
 # own data pins keeps the margin or gets no worse, and hold at its own pins keeps the
 # floor or gets no worse.
-proc flop_pin_slacks {inst} {
-    set setup 1e9
-    set hold 1e9
-    foreach pin [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "direction==input"] {
-        if {[get_property $pin is_clock]} {
-            continue
-        }
-        foreach {side name} {max setup min hold} {
-            set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
-            if {[string is double -strict $slack]} {
-                set $name [expr {min([set $name], $slack)}]
-            }
-        }
-    }
-    return [list $setup $hold]
-}
 set swaps 0
 set flop_swaps 0
 set reverted 0

@@ -9,14 +9,14 @@ gyrolite_mba,die_area_um2,110864
 gyrolite_mba,die_aspect_ratio,2
 gyrolite_mba,excepted_endpoints,2830
 gyrolite_mba,exceptions,23
-gyrolite_mba,hold_slack_ns,0.004708
+gyrolite_mba,hold_slack_ns,0.004016
 gyrolite_mba,max_delays_ns,0.84
 gyrolite_mba,period_ns,0.84
-gyrolite_mba,power_mw,658.288
-gyrolite_mba,setup_slack_ns,0.000608
+gyrolite_mba,power_mw,658.281
+gyrolite_mba,setup_slack_ns,0.002131
 gyrolite_mba,synth_cells,28218
 gyrolite_mba,timed_endpoints,63759
-gyrolite_mba,wire_length_um,544376
+gyrolite_mba,wire_length_um,544347
 port_slice,bench_flag_latency_cycles,12
 port_slice,bench_port_mpps,595.24
 port_slice,bench_steady_end_ns,2344.86

@@ -180,10 +180,12 @@ signoff:
 
 # INTEGRATION NOTE
 # The view tables of doc/integration.rst, from the reports of views-read at every
-# corner of both levels; VIEWS_RUN names the run in the tables' titles.
+# corner of both levels; VIEWS_RUN and SLICE_VIEWS_RUN name the runs in the tables'
+# titles.
+SLICE_VIEWS_RUN ?= $(VIEWS_RUN)
 .PHONY: integration-tables
 integration-tables:
-	python3 flow/integration_tables.py --run $(VIEWS_RUN)
+	python3 flow/integration_tables.py --run $(VIEWS_RUN) --slice-run $(SLICE_VIEWS_RUN)
 
 # TESTS
 .PHONY: test model-check

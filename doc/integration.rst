@@ -17,20 +17,17 @@ is the project's own checks on the top's final database of commit ``16c6bc9``, w
 differs from T6's only in the flavour of 26 clock leaf buffers.
 Figures that the sixth pass did not measure again are the second full pass's and are
 marked as such (run record of the second full pass, commit ``1f88f40``, on outlines of
-108.0 x 103.68 um and 476.28 x 238.14 um). The views compared below are the sixth
-pass's, written from its final databases.
+108.0 x 103.68 um and 476.28 x 238.14 um).
 
-The ninth pass signed the block off again (T15, SIGNOFF PASS, flow of commit
-``534bf3a``), with the slice of S6 unchanged, and every project check passes on its
-databases, flat timing included [K15]. Its figures that an integrator uses first,
-where they differ from the sixth pass's tables below: mean ``core_clk`` insertion at
-the flops, late and early, 550.60 / 480.78 ps at SS, 421.09 / 368.73 ps at TT and
-345.33 / 303.55 ps at FF (the views' insertion files of the T15 database); power
-658.3 mW at 1.0 times, and static IR drop 0.97% on VDD (6.10 mV) and 0.92% on VSS
-(5.79 mV) [T15]; the longest chain 232 flops [K15]; the model's largest port
-difference from the layout, ``rpt_last`` against ``core_clk``, +207.2 ps at SS,
-+155.7 ps at TT and +126.2 ps at FF [V15]. The tables below were not rewritten from
-the T15 views. Figures that rest on the register file's
+The tenth pass signed the block off again (T17, SIGNOFF PASS, flow of commit
+``a04174e``), with the slice of S6 unchanged, and every project check passes on its
+databases, flat timing included [K17]. The model-against-layout and clock tables below
+are written from the T17 views by ``make integration-tables`` [V17], and the slice's
+from its views of the sixth pass [V6]. Figures that the tenth pass changed elsewhere in
+this note: mean ``core_clk`` insertion at the flops, late and early, 550.40 / 480.60 ps
+at SS, 420.97 / 368.59 ps at TT and 345.26 / 303.48 ps at FF (the views' insertion files
+of the T17 database); power 658.3 mW at 1.0 times, and static IR drop 0.97% on VDD
+(6.10 mV) and 0.92% on VSS (5.79 mV) [T17]; the longest chain 232 flops [K17]. Figures that rest on the register file's
 typical-only model are estimates, as listed at the end.
 
 Views
@@ -115,6 +112,8 @@ difference), where its latest clock-to-output is earlier (negative) or where its
 earliest clock-to-output is later (positive). The scan ends, the test controls and the
 top's resets are not compared.
 
+.. table slice_model, written by flow/integration_tables.py
+
 .. list-table:: Slice model less routed slice (ps), range over the port groups [V6]
    :header-rows: 1
 
@@ -143,7 +142,11 @@ top's resets are not compared.
      - -9.9, +3.3
      - -6.1, +4.3
 
-.. list-table:: Block model less routed block (ps), range over the port groups [V6]
+.. end of table slice_model
+
+.. table block_model, written by flow/integration_tables.py
+
+.. list-table:: Block model less routed block (ps), range over the port groups [V17]
    :header-rows: 1
 
    * - Figure
@@ -151,46 +154,48 @@ top's resets are not compared.
      - TT
      - FF
    * - Input setup
-     - -51.8 to -33.6
-     - -40.0 to -28.1
-     - -32.0 to -22.4
+     - -50.2 to -35.1
+     - -39.0 to -26.6
+     - -31.4 to -20.6
    * - Input hold
-     - -29.9 to -28.0
-     - -19.0 to -18.6
-     - -14.9 to -14.0
+     - -38.1 to -28.4
+     - -27.8 to -18.2
+     - -22.2 to -13.9
    * - Latest clock-to-output
-     - -4.9 to +2.5
-     - -1.1 to +3.6
-     - 0.0 to +3.5
+     - -8.2 to +2.1
+     - -5.0 to +3.3
+     - -4.0 to +3.2
    * - Earliest clock-to-output, south and TAP
-     - +18.9 to +26.9
-     - +15.2 to +20.3
-     - +11.6 to +15.9
+     - +17.2 to +25.7
+     - +11.8 to +19.4
+     - +8.2 to +15.2
    * - Earliest clock-to-output, west
-     - +117.4 to +212.1
-     - +88.2 to +158.0
-     - +70.2 to +127.5
+     - +113.7 to +211.1
+     - +84.8 to +159.9
+     - +66.5 to +130.7
    * - ``core_clk`` insertion, late and early
-     - -27.8, -102.5
-     - -18.1, -76.4
-     - -13.7, -62.8
+     - -33.2, -101.6
+     - -24.4, -77.9
+     - -19.6, -64.6
    * - ``tck`` insertion, late and early
-     - -26.0, +26.6
-     - -15.7, +22.3
-     - -11.9, +18.3
+     - -25.4, +26.1
+     - -15.1, +22.0
+     - -11.3, +18.2
+
+.. end of table block_model
 
 We read these as follows.
 
 * Most of the setup and hold difference is the derating that the model's check arcs do
   not carry. It grows with the block's internal insertion, 132.9 to 224.0 ps in the slice
-  and 376.7 to 559.2 ps at the top at SS [V6], so the block's figures are larger than the
-  slice's.
+  [V6] and 399.9 to 586.3 ps at the top at SS [V17], so the block's figures are larger
+  than the slice's.
 * The clock pin is modelled with an ideal edge, while in use a buffer gives it a slower
   one, so the first stage of the block's tree runs later than the model says. This is
   most of the slice's clock-to-output and insertion difference.
-* At the top the model's earliest clock-to-output at the west edge is up to 212.1 ps
-  later than the layout's, and its early ``core_clk`` insertion is 102.5 ps earlier
-  [V6]. In the second pass the layout's earliest sink was the register file branch in
+* At the top the model's earliest clock-to-output at the west edge is up to 211.1 ps
+  later than the layout's, and its early ``core_clk`` insertion is 101.6 ps earlier
+  [V17]. In the second pass the layout's earliest sink was the register file branch in
   slice 0, 303 ps to the slice's clock pin and 111 ps beyond it at SS, and the model's
   early latency arc matched the first part only.
 
@@ -338,6 +343,8 @@ North edge, M5, one pin every 0.192 um, west to east. Scan ends come in pairs,
 Clocks
 ------
 
+.. table clocks, written by flow/integration_tables.py
+
 .. list-table::
    :header-rows: 1
 
@@ -352,48 +359,50 @@ Clocks
      - ``core_clk``
      - 840 ps
      - func, capture, bist
-     - 376.7 to 559.2
-     - 287.0 to 419.6
-     - 236.3 to 340.7
+     - 399.9 to 586.3
+     - 312.0 to 447.9
+     - 260.3 to 367.9
    * - ``tck``
      - ``tck``
      - 40 ns
      - func, capture, bist
-     - 463.6 to 581.2
-     - 341.4 to 432.4
-     - 271.6 to 348.4
+     - 456.3 to 567.0
+     - 337.3 to 417.9
+     - 269.1 to 333.0
    * - ``scan_clk[0]``
      - ``scan_clk_0``
      - 4 ns, rising at 0 ns
      - shift
-     - 477.0 to 682.6
-     - 358.5 to 503.7
-     - 291.2 to 404.9
+     - 478.4 to 678.7
+     - 359.3 to 504.2
+     - 291.7 to 405.5
    * - ``scan_clk[1]``
      - ``scan_clk_1``
      - 4 ns, rising at 1 ns
      - shift
-     - 426.2 to 538.4
-     - 317.5 to 401.0
-     - 255.2 to 321.9
+     - 420.6 to 532.1
+     - 312.4 to 395.2
+     - 250.3 to 316.5
    * - ``scan_clk[2]``
      - ``scan_clk_2``
      - 4 ns, rising at 2 ns
      - shift
-     - 391.0 to 498.6
-     - 293.5 to 373.9
-     - 236.7 to 301.1
+     - 403.8 to 513.1
+     - 304.1 to 385.9
+     - 246.1 to 311.6
    * - ``scan_clk[3]``
      - ``scan_clk_3``
      - 4 ns, rising at 3 ns
      - shift
-     - 382.1 to 488.9
-     - 292.6 to 373.1
-     - 240.6 to 305.5
+     - 394.8 to 503.1
+     - 302.6 to 384.3
+     - 248.9 to 314.9
+
+.. end of table clocks
 
 Insertion runs from the pin, with a BUFx4 driving it as at sign-off, to every register
 and register file clock pin, the slices' own trees included, with 5% derating (``make
-views-read``, routed block [V6]). The shift clocks are timed with ``test_mode`` and
+views-read``, routed block [V17]). The shift clocks are timed with ``test_mode`` and
 ``scan_en`` at 1.
 
 * The shift clocks are 250 MHz, high for 2 ns, and each group's edges come 1 ns after

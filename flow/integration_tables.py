@@ -69,7 +69,7 @@ def list_table(title, heading, body):
     return "\n".join(lines)
 
 
-def model_tables(build, run):
+def model_tables(build, run, slice_run):
     slice_compare = {corner: read_table(build / "port_slice/views_read" / f"compare_{corner}.txt")
                      for corner in CORNERS}
     block_compare = {corner: read_table(build / "gyrolite_mba/views_read" / f"compare_{corner}.txt")
@@ -101,7 +101,7 @@ def model_tables(build, run):
             f"{signed(insertion(block_compare[c], clock)['latest'])}, "
             f"{signed(insertion(block_compare[c], clock)['earliest'])}" for c in CORNERS])
     return {
-        "slice_model": list_table(f"Slice model less routed slice (ps), range over the port groups [{run}]",
+        "slice_model": list_table(f"Slice model less routed slice (ps), range over the port groups [{slice_run}]",
                                   heading, slice_body),
         "block_model": list_table(f"Block model less routed block (ps), range over the port groups [{run}]",
                                   heading, block_body),
@@ -140,10 +140,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build", type=pathlib.Path)
     parser.add_argument("--note", default="doc/integration.rst", type=pathlib.Path)
-    parser.add_argument("--run", required=True, help="run tag of the views read, for example V16")
+    parser.add_argument("--run", required=True, help="run tag of the block's views read, for example V17")
+    parser.add_argument("--slice-run", help="run tag of the slice's views read, if another")
     arguments = parser.parse_args()
 
-    tables = model_tables(arguments.build, arguments.run)
+    tables = model_tables(arguments.build, arguments.run, arguments.slice_run or arguments.run)
     tables.update(clock_table(arguments.build))
     text = arguments.note.read_text()
     arguments.note.write_text(replace_tables(text, tables))

@@ -580,6 +580,76 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      -
      -
+   * - tenth pass, eco_wire with the far-sink move, flow report
+     - gyrolite_mba
+     - routing
+     - -1.8
+     - -3
+     - +0.3
+     -
+     - 0
+     -
+     -
+   * - tenth pass, eco_vt as in the ninth pass, flow report
+     - gyrolite_mba
+     - routing
+     - -0.6
+     - -1
+     - +8.2
+     -
+     - 0
+     -
+     -
+   * - tenth pass, sign-off (T16), stopped after slack
+     - gyrolite_mba
+     - sign-off
+     - -0.9
+     - -1
+     -
+     -
+     -
+     -
+     -
+   * - tenth pass, eco_vt with the capturing flop step, flow report
+     - gyrolite_mba
+     - routing
+     - +2.4
+     - 0
+     - +8.2
+     -
+     - 0
+     -
+     -
+   * - tenth pass, sign-off (T17)
+     - gyrolite_mba
+     - sign-off
+     - +2.1
+     -
+     - +4.0
+     -
+     - 0
+     - 5,865
+     - 26,446
+   * - tenth pass, second build (R2), eco_vt, flow report
+     - gyrolite_mba
+     - routing
+     - -3.7
+     - -5
+     - +5.2
+     -
+     - 0
+     -
+     -
+   * - tenth pass, second build, sign-off (R2), stopped before DRC
+     - gyrolite_mba
+     - sign-off
+     - -3.5
+     - -4
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -606,3 +676,4 @@ Records
    seventh_pass
    eighth_pass
    ninth_pass
+   tenth_pass

@@ -8,26 +8,24 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the ninth pass (T15), cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the tenth pass (T17), cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 Both levels sign off at their locked outlines in sign-off's own runs: the slice
-(SIGNOFF PASS, 29 checks [S6], again [S7]) and the top (SIGNOFF PASS, 29 checks [T15]),
-with setup +0.6 ps at SS and hold +4.7 ps at FF, every mode. Every project check on
-the final databases passes [K15; the slice's level checks K6, on the same slice
-databases], flat timing of both netlists included (hold +1.0 ps at FF in func, +0.7 ps
-in shift [K15]), and sign-off's release bars pass at both levels on these databases
-[T15R, S8]. A second build of the top, from a clean
-checkout whose build folder started empty (R1), does not sign off: its setup, hold,
-slew and DRC pass, but one clock pin reads 61.6 ps of slew at TT against 60 [R1]
-(58.4 ps [T15]), and its folder has no slice run of its own, which fails `levels` and leaves
-the slices' power out of `power` and `ir`. The clock tree stage does not give the same
-database twice from the same inputs [D1], so each clean build is a top of its own,
-and this one shows that the clock slew of the test access port's leaf is not held by
-the flow; that miss is the one row of `signoff/pending` (`gyrolite_mba:clocks`), and T15's
-database passes that item, so under the current list its sign-off would ask for the
-row to go, as T13's did for `slack`. There is no release
-yet: the release run, one `make signoff RELEASE=1` from an empty build folder, takes
-about 8 hours on this machine (see Open), longer than a working session leaves.
+(SIGNOFF PASS, 29 checks [S6], again [S7]) and the top (SIGNOFF PASS, 29 checks [T17]),
+with setup +2.1 ps at SS and hold +4.0 ps at FF, every mode, and nothing listed in
+`signoff/pending`. Every project check on the final databases passes [K17; the
+slice's level checks K6, on the same slice databases]. The clock slew of the test
+access port's leaf, which failed a second build of the top [R1], is closed in the flow:
+`eco_wire` moves a far clock sink to its sibling leaf, and the pin went from 58.4 ps
+[T15] and 61.6 ps [R1] to 19.5 ps [T17] and 20.1 ps [R2] at TT. The second build, from a
+checkout whose build folder started empty and taken on at this flow, still does not
+sign off: it misses setup by 3.5 ps at SS at one descriptor port [R2], where its route
+left no window between the port's setup and hold that a change of threshold voltage
+can open. The clock tree stage does not give the same database twice from the same
+inputs [D1], so each clean build is a top of its own. There is no release yet: the
+release run, one `make signoff RELEASE=1` from an empty build folder, takes about 8
+hours on this machine (see Open), longer than a working session leaves, and a clean
+build is not yet known to close.
 
 ## RTL freeze
 
@@ -45,6 +43,12 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T17 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built again from `eco_wire` with its far-sink move and `eco_vt`'s capturing flop step, from T15's `eco_slew` database; its row is in runs/signoff.csv (run record of the tenth pass) | `a04174e` |
+| T16 | `signoff run signoff/gyrolite_mba.toml` on the same build before `eco_vt`'s capturing flop step; stopped once `slack` had failed (setup -0.9 ps), before DRC ended, so no record (run record of the tenth pass) | `81f5013` |
+| K17 | Own checks on the T17 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T17's and S7's sign-off netlists and SPEF | `a04174e` |
+| V17 | `make views-read-gyrolite_mba-*` on the views written from the T17 database | `a04174e` |
+| R2 | `signoff run signoff/gyrolite_mba.toml` (no record; SIGNOFF FAIL on `slack`, stopped before DRC and mutants ended) on the second build: R1's clone taken on from `eco_wire` (run record of the tenth pass) | stages to `eco_slew` as R1, from `eco_wire` at `81f5013`, `eco_vt` on at `a04174e`; sign-off at `3319083` |
+| S9 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks) on the second build's slice, built from an empty build folder at `be740ca` | `81f5013` |
 | T15 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built with `eco_wire`'s port step and clock leaves and `eco_vt`'s flop swaps, from T14's `eco_slew` database; its row is in runs/signoff.csv (run record of the ninth pass) | `534bf3a` |
 | T15R | `signoff run signoff/gyrolite_mba.toml --release` on the T15 databases (SIGNOFF PASS, 30 checks, `record` compared with T15's row); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `92febe3` |
 | S8 | `signoff run signoff/port_slice.toml --release` on the slice's databases of S6 (SIGNOFF PASS, 29 checks, `record` compared with S5's row) | `92febe3` |
@@ -81,30 +85,44 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T15] |
-| Flag latency | at most 14 cycles | 12 [S7] | 12 [T15] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +0.6 ps func, capture and bist (`tap_desc[372]` into its edge register), +168.3 ps shift [T15]; +0.8 ps [T14] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.7 ps at FF in shift (`bist_done` into the TAP's synchronizer), +5.1 ps at FF in func, capture and bist, +22.7 ps func and +8.4 ps shift at SS [T15] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS and FF: setup +8.4 ps at SS (+110.2 ps shift), hold +1.0 ps at FF in func, capture and bist (a slice's output into a merge FIFO entry) and +0.7 ps in shift (`tap_desc[378]` into its edge register), +21.0 ps and +8.4 ps at SS [K15]; at FF hold -0.24 ps func and -2.07 ps shift at `cfg_data[12]` into `time_value[12]` [K14] |
-| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.301 ns [T15]; 1 pin over, 0.344 ns [T13] |
-| SLVT share | at most 25% | 4.9% [K6] | 8.5% [K15] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T15] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 48.4 ps, 51.1 ps on the top's own flops [K15]; 75.9 ps, 75.9 ps flat [K15]; clock slew 58.4 ps at TT (limit 60) [T15] |
-| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.59% (4,536 cells, 445.1 of 5,865.2 um2) [K15] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K15] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T17] |
+| Flag latency | at most 14 cycles | 12 [S7] | 12 [T17] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +2.1 ps func, capture and bist (`tap_desc[371]` into its edge register), +167.4 ps shift [T17]; +0.6 ps [T15] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.0 ps at FF in shift (`edge_desc_q[371]` into `flag_share[25]`), +5.5 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +22.7 ps func and +6.9 ps shift at SS [T17] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS and FF: setup +8.7 ps at SS (+108.7 ps shift), hold +1.5 ps at FF in func, capture and bist and +2.3 ps in shift, +20.4 ps and +6.9 ps at SS [K17]; +1.0 ps and +0.7 ps at FF [K15] |
+| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.303 ns [T17]; 1 pin over, 0.344 ns [T13] |
+| SLVT share | at most 25% | 4.9% [K6] | 8.3% [K17] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T17] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 48.2 ps, 50.9 ps on the top's own flops [K17]; 75.4 ps, 75.4 ps flat [K17]; clock slew 56.7 ps at TT (limit 60) [T17] |
+| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.59% (4,536 cells, 445.1 of 5,865.2 um2) [K17] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K17] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T15] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.474% at 1.25 x 63.8 mW [K15] |
-| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T15] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K15] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K15] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T15] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T15] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T17] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.474% at 1.25 x 63.8 mW [K17] |
+| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T17] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K17] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K17] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T17] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T17] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
+
+### Closed in the tenth pass
+
+* Clock slew of the test access port's leaf (`gyrolite_mba:clocks`, which left
+  `signoff/pending`): `tap_clk_tree_1_0_1_0_buffer` drove five TAP flops within 23 um
+  and `dr_shift_q[36]` 87 um away, 9 um from its sibling leaf. `eco_wire` now moves such
+  a sink of `tck` (over 55 ps at SS, more than twice as far from its leaf as from a
+  sibling leaf and at least 30 um farther) to the sibling before its route. The pin
+  reads 19.5 ps at TT [T17] (58.4 ps [T15]) and 20.1 ps on the second build [R2]
+  (61.6 ps [R1]); the worst clock pin is now a strip port register at 56.7 ps [T17].
+* Setup at a descriptor port whose path is SLVT throughout: `eco_vt` steps the
+  capturing flop to a faster flavour once no cell of the path has one left, where
+  hold through its outputs and at its pins keeps the 8 ps floor. `tap_desc[371]`
+  into its edge register went from -0.9 ps [T16] to +2.1 ps [T17].
 
 ### Closed in the ninth pass
 
@@ -200,30 +218,33 @@ records of the third and fourth full passes).
 
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder)
   was not made: its stages take about 8 hours on this machine (the slice about an
-  hour and a quarter (78 min of stage times in R1's folder, built in the eighth pass at `be740ca`); the top's stages up to `eco_last` 2 h 46 min by the stage logs of T15's database [T15],
-  from `eco_trim` to the GDS 3 h 0 min at 8 threads beside other runs [R1], and the
-  top's sign-off 49 min at 7 jobs [T15]), more than a working session leaves. Sign-off's release bars
-  pass on the T15 and S6 databases [T15R, S8], which is not the release run.
+  hour and a quarter (78 min of stage times in R1's folder, built in the eighth pass at
+  `be740ca`); the top's stages up to `eco_last` 2 h 46 min by the stage logs of T15's
+  database [T15], from `eco_trim` to the GDS 3 h 0 min at 8 threads beside other runs
+  [R1], and the top's sign-off 49 min at 7 jobs [T15]), more than a working session
+  leaves. Sign-off's release bars passed on the T15 and S6 databases [T15R, S8], which
+  is not the release run; they were not run on T17.
+* The second build does not close setup [R2]: -3.5 ps at SS, `tap_desc[171]` into its
+  edge register (-3.7 ps in `eco_vt`'s own reading). Its port path is SLVT throughout,
+  with an HB4xp67 and an HB3xp67 among its delay cells. `eco_wire`'s port step read the
+  sink at -4.4 ps of setup with 6.2 ps of hold (flat) before its route and could step it
+  faster only to -3.1 ps before hold reached its 6 ps floor, and the edge register in
+  SLVT would read -1.0 ps with hold into the next chain flop under `eco_vt`'s floor. On
+  that build the window between setup and hold at this descriptor port is closed, so a
+  flavour change cannot open it; the port budgets' window at the descriptor edge
+  registers, or a resizing round after the last route, has to give it room.
 * The clock tree stage is not repeatable [D1]: from the same `stitch.odb` and at a
   pinned thread count, it flips the orientation of one to five of the same six cells
   from run to run, also with `optimize_mirroring` on one thread, and every later stage
   follows from that difference. A clean build is therefore a top of its own, which must
-  be signed off on its own (T15 passes, R1 fails on clock slew); the cause inside the tool and a way to
-  make the stage repeat were not found.
-* Clock slew of the test access port's leaf (`signoff/pending`, `gyrolite_mba:clocks`): `tap_clk_tree_1_0_1_0_buffer`, already a
-  BUFx16f in SLVT, drives `u_jtag_tap.dr_shift_q[36]` at 58.4 ps at TT [T15], 59.9 ps
-  [T14] and 61.6 ps [R1] against 60, as its route falls in each build. No round can
-  size it further. Five of its six sinks lie within 23 um of it, and
-  `dr_shift_q[36]` 80 um east: that sink needs a leaf of its own, or a place with the
-  others, in the clock round (`eco_close`), which was not rebuilt in this pass. R1's other failures, `levels` and `record`
-  (power 20.7 mW against 658.3 mW recorded), come from its folder holding no slice
-  sign-off, so its `power` and `ir` items read the top's own cells alone.
-* Thin margins: setup +0.6 ps at SS and clock slew 58.4 ps at TT against 60 [T15]; flat
-  hold +0.7 ps at FF in shift and +1.0 ps in func [K15]. A rebuild must be signed off
-  and checked again rather than assumed.
-* The top's timing model reads `rpt_last` 207.2 ps later than its layout at SS [V15]
-  (203.1 ps [V14]), not yet explained.
-* The mutant survivors at the top [T15] (28 of 30 and 19 of 20 caught; run record of the
+  be signed off on its own (T17 passes, R2 fails on setup); the cause inside the tool
+  and a way to make the stage repeat were not found.
+* Thin margins: setup +2.1 ps at SS and clock slew 56.7 ps at TT against 60 [T17];
+  flat hold +1.5 ps at FF in func and +2.3 ps in shift [K17]. A rebuild must be signed
+  off and checked again rather than assumed.
+* The top's timing model reads `rpt_last` 211.1 ps later than its layout at SS [V17]
+  (207.2 ps [V15]), not yet explained.
+* The mutant survivors at the top [T17] (28 of 30 and 19 of 20 caught; run record of the
   third mutant pass); the March test's polarity is unchecked by the bench. The pad via
   test of the floorplan's grid check still passes with one via left under a pad (design
   review row D6).

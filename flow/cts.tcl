@@ -17,6 +17,7 @@ file delete -force $out_dir/reports/clock.txt $out_dir/reports/repair.txt
 set_wire_rc -clock -layer M5
 
 # CLOCK TREE
+set mirror_after_repair 1
 source flow/$level/clock.tcl
 legalize {60 40}
 estimate_parasitics -placement
@@ -51,7 +52,9 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 legalize {60 40}
-optimize_mirroring
+if {$mirror_after_repair} {
+    optimize_mirroring
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing cts

@@ -1,6 +1,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# After the hold repair, optimize_mirroring flipped the orientation of one to five of
+# the same six cells from run to run with the same stitch.odb and thread count, also on
+# one thread, and every later stage followed that difference; the tree, repair and
+# legalization before it repeat exactly. Mirroring is left out at this level so that
+# a clean build gives the same top.
+set mirror_after_repair 0
+
 # SLICE CLOCK PINS
 # Each group's clock mux drives the clock pins of its two slices, and group 0's mux
 # the top's own flops as well. The slices leave the mux nets for the tree build and

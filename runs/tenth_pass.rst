@@ -187,10 +187,30 @@ S9: ``signoff run signoff/port_slice.toml`` in the clone, on its slice built fro
 empty build folder in the eighth pass: SIGNOFF PASS, 29 checks, setup +11.4 ps and
 hold +7.9 ps; its ``record`` item passes against S5's row.
 
+D2: the clock tree stage made to repeat
+---------------------------------------
+
+The ninth pass found that the top's ``cts`` stage does not give the same database twice
+(D1). A scratch copy of the stage that writes a DEF after each step was run twice from
+the main build's ``stitch.odb`` at 4 threads. The DEFs after the tree and its
+legalization, after setup repair, after hold repair and after the last legalization
+are equal, and after ``optimize_mirroring`` they differ in the orientation of two
+cells (``clock_delay_22_buffer6949`` S against FS, ``edge_desc_q[745]`` FS against S),
+so that step alone does not repeat. Mirroring gained 1.2% of HPWL in the stage's log.
+From commit ``64b60f9`` the top leaves it out (``flow/gyrolite_mba/clock.tcl`` sets
+``mirror_after_repair`` to 0), and the slice keeps it: the slice's ``cts`` stage run
+with the new script gives a ``cts.odb`` byte-equal to its build's. Two runs of the
+top's new stage from the same ``stitch.odb`` at 8 threads, the main build's make and a
+scratch copy, wrote byte-equal ``cts.odb`` files (MD5 ``367ef84b``).
+
+The top's stages after ``cts`` were not yet rebuilt at this flow, so T17's databases
+come from ``a04174e``'s flow with mirroring, and a build at ``64b60f9`` or later has not
+been signed off. Whether the stages after ``cts`` repeat as well was not yet shown.
+
 Not run in this pass
 --------------------
 
 The release run; sign-off's release bars on T17; DRC and mutants of R2, and the own
 checks and views on R2; the slice's own level checks (its databases are those of K6,
-unchanged); a window at the descriptor ports that holds on a second route; a
-repeatable clock tree stage (D1).
+unchanged); a window at the descriptor ports that holds on a second route; a build of
+the top through the GDS without mirroring, and its sign-off.

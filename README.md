@@ -21,8 +21,10 @@ access port's leaf, which failed a second build of the top [R1], is closed in th
 checkout whose build folder started empty and taken on at this flow, still does not
 sign off: it misses setup by 3.5 ps at SS at one descriptor port [R2], where its route
 left no window between the port's setup and hold that a change of threshold voltage
-can open. The clock tree stage does not give the same database twice from the same
-inputs [D1], so each clean build is a top of its own. There is no release yet: the
+can open. The clock tree stage did not give the same database twice from the same
+inputs [D1], so each clean build was a top of its own; without its mirroring step it
+does [D2], and the top has left that step out since `64b60f9`, a flow whose later
+stages have not yet been rebuilt and signed off. There is no release yet: the
 release run, one `make signoff RELEASE=1` from an empty build folder, takes about 8
 hours on this machine (see Open), longer than a working session leaves, and a clean
 build is not yet known to close.
@@ -43,6 +45,7 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| D2 | The top's `cts` stage without `optimize_mirroring`, run twice from the main build's `stitch.odb` (make and a scratch copy, 8 threads), and a scratch copy writing a DEF after each step, run twice at 4 threads (run record of the tenth pass) | `64b60f9`; the step DEFs at `6485a83` |
 | T17 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built again from `eco_wire` with its far-sink move and `eco_vt`'s capturing flop step, from T15's `eco_slew` database; its row is in runs/signoff.csv (run record of the tenth pass) | `a04174e` |
 | T16 | `signoff run signoff/gyrolite_mba.toml` on the same build before `eco_vt`'s capturing flop step; stopped once `slack` had failed (setup -0.9 ps), before DRC ended, so no record (run record of the tenth pass) | `81f5013` |
 | K17 | Own checks on the T17 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T17's and S7's sign-off netlists and SPEF | `a04174e` |
@@ -233,12 +236,12 @@ records of the third and fourth full passes).
   that build the window between setup and hold at this descriptor port is closed, so a
   flavour change cannot open it; the port budgets' window at the descriptor edge
   registers, or a resizing round after the last route, has to give it room.
-* The clock tree stage is not repeatable [D1]: from the same `stitch.odb` and at a
-  pinned thread count, it flips the orientation of one to five of the same six cells
-  from run to run, also with `optimize_mirroring` on one thread, and every later stage
-  follows from that difference. A clean build is therefore a top of its own, which must
-  be signed off on its own (T17 passes, R2 fails on setup); the cause inside the tool
-  and a way to make the stage repeat were not found.
+* A clean build of the top is not yet shown to repeat the main build. The clock tree
+  stage did not give the same database twice from the same inputs [D1], and the cause
+  is `optimize_mirroring`, its last step; without it two runs write byte-equal
+  databases [D2]. The top has left it out since `64b60f9`, but its stages after `cts`
+  have not been rebuilt and signed off at that flow, so T17's databases come from the
+  flow of `a04174e`, and whether the later stages repeat as well was not yet shown.
 * Thin margins: setup +2.1 ps at SS and clock slew 56.7 ps at TT against 60 [T17];
   flat hold +1.5 ps at FF in func and +2.3 ps in shift [K17]. A rebuild must be signed
   off and checked again rather than assumed.
@@ -260,6 +263,7 @@ records of the third and fourth full passes).
 | `make LEVEL-gds` | Scan stitching, clock tree, routing, the ECO rounds, fill and GDS |
 | `make VIEW_STAGE=final LEVEL-views` | Hand-off views from the routed level: GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, SDC for each mode, the mean clock insertion for each corner |
 | `make views` | Both levels' views, then `views-read`, which places each block from its views in a test design and compares their port timing with the routed level's |
+| `make integration-tables VIEWS_RUN=V17 SLICE_VIEWS_RUN=V6` | The model-against-layout and clock tables of `doc/integration.rst`, from the reports of `views-read`, with those run tags in their titles |
 | `make pictures` | The placement of each level by RTL unit into `runs/pictures/` (`PICTURE_STAGE=cts` for the database after the tree) |
 | `make LEVEL-ir` | IR drop of the placed level from its bumps or pins |
 | `make power-sources` | The top's bump points for sign-off, `signoff/gyrolite_mba.sources.toml` |

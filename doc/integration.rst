@@ -743,14 +743,14 @@ Current
      - Run
    * - ``func``
      - all ports at minimum frames with slice clears (``+test=sustained``)
-     - 657.8 mW, 1.044 A [T6]
-     - 822.3 mW, 1.305 A [T6]
+     - 658.3 mW, 1.045 A [T17]
+     - 822.9 mW, 1.306 A [T17]
      - 79.7 mW, 126.5 mA and 158.2 mA [S6]
      - ``signoff run``
    * - ``shift``
      - full chains of random data
-     - 63.7 mW, 101.1 mA [K7]
-     - 79.6 mW, 126.4 mA [K7]
+     - 63.8 mW, 101.3 mA [K17]
+     - 79.8 mW, 126.6 mA [K17]
      - 6.3 mW, 10.0 mA and 12.5 mA [K7]
      - ``make check-shift-ir-LEVEL``
    * - ``capture``
@@ -767,7 +767,7 @@ Current
      -
 
 Currents are the power at 0.63 V, at the slow corner. In ``func`` the slices draw 637.7 of
-the 657.8 mW [T6]. BIST works all 64 macros at once, and at the 2.0 mW per macro that the
+the 658.3 mW (eight times the 79.71 mW of the slice's own run) [T17]. BIST works all 64 macros at once, and at the 2.0 mW per macro that the
 IR analysis takes for full rate the macros alone would draw 128 mW (203 mA).
 
 IR drop
@@ -791,12 +791,12 @@ and 0.3% in the slice (13.2 mV and 1.9 mV at 0.63 V).
      - 0.062%, the worse rail, at 1.25 x 6.3 mW [K7]
    * - Block, slices at their own power
      - 2.1%
-     - 0.97% VDD (6.11 mV), 0.91% VSS (5.76 mV) at 657.8 mW [T6]
-     - 0.479%, the worse rail, at 1.25 x 63.7 mW [K7]
+     - 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T17]
+     - 0.474%, the worse rail, at 1.25 x 63.8 mW [K17]
 
 The analysis holds each bump at its rail's voltage, at points on the M9 straps of its
 rail under the pad, three heights on each strap, 183 points for VDD and 168 for VSS in all
-[T6]. The chip's package, bumps and
+[T17]. The chip's package, bumps and
 anything above M9 therefore take none of the block's 3%, and the chip must keep their
 drop within its own budget. Every bump of the map must be present and connected.
 

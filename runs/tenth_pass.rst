@@ -157,6 +157,11 @@ the layout is ``rpt_last`` against ``core_clk``, +211.1 ps at SS, +159.9 ps at T
 +130.7 ps at FF. The integration note's model and clock tables are now written from
 these reports by ``make integration-tables``.
 
+T17R: ``signoff run signoff/gyrolite_mba.toml --release`` on the T17 databases, into a
+folder of its own beside the slice's release run of S8: SIGNOFF PASS, 30 checks, its
+``record`` item compared with T17's row and ``levels`` judged. These are sign-off's
+release bars on the main build, not the release run.
+
 R2: the second build
 --------------------
 
@@ -210,7 +215,7 @@ been signed off. Whether the stages after ``cts`` repeat as well was not yet sho
 Not run in this pass
 --------------------
 
-The release run; sign-off's release bars on T17; DRC and mutants of R2, and the own
+The release run; DRC and mutants of R2, and the own
 checks and views on R2; the slice's own level checks (its databases are those of K6,
 unchanged); a window at the descriptor ports that holds on a second route; a build of
 the top through the GDS without mirroring, and its sign-off.

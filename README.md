@@ -14,7 +14,8 @@ Both levels sign off at their locked outlines in sign-off's own runs: the slice
 (SIGNOFF PASS, 29 checks [S6], again [S7]) and the top (SIGNOFF PASS, 29 checks [T17]),
 with setup +2.1 ps at SS and hold +4.0 ps at FF, every mode, and nothing listed in
 `signoff/pending`. Every project check on the final databases passes [K17; the
-slice's level checks K6, on the same slice databases]. The clock slew of the test
+slice's level checks K6, on the same slice databases], and sign-off's release bars
+pass at both levels on these databases [T17R, S8]. The clock slew of the test
 access port's leaf, which failed a second build of the top [R1], is closed in the flow:
 `eco_wire` moves a far clock sink to its sibling leaf, and the pin went from 58.4 ps
 [T15] and 61.6 ps [R1] to 19.5 ps [T17] and 20.1 ps [R2] at TT. The second build, from a
@@ -47,6 +48,7 @@ figures.
 |---|---|---|
 | D2 | The top's `cts` stage without `optimize_mirroring`, run twice from the main build's `stitch.odb` (make and a scratch copy, 8 threads), and a scratch copy writing a DEF after each step, run twice at 4 threads (run record of the tenth pass) | `64b60f9`; the step DEFs at `6485a83` |
 | T17 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built again from `eco_wire` with its far-sink move and `eco_vt`'s capturing flop step, from T15's `eco_slew` database; its row is in runs/signoff.csv (run record of the tenth pass) | `a04174e` |
+| T17R | `signoff run signoff/gyrolite_mba.toml --release` on the T17 databases (SIGNOFF PASS, 30 checks, `record` compared with T17's row, `levels` with S8's slice run); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `aba141d` |
 | T16 | `signoff run signoff/gyrolite_mba.toml` on the same build before `eco_vt`'s capturing flop step; stopped once `slack` had failed (setup -0.9 ps), before DRC ended, so no record (run record of the tenth pass) | `81f5013` |
 | K17 | Own checks on the T17 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T17's and S7's sign-off netlists and SPEF | `a04174e` |
 | V17 | `make views-read-gyrolite_mba-*` on the views written from the T17 database | `a04174e` |
@@ -225,8 +227,8 @@ records of the third and fourth full passes).
   `be740ca`); the top's stages up to `eco_last` 2 h 46 min by the stage logs of T15's
   database [T15], from `eco_trim` to the GDS 3 h 0 min at 8 threads beside other runs
   [R1], and the top's sign-off 49 min at 7 jobs [T15]), more than a working session
-  leaves. Sign-off's release bars passed on the T15 and S6 databases [T15R, S8], which
-  is not the release run; they were not run on T17.
+  leaves. Sign-off's release bars pass on the T17 and S6 databases [T17R, S8], which
+  is not the release run.
 * The second build does not close setup [R2]: -3.5 ps at SS, `tap_desc[171]` into its
   edge register (-3.7 ps in `eco_vt`'s own reading). Its port path is SLVT throughout,
   with an HB4xp67 and an HB3xp67 among its delay cells. `eco_wire`'s port step read the

@@ -48,7 +48,7 @@ figures.
 |---|---|---|
 | D2 | The top's `cts` stage without `optimize_mirroring`, run twice from the main build's `stitch.odb` (make and a scratch copy, 8 threads), and a scratch copy writing a DEF after each step, run twice at 4 threads (run record of the tenth pass) | `64b60f9`; the step DEFs at `6485a83` |
 | T17 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built again from `eco_wire` with its far-sink move and `eco_vt`'s capturing flop step, from T15's `eco_slew` database; its row is in runs/signoff.csv (run record of the tenth pass) | `a04174e` |
-| T17R | `signoff run signoff/gyrolite_mba.toml --release` on the T17 databases (SIGNOFF PASS, 30 checks, `record` compared with T17's row, `levels` with S8's slice run); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `aba141d` |
+| T17R | `signoff run signoff/gyrolite_mba.toml --release` on the T17 databases (SIGNOFF PASS, 30 checks, `record` compared with T17's row, `levels` with S8's slice run); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `6485a83` |
 | T16 | `signoff run signoff/gyrolite_mba.toml` on the same build before `eco_vt`'s capturing flop step; stopped once `slack` had failed (setup -0.9 ps), before DRC ended, so no record (run record of the tenth pass) | `81f5013` |
 | K17 | Own checks on the T17 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T17's and S7's sign-off netlists and SPEF | `a04174e` |
 | V17 | `make views-read-gyrolite_mba-*` on the views written from the T17 database | `a04174e` |

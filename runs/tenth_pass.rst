@@ -188,6 +188,15 @@ a descriptor edge register at 55.5 ps at TT, and ``dr_shift_q[36]``, ``[40]`` an
 electrical and the rest that ended pass. With the slice run of S9 in the folder,
 ``power`` counts each slice at the 79.71 mW of its own run, as in T17.
 
+The window at these ports is narrow on every build, and not only from the route. On
+the T17 database, in the flow's own session, ``tap_desc[371]``'s budget counts from a
+reference register clocked at 561.9 ps (late) at SS and 294.7 ps (early) at FF, and its
+edge register at 486.1 ps (early) and 345.4 ps (late). Without the 5% derating the edge
+register is about 23 ps earlier than the reference at SS and about 19 ps later at FF,
+so the two clock paths scale differently between the corners, and that costs the port
+about 42 ps of window on top of the derating. The strip's leaves against the
+registers' mean, at both corners, are the place to look next.
+
 S9: ``signoff run signoff/port_slice.toml`` in the clone, on its slice built from an
 empty build folder in the eighth pass: SIGNOFF PASS, 29 checks, setup +11.4 ps and
 hold +7.9 ps; its ``record`` item passes against S5's row.

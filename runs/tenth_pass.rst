@@ -217,9 +217,46 @@ with the new script gives a ``cts.odb`` byte-equal to its build's. Two runs of t
 top's new stage from the same ``stitch.odb`` at 8 threads, the main build's make and a
 scratch copy, wrote byte-equal ``cts.odb`` files (MD5 ``367ef84b``).
 
-The top's stages after ``cts`` were not yet rebuilt at this flow, so T17's databases
-come from ``a04174e``'s flow with mirroring, and a build at ``64b60f9`` or later has not
-been signed off. Whether the stages after ``cts`` repeat as well was not yet shown.
+Both builds were then taken on from ``cts`` at ``beec0fb``, each at 8 threads, the main
+build about 20 minutes ahead. Their databases are byte-equal at every stage that both
+had finished by the time of this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Main build (min)
+     - Both builds equal
+   * - ``cts``
+     - 3.4
+     - yes
+   * - ``groute``
+     - 14.2
+     - yes
+   * - ``route``
+     - 19.9
+     - yes
+   * - ``eco_shift``
+     - 1.2
+     - yes
+   * - ``eco_func``
+     - 22.5
+     - yes
+   * - ``eco_setup``
+     - 22.6
+     - yes
+   * - ``eco_close``
+     - 36.5
+     - yes
+   * - ``eco_si``
+     - 1.3
+     - yes
+
+So the top's flow, at a pinned thread count, repeats from ``stitch`` through ``eco_si``,
+and a clean build at this flow should give the main build's databases. The stages from
+``eco_last`` on were still running at the end of this pass. T17's databases come from
+``a04174e``'s flow with mirroring, and no build at ``64b60f9`` or later has reached the
+GDS or been signed off.
 
 Not run in this pass
 --------------------

@@ -23,9 +23,11 @@ checkout whose build folder started empty and taken on at this flow, still does 
 sign off: it misses setup by 3.5 ps at SS at one descriptor port [R2], where its route
 left no window between the port's setup and hold that a change of threshold voltage
 can open. The clock tree stage did not give the same database twice from the same
-inputs [D1], so each clean build was a top of its own; without its mirroring step it
-does [D2], and the top has left that step out since `64b60f9`, a flow whose later
-stages have not yet been rebuilt and signed off. There is no release yet: the
+inputs [D1], so each clean build was a top of its own. Without its mirroring step it
+does, and two builds of the top at the same thread count then wrote byte-equal
+databases at every stage from `cts` through `eco_si` [D2]. The top has left that step out
+since `64b60f9`, and its build at that flow has not yet reached the GDS or been signed
+off. There is no release yet: the
 release run, one `make signoff RELEASE=1` from an empty build folder, takes about 8
 hours on this machine (see Open), longer than a working session leaves, and a clean
 build is not yet known to close.
@@ -46,7 +48,7 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
-| D2 | The top's `cts` stage without `optimize_mirroring`, run twice from the main build's `stitch.odb` (make and a scratch copy, 8 threads), and a scratch copy writing a DEF after each step, run twice at 4 threads (run record of the tenth pass) | `64b60f9`; the step DEFs at `6485a83` |
+| D2 | The top's `cts` stage without `optimize_mirroring`, run twice from the main build's `stitch.odb` (make and a scratch copy, 8 threads); a scratch copy writing a DEF after each step, run twice at 4 threads; and both builds taken on from `cts`, 8 threads each, compared stage by stage through `eco_si` (run record of the tenth pass) | `64b60f9`; the step DEFs at `6485a83`; the builds at `beec0fb` |
 | T17 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built again from `eco_wire` with its far-sink move and `eco_vt`'s capturing flop step, from T15's `eco_slew` database; its row is in runs/signoff.csv (run record of the tenth pass) | `a04174e` |
 | T17R | `signoff run signoff/gyrolite_mba.toml --release` on the T17 databases (SIGNOFF PASS, 30 checks, `record` compared with T17's row, `levels` with S8's slice run); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `6485a83` |
 | T16 | `signoff run signoff/gyrolite_mba.toml` on the same build before `eco_vt`'s capturing flop step; stopped once `slack` had failed (setup -0.9 ps), before DRC ended, so no record (run record of the tenth pass) | `81f5013` |
@@ -238,12 +240,13 @@ records of the third and fourth full passes).
   that build the window between setup and hold at this descriptor port is closed, so a
   flavour change cannot open it; the port budgets' window at the descriptor edge
   registers, or a resizing round after the last route, has to give it room.
-* A clean build of the top is not yet shown to repeat the main build. The clock tree
-  stage did not give the same database twice from the same inputs [D1], and the cause
-  is `optimize_mirroring`, its last step; without it two runs write byte-equal
-  databases [D2]. The top has left it out since `64b60f9`, but its stages after `cts`
-  have not been rebuilt and signed off at that flow, so T17's databases come from the
-  flow of `a04174e`, and whether the later stages repeat as well was not yet shown.
+* The top at the current flow is not signed off. The clock tree stage did not give the
+  same database twice from the same inputs [D1], and the cause is `optimize_mirroring`,
+  its last step. The top has left it out since `64b60f9`, and two builds at 8 threads
+  then wrote byte-equal databases from `cts` through `eco_si` [D2], so a clean build
+  should repeat the main build. The stages from `eco_last` on, the GDS and a sign-off
+  at that flow have not been made; T17's databases come from the flow of `a04174e`,
+  with mirroring.
 * Thin margins: setup +2.1 ps at SS and clock slew 56.7 ps at TT against 60 [T17];
   flat hold +1.5 ps at FF in func and +2.3 ps in shift [K17]. A rebuild must be signed
   off and checked again rather than assumed.

@@ -258,6 +258,10 @@ and a clean build at this flow should give the main build's databases. The stage
 ``a04174e``'s flow with mirroring, and no build at ``64b60f9`` or later has reached the
 GDS or been signed off.
 
+After this record's runs, R2's setup miss was entered in ``signoff/pending`` as
+``gyrolite_mba:slack`` with its figure, since a clean build does not yet hold it. T17
+ran with the list empty.
+
 Not run in this pass
 --------------------
 

@@ -12,8 +12,8 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 
 Both levels sign off at their locked outlines in sign-off's own runs: the slice
 (SIGNOFF PASS, 29 checks [S6], again [S7]) and the top (SIGNOFF PASS, 29 checks [T17]),
-with setup +2.1 ps at SS and hold +4.0 ps at FF, every mode, and nothing listed in
-`signoff/pending`. Every project check on the final databases passes [K17; the
+with setup +2.1 ps at SS and hold +4.0 ps at FF, every mode; T17 ran with nothing
+listed in `signoff/pending`. Every project check on the final databases passes [K17; the
 slice's level checks K6, on the same slice databases], and sign-off's release bars
 pass at both levels on these databases [T17R, S8]. The clock slew of the test
 access port's leaf, which failed a second build of the top [R1], is closed in the flow:
@@ -22,7 +22,9 @@ access port's leaf, which failed a second build of the top [R1], is closed in th
 checkout whose build folder started empty and taken on at this flow, still does not
 sign off: it misses setup by 3.5 ps at SS at one descriptor port [R2], where its route
 left no window between the port's setup and hold that a change of threshold voltage
-can open. The clock tree stage did not give the same database twice from the same
+can open. That miss is the one row of `signoff/pending` (`gyrolite_mba:slack`, -3.5 ps
+[R2]); T17's database passes the item, so under the current list its sign-off would ask
+for the row to go. The clock tree stage did not give the same database twice from the same
 inputs [D1], so each clean build was a top of its own. Without its mirroring step it
 does, and two builds of the top at the same thread count then wrote byte-equal
 databases at every stage from `cts` through `eco_si` [D2]. The top has left that step out

@@ -51,23 +51,26 @@ report_stage_timing ${stage}_before
 set leaf_slew_limit 55.0                ;# ps, slow corner, as in eco_vt
 
 # FAR SINKS
-# A leaf's slew can come from one sink that the tree builder clustered with others far
+# A leaf's slew can come from sinks that the tree builder clustered with others far
 # away. On the ninth pass the TAP's leaf tap_clk_tree_1_0_1_0_buffer, a BUFx16f SLVT
 # at (247.7, 121.1) um, drove five TAP flops within 23 um and dr_shift_q[36] 87 um
 # east, 9 um from its sibling leaf tap_clk_tree_1_0_1_1_buffer: that sink read 58.4 ps
-# at TT in sign-off on one build and 61.6 ps on a clean build, against the 60 ps limit,
-# and no size or flavour of the leaf removes a wire's delay. Such a sink (over the limit
-# here, and more than twice as far from its own leaf as from a sibling leaf under the
-# same parent, by 30 um at least) moves to the sibling, which keeps its clock path above
-# the leaves. The moves are made once the incremental global route has begun, below;
-# the leaf swap that follows reads the leaf without the sinks that leave it. Only the
-# TAP's clock is taken: on the same database the rule also chose 17 port registers of
-# core_clk on two strip leaves (63 to 65 ps at SS, 56.6 ps at most at TT in sign-off),
-# whose capture clock eco_slew's port trim has set already and which this round reads
-# on the parasitics of the wires as they were before the move.
-set far_sink_clocks {tck}
+# at TT in sign-off on one build and 61.6 ps on a clean build, against the 60 ps limit.
+# On the eleventh pass the strip's leaf strip_clock_tree_1_0_0_0_1_buffer (BUFx16f
+# SLVT at (223.2, 4.7) um) drove 22 descriptor edge and fanout registers 27 to 33 um
+# west, 4 to 9 um from its sibling strip_clock_tree_1_0_0_0_0_buffer, and 15 of them
+# read up to 64.3 ps at TT in sign-off. No size or flavour of a leaf removes a wire's
+# delay. Such a sink (over the limit here, and more than twice as far from its own leaf
+# as from a sibling leaf under the same parent, by 15 um at least) moves to the sibling,
+# which keeps its clock path above the leaves. The moves are made once the incremental
+# global route has begun, below; the leaf swap that follows reads the leaf without the
+# sinks that leave it. On that build the strip's far sinks arrived 3 ps earlier at SS
+# and 8 ps later at FF than the sibling's own sinks, so the move widens their port
+# window at both corners; the port trim below reads the moved pins at the sibling's
+# output until the route, and eco_vt retimes them on this round's parasitics.
+set far_sink_clocks {tck core_clk}
 set far_sink_ratio 2.0
-set far_sink_gain 30.0                  ;# um
+set far_sink_gain 15.0                  ;# um
 set far_sinks {}
 set leaving {}
 foreach inst [$block getInsts] {

@@ -321,6 +321,73 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 append_report repair.txt "$stage: $swaps threshold swaps for setup ($capture_swaps of capturing flops), $reverted taken back for hold"
 
+# CAPTURE LEAVES
+# When eco_wire moves a leaf's far sinks to a sibling, the leaf keeps its flavour and
+# drives the sinks that stay with less load, so their clock comes earlier. On the
+# eleventh pass the strip leaf that gave 23 sinks away left its descriptor edge
+# register edge_desc_q[385] at -2.6 ps here, with its port path and the flop SLVT.
+# A flop still under the setup margin takes the next slower flavour on its clock leaf,
+# kept only where the leaf's slew stays under leaf_slew_limit at SS, the worst setup
+# over the leaf's flops (at their pins and through their outputs) gets better, and
+# the worst hold over them keeps the floor or gets no worse.
+proc leaf_flops {leaf} {
+    set flops {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops [$iterm getInst]
+        }
+    }
+    return $flops
+}
+proc leaf_slacks {leaf} {
+    set setup 1e9
+    set hold 1e9
+    foreach flop [leaf_flops $leaf] {
+        lassign [flop_pin_slacks $flop] pin_setup pin_hold
+        set setup [expr {min($setup, $pin_setup, [through_slack $flop max])}]
+        set hold [expr {min($hold, $pin_hold, [through_slack $flop min])}]
+    }
+    return [list $setup $hold]
+}
+set leaf_steps 0
+set tried_leaves {}
+foreach {endpoint insts} [collect_paths max slow $vt_setup_margin] {
+    if {[get_property $endpoint is_port]} {
+        continue
+    }
+    set flop [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    set clock_iterm [$flop findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [driver_of [$clock_iterm getNet]]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set leaf [$driver getInst]
+    if {![regexp {_tree(_[01])*_buffer$} [$leaf getName]] || [dict exists $tried_leaves [$leaf getName]]} {
+        continue
+    }
+    dict set tried_leaves [$leaf getName] 1
+    lassign [vt_of [[$leaf getMaster] getName]] stem vt
+    set index [lsearch -exact $vt_order $vt]
+    if {$stem eq "" || $index <= 0} {
+        continue
+    }
+    lassign [leaf_slacks $leaf] setup_before hold_before
+    swap_vt $leaf [lindex $vt_order [expr {$index - 1}]]
+    lassign [leaf_slacks $leaf] setup_after hold_after
+    if {[worst_load_slew [[$leaf findITerm Y] getNet]] <= $leaf_slew_limit && $setup_after > $setup_before
+        && ($hold_after >= $vt_hold_floor || $hold_after >= $hold_before)} {
+        incr leaf_steps
+        append_report repair.txt [format "%s: clock leaf %s to %s, setup over its flops %.1f to %.1f ps, hold %.1f to %.1f ps" \
+            $stage [$leaf getName] [lindex $vt_order [expr {$index - 1}]] $setup_before $setup_after $hold_before $hold_after]
+    } else {
+        swap_vt $leaf $vt
+    }
+}
+append_report repair.txt "$stage: $leaf_steps clock leaves stepped slower for setup"
+
 # PORT SINKS, AS FLAT TIMING READS THEM
 # eco_trim sets each functional input's delay cells for hold in func and shift,
 # alone and flat, before the last route; that route moved them, and the flat check

@@ -650,6 +650,46 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      -
      -
      -
+   * - eleventh pass, main build at the repeatable flow, eco_vt, flow report
+     - gyrolite_mba
+     - routing
+     - +1.6
+     - 0
+     - +7.0
+     -
+     - 0
+     -
+     -
+   * - eleventh pass, sign-off (T18), clocks failed
+     - gyrolite_mba
+     - sign-off
+     - +1.5
+     -
+     - +4.9
+     -
+     - 0
+     - 5,830
+     - 26,446
+   * - eleventh pass, far core_clk sinks moved, eco_vt with leaf steps, flow report
+     - gyrolite_mba
+     - routing
+     - +1.3
+     - 0
+     - +8.1
+     -
+     - 0
+     -
+     -
+   * - eleventh pass, sign-off (T19), clocks failed
+     - gyrolite_mba
+     - sign-off
+     - +0.8
+     -
+     - +0.7
+     -
+     - 0
+     - 5,830
+     - 26,446
 
 Records
 -------
@@ -677,3 +717,4 @@ Records
    eighth_pass
    ninth_pass
    tenth_pass
+   eleventh_pass

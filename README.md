@@ -8,31 +8,33 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the tenth pass (T17), cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the tenth pass (T17), the last top that signed off, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
-Both levels sign off at their locked outlines in sign-off's own runs: the slice
-(SIGNOFF PASS, 29 checks [S6], again [S7]) and the top (SIGNOFF PASS, 29 checks [T17]),
-with setup +2.1 ps at SS and hold +4.0 ps at FF, every mode; T17 ran with nothing
-listed in `signoff/pending`. Every project check on the final databases passes [K17; the
-slice's level checks K6, on the same slice databases], and sign-off's release bars
-pass at both levels on these databases [T17R, S8]. The clock slew of the test
-access port's leaf, which failed a second build of the top [R1], is closed in the flow:
-`eco_wire` moves a far clock sink to its sibling leaf, and the pin went from 58.4 ps
-[T15] and 61.6 ps [R1] to 19.5 ps [T17] and 20.1 ps [R2] at TT. The second build, from a
-checkout whose build folder started empty and taken on at this flow, still does not
-sign off: it misses setup by 3.5 ps at SS at one descriptor port [R2], where its route
-left no window between the port's setup and hold that a change of threshold voltage
-can open. That miss is the one row of `signoff/pending` (`gyrolite_mba:slack`, -3.5 ps
-[R2]); T17's database passes the item, so under the current list its sign-off would ask
-for the row to go. The clock tree stage did not give the same database twice from the same
-inputs [D1], so each clean build was a top of its own. Without its mirroring step it
-does, and two builds of the top at the same thread count then wrote byte-equal
-databases at every stage from `cts` through `eco_si` [D2]. The top has left that step out
-since `64b60f9`, and its build at that flow has not yet reached the GDS or been signed
-off. There is no release yet: the
-release run, one `make signoff RELEASE=1` from an empty build folder, takes about 8
-hours on this machine (see Open), longer than a working session leaves, and a clean
-build is not yet known to close.
+The slice signs off at its locked outline (SIGNOFF PASS, 29 checks [S6], again [S7],
+and on a slice built from an empty build folder [S9]). The top at the current flow does
+not: its last sign-off [T19] passes every item but `clocks`, where 12 strip registers
+read up to 61.7 ps of clock slew at TT against 60 ps, and the project's flat timing
+check misses hold by 1.5 ps at FF in shift at one descriptor edge register [K19]. Both
+misses stand in `signoff/pending`. Setup is +0.8 ps at SS and hold +0.7 ps at FF (in shift) in
+that run. The best signed-off top is still T17 (SIGNOFF PASS, 29 checks, every project
+check passing [K17]), built at the flow of `a04174e`, whose clock tree stage did not
+repeat [D1]; a second build at that flow missed setup by 3.5 ps [R2].
+
+The top's flow now repeats. Without the clock tree's mirroring step (`64b60f9`), two
+builds at the same commits and thread count wrote byte-equal databases at every stage
+from `cts` to the last round, and GDS files equal but for their time stamps [D2, D3].
+The second build's stages before `cts` and its slice were made from an empty build
+folder, and they equal the main build's (the slice in its DEF, GDS, SPEF and every
+view the top reads). A clean build should therefore give the main build's databases,
+which makes the main build's sign-off a clean build's in all but name; no build from an
+empty folder was run at this flow. At this flow the first sign-off [T18] failed clock
+slew at 64.3 ps on one strip leaf whose far sinks sat at the end of a longer wire than
+in T17. `eco_wire` now moves far `core_clk` sinks to a nearer sibling leaf as it did for
+`tck`, and `eco_vt` steps a leaf that lost sinks one flavour slower where its flops miss
+setup [T19]; the leaf that took 23 sinks is now the one over the limit. There is no
+release: the release run, one `make signoff RELEASE=1` from an empty build folder, takes
+about 8 hours on this machine (see Open), and a build at the current flow does not yet
+sign off.
 
 ## RTL freeze
 
@@ -50,6 +52,10 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T19 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: `clocks`, 12 pins up to 61.7 ps at TT; 28 passed) on the main build at the repeatable flow, with `eco_wire` moving far `core_clk` sinks and `eco_vt` stepping donor leaves slower; the row it wrote in runs/signoff.csv was not kept (run record of the eleventh pass) | `67de80f` |
+| K19 | Own checks on the T19 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T19's and S7's sign-off netlists and SPEF (flat timing fails in shift at FF, -1.5 ps) | `67de80f` |
+| T18 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: `clocks`, 15 pins up to 64.3 ps at TT; 28 passed) on the main build at the repeatable flow of `64b60f9`, built from `cts`; its row was not kept (run record of the eleventh pass) | flow of `64b60f9`, sign-off at `8f598cc` |
+| D3 | Both builds taken on at the same commits, 8 threads each, compared stage by stage from `eco_last` to the GDS, at the flow of `64b60f9` and again from `eco_wire` at `f41da52` and `67de80f` (run record of the eleventh pass) | `fc48639` to `67de80f` |
 | D2 | The top's `cts` stage without `optimize_mirroring`, run twice from the main build's `stitch.odb` (make and a scratch copy, 8 threads); a scratch copy writing a DEF after each step, run twice at 4 threads; and both builds taken on from `cts`, 8 threads each, compared stage by stage through `eco_si` (run record of the tenth pass) | `64b60f9`; the step DEFs at `6485a83`; the builds at `beec0fb` |
 | T17 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the top built again from `eco_wire` with its far-sink move and `eco_vt`'s capturing flop step, from T15's `eco_slew` database; its row is in runs/signoff.csv (run record of the tenth pass) | `a04174e` |
 | T17R | `signoff run signoff/gyrolite_mba.toml --release` on the T17 databases (SIGNOFF PASS, 30 checks, `record` compared with T17's row, `levels` with S8's slice run); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `6485a83` |
@@ -96,14 +102,14 @@ figures.
 |---|---|---|---|
 | Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T17] |
 | Flag latency | at most 14 cycles | 12 [S7] | 12 [T17] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +2.1 ps func, capture and bist (`tap_desc[371]` into its edge register), +167.4 ps shift [T17]; +0.6 ps [T15] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.0 ps at FF in shift (`edge_desc_q[371]` into `flag_share[25]`), +5.5 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +22.7 ps func and +6.9 ps shift at SS [T17] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS and FF: setup +8.7 ps at SS (+108.7 ps shift), hold +1.5 ps at FF in func, capture and bist and +2.3 ps in shift, +20.4 ps and +6.9 ps at SS [K17]; +1.0 ps and +0.7 ps at FF [K15] |
-| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.303 ns [T17]; 1 pin over, 0.344 ns [T13] |
-| SLVT share | at most 25% | 4.9% [K6] | 8.3% [K17] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +2.1 ps func, capture and bist (`tap_desc[371]` into its edge register), +167.4 ps shift [T17]; +0.8 ps at `tap_desc[385]` at the current flow [T19] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.0 ps at FF in shift (`edge_desc_q[371]` into `flag_share[25]`), +5.5 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +22.7 ps func and +6.9 ps shift at SS [T17]; +0.7 ps in shift and +6.0 ps in func at FF [T19] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS and FF: setup +8.7 ps at SS (+108.7 ps shift), hold +1.5 ps at FF in func, capture and bist and +2.3 ps in shift, +20.4 ps and +6.9 ps at SS [K17]; at the current flow fails at FF in shift, -1.5 ps at `edge_desc_q[371]` (3 endpoints), and passes the rest [K19] |
+| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.303 ns [T17], and at the current flow [T19]; 1 pin over, 0.344 ns [T13] |
+| SLVT share | at most 25% | 4.9% [K6] | 8.3% [K17]; 8.4% [K19] |
 | Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T17] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 48.2 ps, 50.9 ps on the top's own flops [K17]; 75.4 ps, 75.4 ps flat [K17]; clock slew 56.7 ps at TT (limit 60) [T17] |
-| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.59% (4,536 cells, 445.1 of 5,865.2 um2) [K17] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 48.2 ps, 50.9 ps on the top's own flops [K17]; 75.4 ps, 75.4 ps flat [K17]; clock slew 56.7 ps at TT (limit 60) [T17]; at the current flow 65.3 ps own, 95.4 ps flat [K19], clock slew 61.7 ps at TT, fails [T19] |
+| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.59% (4,536 cells, 445.1 of 5,865.2 um2) [K17]; 7.18% [K19] |
 | Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K17] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
 | Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T17] |
@@ -225,39 +231,30 @@ records of the third and fourth full passes).
 
 ### Open
 
+* The top at the current flow does not sign off [T19]: 12 strip registers read up to
+  61.7 ps of clock slew at TT (`gyrolite_mba:clocks` in `signoff/pending`). They sit on
+  `strip_clock_tree_1_0_0_0_0_buffer`, a BUFx8 SLVT that `eco_wire`'s far-sink move took
+  from 44 to 67 sinks with its size kept. The same leaf's later clock at FF leaves three
+  descriptor edge registers under zero hold in the flat check, in shift (`flat_timing`,
+  -1.5 ps at `edge_desc_q[371]` [K19]). A leaf that takes sinks must be sized for them
+  before the route; each trial of that needs `eco_wire` and a sign-off, about two hours.
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder)
-  was not made: its stages take about 8 hours on this machine (the slice about an
-  hour and a quarter (78 min of stage times in R1's folder, built in the eighth pass at
-  `be740ca`); the top's stages up to `eco_last` 2 h 46 min by the stage logs of T15's
-  database [T15], from `eco_trim` to the GDS 3 h 0 min at 8 threads beside other runs
-  [R1], and the top's sign-off 49 min at 7 jobs [T15]), more than a working session
-  leaves. Sign-off's release bars pass on the T17 and S6 databases [T17R, S8], which
-  is not the release run.
-* The second build does not close setup [R2]: -3.5 ps at SS, `tap_desc[171]` into its
-  edge register (-3.7 ps in `eco_vt`'s own reading). Its port path is SLVT throughout,
-  with an HB4xp67 and an HB3xp67 among its delay cells. `eco_wire`'s port step read the
-  sink at -4.4 ps of setup with 6.2 ps of hold (flat) before its route and could step it
-  faster only to -3.1 ps before hold reached its 6 ps floor, and the edge register in
-  SLVT would read -1.0 ps with hold into the next chain flop under `eco_vt`'s floor. On
-  that build the window between setup and hold at this descriptor port is closed, so a
-  flavour change cannot open it; the port budgets' window at the descriptor edge
-  registers, or a resizing round after the last route, has to give it room.
-* The top at the current flow is not signed off. The clock tree stage did not give the
-  same database twice from the same inputs [D1], and the cause is `optimize_mirroring`,
-  its last step. The top has left it out since `64b60f9`, and two builds at 8 threads
-  then wrote byte-equal databases from `cts` through `eco_si` [D2], so a clean build
-  should repeat the main build. The stages from `eco_last` on, the GDS and a sign-off
-  at that flow have not been made; T17's databases come from the flow of `a04174e`,
-  with mirroring.
-* Thin margins: setup +2.1 ps at SS and clock slew 56.7 ps at TT against 60 [T17];
-  flat hold +1.5 ps at FF in func and +2.3 ps in shift [K17]. A rebuild must be signed
-  off and checked again rather than assumed.
+  was not made: the slice takes about an hour and a quarter (78 min of stage times in
+  R1's folder), the top's stages from `cts` to the GDS 5.6 hours at 8 threads [D3] and
+  those before `cts` about 10 minutes, and each level's sign-off 25 to 50 minutes, more
+  than a working session leaves. Sign-off's release bars pass on the T17 and S6
+  databases [T17R, S8], which is not the release run.
+* A clean build is taken to equal the main build from the comparisons of D2 and D3,
+  not from a run: no build at the repeatable flow started from an empty folder.
+* Thin margins at the current flow: setup +0.8 ps at SS, hold +0.7 ps at FF in shift
+  [T19], flat skew 95.4 ps against 100 [K19]. The descriptor ports' window between
+  setup and hold is a few picoseconds wide, and each route moves it.
 * The top's timing model reads `rpt_last` 211.1 ps later than its layout at SS [V17]
   (207.2 ps [V15]), not yet explained.
-* The mutant survivors at the top [T17] (28 of 30 and 19 of 20 caught; run record of the
-  third mutant pass); the March test's polarity is unchecked by the bench. The pad via
-  test of the floorplan's grid check still passes with one via left under a pad (design
-  review row D6).
+* The mutant survivors at the top [T17, T19] (28 of 30 and 19 of 20 caught; run record
+  of the third mutant pass); the March test's polarity is unchecked by the bench. The
+  pad via test of the floorplan's grid check still passes with one via left under a pad
+  (design review row D6).
 * The flow's hold cell count (`flow/lib/repair.tcl`) misses pads named `hold_N` that stay
   BUFx2; the project's check (`checks/hold_buffer_area.tcl`) counts them.
 

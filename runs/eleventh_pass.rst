@@ -234,10 +234,23 @@ of ``edge_desc_q[371]`` (a sink that stayed) under zero; ``eco_vt`` read that si
 -4.7 ps flat with 4.9 ps of setup, so no slower step of its port path kept the setup
 margin. The flat skew rose by 20 ps for the same reason.
 
-What comes next, not made in this pass: a leaf that takes sinks in ``eco_wire`` must be
-sized for them before the route (a size step in proportion to the sinks added, or the
-donor leaf's size), and the donor's flavour step of ``eco_vt`` then has its clock to
-match. Each trial of that needs ``eco_wire`` and a sign-off, about two hours.
+A leaf that takes sinks in ``eco_wire`` must be sized for them before the route. One
+trial was made after T19 with an uncommitted copy of ``eco_wire`` that stepped each
+receiving leaf up the BUF ladder until its size had grown with its sink count (the
+strip leaf and the spine's receiving leaf to BUFx16f, the other two strip leaves to
+BUFx10, the two TAP leaves to BUFx5 and BUFx6f). It stopped in the round's
+legalization, before the route::
+
+    [WARNING DPL-0005] Overlap check failed (2).
+     spine_clock_tree_1_1_0_0_1_1_0_buffer (BUFx16f_ASAP7_75t_L) overlaps _40395_ (NOR2x1_ASAP7_75t_R)
+     strip_clock_tree_1_0_0_0_0_buffer (BUFx16f_ASAP7_75t_L) overlaps slice_desc_data\[368\]$_DFF_P_ (SDFHx1_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The round locks every cell that it did not change, so a leaf that grows by more than
+the free sites beside it has nowhere to go. The next trial must free the cells next to
+a grown leaf for the legalization, or place a new leaf for the taken sinks. The trial
+was not kept, and the build folder's databases are T19's. Each such trial needs
+``eco_wire`` and a sign-off, about two hours.
 
 Not run in this pass
 --------------------

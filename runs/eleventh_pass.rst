@@ -247,10 +247,13 @@ legalization, before the route::
     [ERROR DPL-0033] detailed placement checks failed.
 
 The round locks every cell that it did not change, so a leaf that grows by more than
-the free sites beside it has nowhere to go. The next trial must free the cells next to
-a grown leaf for the legalization, or place a new leaf for the taken sinks. The trial
-was not kept, and the build folder's databases are T19's. Each such trial needs
-``eco_wire`` and a sign-off, about two hours.
+the free sites beside it has nowhere to go. A second trial left every cell within
+3 um of a grown leaf (and one micron above and below) free in the legalization, which
+then passed (21 um of displacement in all, 2.8 um at most, HPWL unchanged). Its
+detailed route read 26,442 violations after the first pass and 4,641 after the
+second, and was stopped there for want of time, about 20 minutes in, so its route and
+timing are unknown. Neither trial was kept, and the build folder's databases are
+T19's. Each trial needs ``eco_wire`` and a sign-off, about two hours.
 
 Not run in this pass
 --------------------

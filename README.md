@@ -237,7 +237,10 @@ records of the third and fourth full passes).
   from 44 to 67 sinks with its size kept. The same leaf's later clock at FF leaves three
   descriptor edge registers under zero hold in the flat check, in shift (`flat_timing`,
   -1.5 ps at `edge_desc_q[371]` [K19]). A leaf that takes sinks must be sized for them
-  before the route; each trial of that needs `eco_wire` and a sign-off, about two hours.
+  before the route. A trial that grew those leaves stopped in legalization against
+  locked neighbours, and a second that freed the neighbours legalized and was stopped
+  early in its detailed route for want of time (run record of the eleventh pass); each
+  trial needs `eco_wire` and a sign-off, about two hours.
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder)
   was not made: the slice takes about an hour and a quarter (78 min of stage times in
   R1's folder), the top's stages from `cts` to the GDS 5.6 hours at 8 threads [D3] and

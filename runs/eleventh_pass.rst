@@ -251,7 +251,7 @@ the free sites beside it has nowhere to go. A second trial left every cell withi
 3 um of a grown leaf (and one micron above and below) free in the legalization, which
 then passed (21 um of displacement in all, 2.8 um at most, HPWL unchanged). Its
 detailed route read 26,442 violations after the first pass and 4,641 after the
-second, and was stopped there for want of time, about 20 minutes in, so its route and
+second, and was stopped there for want of time, 17 minutes in, so its route and
 timing are unknown. Neither trial was kept, and the build folder's databases are
 T19's. Each trial needs ``eco_wire`` and a sign-off, about two hours.
 

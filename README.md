@@ -26,10 +26,10 @@ from `cts` to the last round, and GDS files equal but for their time stamps [D2,
 The second build's stages before `cts` and its slice were made from an empty build
 folder, and they equal the main build's (the slice in its DEF, GDS, SPEF and every
 view the top reads). A clean build should therefore give the main build's databases,
-which makes the main build's sign-off a clean build's in all but name; no build from an
-empty folder was run at this flow. At this flow the first sign-off [T18] failed clock
-slew at 64.3 ps on one strip leaf whose far sinks sat at the end of a longer wire than
-in T17. `eco_wire` now moves far `core_clk` sinks to a nearer sibling leaf as it did for
+so that the main build's sign-off would stand for a clean build's; this is inferred from
+the comparisons, and no build from an empty folder was run at this flow. At this flow the first sign-off [T18] failed clock
+slew at 64.3 ps on one strip leaf whose far sinks sat 27 to 33 um from it and 4 to 9 um
+from its sibling. `eco_wire` now moves far `core_clk` sinks to a nearer sibling leaf as it did for
 `tck`, and `eco_vt` steps a leaf that lost sinks one flavour slower where its flops miss
 setup [T19]; the leaf that took 23 sinks is now the one over the limit. There is no
 release: the release run, one `make signoff RELEASE=1` from an empty build folder, takes

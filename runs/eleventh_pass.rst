@@ -1,5 +1,5 @@
 Eleventh pass: the top at the repeatable flow, and the strip's far clock sinks
-=============================================================================
+==============================================================================
 
 The tenth pass made the top's clock tree stage repeat (``64b60f9``) and took both builds
 of the top on from ``cts`` at that flow, equal stage by stage through ``eco_si``. This

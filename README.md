@@ -12,13 +12,13 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 
 The slice signs off at its locked outline (SIGNOFF PASS, 29 checks [S6], again [S7],
 and on a slice built from an empty build folder [S9]). The top at the current flow does
-not: its last sign-off [T19] passes every item but `clocks`, where 12 strip registers
+not: its last sign-off [T19, `67de80f`] passes every item but `clocks`, where 12 strip registers
 read up to 61.7 ps of clock slew at TT against 60 ps, and the project's flat timing
-check misses hold by 1.5 ps at FF in shift at one descriptor edge register [K19]. Both
+check misses hold by 1.5 ps at FF in shift at one descriptor edge register [K19, `67de80f`]. Both
 misses stand in `signoff/pending`. Setup is +0.8 ps at SS and hold +0.7 ps at FF (in shift) in
 that run. The best signed-off top is still T17 (SIGNOFF PASS, 29 checks, every project
-check passing [K17]), built at the flow of `a04174e`, whose clock tree stage did not
-repeat [D1]; a second build at that flow missed setup by 3.5 ps [R2].
+check passing [K17]; both at `a04174e`), built at that flow, whose clock tree stage did not
+repeat [D1]; a second build at that flow missed setup by 3.5 ps [R2, sign-off at `3319083`].
 
 The top's flow now repeats. Without the clock tree's mirroring step (`64b60f9`), two
 builds at the same commits and thread count wrote byte-equal databases at every stage
@@ -27,7 +27,7 @@ The second build's stages before `cts` and its slice were made from an empty bui
 folder, and they equal the main build's (the slice in its DEF, GDS, SPEF and every
 view the top reads). A clean build should therefore give the main build's databases,
 so that the main build's sign-off would stand for a clean build's; this is inferred from
-the comparisons, and no build from an empty folder was run at this flow. At this flow the first sign-off [T18] failed clock
+the comparisons, and no build from an empty folder was run at this flow. At this flow the first sign-off [T18, flow of `64b60f9`, sign-off at `8f598cc`] failed clock
 slew at 64.3 ps on one strip leaf whose far sinks sat 27 to 33 um from it and 4 to 9 um
 from its sibling. `eco_wire` now moves far `core_clk` sinks to a nearer sibling leaf as it did for
 `tck`, and `eco_vt` steps a leaf that lost sinks one flavour slower where its flops miss
@@ -237,7 +237,7 @@ records of the third and fourth full passes).
   from 44 to 67 sinks with its size kept. The same leaf's later clock at FF leaves three
   descriptor edge registers under zero hold in the flat check, in shift (`flat_timing`,
   -1.5 ps at `edge_desc_q[371]` [K19]). A leaf that takes sinks must be sized for them
-  before the route. A trial that grew those leaves stopped in legalization against
+  before the route. A trial that grew those leaves (an uncommitted copy of `eco_wire` on `67de80f`) stopped in legalization against
   locked neighbours, and a second that freed the neighbours legalized and was stopped
   early in its detailed route for want of time (run record of the eleventh pass); each
   trial needs `eco_wire` and a sign-off, about two hours.

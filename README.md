@@ -17,8 +17,8 @@ read up to 61.7 ps of clock slew at TT against 60 ps, and the project's flat tim
 check misses hold by 1.5 ps at FF in shift at one descriptor edge register [K19, `67de80f`]. Both
 misses stand in `signoff/pending`. Setup is +0.8 ps at SS and hold +0.7 ps at FF (in shift) in
 that run. The best signed-off top is still T17 (SIGNOFF PASS, 29 checks, every project
-check passing [K17]; both at `a04174e`), built at that flow, whose clock tree stage did not
-repeat [D1]; a second build at that flow missed setup by 3.5 ps [R2, sign-off at `3319083`].
+check passing [K17]; both at `a04174e`), built at the flow of `a04174e`, whose clock tree
+stage did not repeat [D1]; a second build at that flow missed setup by 3.5 ps [R2, sign-off at `3319083`].
 
 The top's flow now repeats. Without the clock tree's mirroring step (`64b60f9`), two
 builds at the same commits and thread count wrote byte-equal databases at every stage

@@ -253,6 +253,48 @@ foreach move $far_sinks {
 }
 append_report repair.txt "$stage: [llength $far_sinks] clock sinks moved to a sibling leaf"
 
+# A leaf that takes sinks is sized for them, its drive in proportion to its sink count,
+# one ladder step at a time. On the eleventh pass the strip's BUFx8 leaf that took 23
+# sinks (44 to 67) kept its size, read 61.7 ps of clock slew at TT in sign-off, and
+# clocked its own registers later at FF. The cells beside a grown leaf are left free
+# in the legalization below, since a first trial with them locked stopped there
+# (DPL-0033, a BUFx16f over a flop).
+set taken {}
+foreach move $far_sinks {
+    dict incr taken [[lindex $move 1] getName]
+}
+set leaf_steps 0
+set grown_leaves {}
+foreach name [dict keys $taken] {
+    set net [$block findNet $name]
+    set leaf [[driver_of $net] getInst]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    set master [[$leaf getMaster] getName]
+    if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_} $master -> size]} {
+        continue
+    }
+    set need [expr {$size * double($sinks) / ($sinks - [dict get $taken $name])}]
+    set target $master
+    while {[regexp {^BUFx([0-9]+)f?_} $target -> size] && $size < $need && [next_size $target] ne ""} {
+        set target [next_size $target]
+        incr leaf_steps
+    }
+    if {$target ne $master} {
+        set held [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        replace_cell [string map {\\ ""} [$leaf getName]] $target
+        $leaf setDoNotTouch $held
+        lappend grown_leaves $leaf
+        append_report repair.txt "$stage: clock leaf [$leaf getName] from $master to $target for $sinks sinks"
+    }
+}
+append_report repair.txt "$stage: $leaf_steps size steps on leaves that took sinks"
+
 set resized 0
 set repeaters 0
 set detoured 0
@@ -454,9 +496,31 @@ append_report repair.txt [format "%s: %d port sinks, %d delay cell steps slower,
 # PLACEMENT
 # Every cell that the round did not add or resize is locked while the new ones are
 # legalized, so that no other cell moves and the guides of the nets left alone stay.
+set free_boxes {}
+foreach leaf $grown_leaves {
+    set box [$leaf getBBox]
+    lappend free_boxes [list [expr {[$box xMin] - 3 * $dbu}] [expr {[$box yMin] - $dbu}] \
+        [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + $dbu}]]
+    if {[$leaf getPlacementStatus] ne "PLACED"} {
+        $leaf setPlacementStatus PLACED
+    }
+}
+proc near_grown_leaf {inst free_boxes} {
+    set box [$inst getBBox]
+    foreach area $free_boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
 set locked {}
 foreach inst [$block getInsts] {
     set inst_name [$inst getName]
+    if {[near_grown_leaf $inst $free_boxes]} {
+        continue
+    }
     if {[dict exists $locations $inst_name]
         && [lindex [dict get $locations $inst_name] 1] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {

@@ -27,9 +27,11 @@ gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_s
 # whose slew reads over the limit on that route and the input ports' delay cells
 # stepped for hold as flat timing reads it, with every wire routed again (eco_wire), and
 # threshold swaps, which change no wire, for setup, the flat budget of the outputs,
-# slew and hold (eco_vt).
+# slew and hold (eco_vt), and slew and hold once more with the parasitics read for
+# each corner, as sign-off reads them, routing only the nets of a resized driver
+# (eco_drive).
 port_slice_FINAL_INPUT := eco_setup
-gyrolite_mba_FINAL_INPUT := eco_vt
+gyrolite_mba_FINAL_INPUT := eco_drive
 gyrolite_mba_LAST_ROUNDS := 1
 
 # backend_stage LEVEL STAGE INPUT SCRIPTS [SETTINGS]
@@ -76,7 +78,9 @@ $(if $($(1)_LAST_ROUNDS),\
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_wire,eco_slew,flow/eco_wire.tcl flow/lib/slew.tcl flow/lib/port_trim.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,WIRE_INPUT=eco_slew))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_vt,eco_wire,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,VT_INPUT=eco_wire))
+	$(call backend_stage,$(1),eco_vt,eco_wire,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,VT_INPUT=eco_wire))
+$(if $($(1)_LAST_ROUNDS),\
+	$(call backend_stage,$(1),eco_drive,eco_vt,flow/eco_drive.tcl flow/eco_drive_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,DRIVE_INPUT=eco_vt))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS

@@ -1,0 +1,340 @@
+source flow/lib/load.tcl
+source flow/lib/reports.tcl
+source flow/lib/objects.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/stage_reports.tcl
+source flow/lib/repair.tcl
+source flow/lib/close.tcl
+source flow/lib/vt.tcl
+
+# The top's last round on the routed database, read as sign-off reads it: the
+# parasitics for each corner (read_spef -corner). The earlier rounds read them once,
+# which annotates the slow corner only, so their fast-corner figures carry no wire.
+# On the twelfth pass's main build (T20) sign-off read a scan enable net's far
+# loads at 324.2 ps at FF against 320 ps (the SE pins of SDFHx1 LVT take 1.20 fF there
+# and 1.05 at SS), which eco_vt had read at 298.7 ps, and one wire at 345.1 ps at SS,
+# 160 um from its BUFx3 to a single inverter, which eco_wire's route had taken on M5
+# where the route before had M7. The round mends slew, then hold in shift and in func,
+# and routes only the nets whose pins changed.
+set stage eco_drive
+set input $::env(DRIVE_INPUT)
+read_db $out_dir/$input.odb
+read_timing_libraries {slow fast}
+set ::clock_tree_built 1
+set ::env(SDC_FILES) constraints/$level/func.sdc
+read_constraints
+apply_dont_use
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc read_corner_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+read_corner_parasitics $out_dir/$input.spef
+array unset ::clock_arrival::chosen
+read_constraints
+report_stage_timing ${stage}_before
+
+# Margins as eco_vt's for setup; the slew and hold margins are small, since this
+# round reads the parasitics as sign-off does (the slews above agreed to 0.1 ps).
+set slew_limit 320.0                    ;# ps, both corners
+set slew_target [expr {0.98 * $slew_limit}]
+set vt_setup_margin 4.0                 ;# ps, slow corner, func
+set shift_setup_margin 50.0             ;# ps, slow corner, shift
+set hold_floor 2.0                      ;# ps, both corners, func and shift
+
+set locations [cell_snapshot]
+set resized {}
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+global_route -start_incremental
+
+# SLEW
+# A net over the target steps its driver to SLVT, then its loads one flavour slower
+# where that lowers their pin capacitance and setup through them keeps the margin,
+# and last its driver up the size ladder in place while each step helps. Only the size
+# steps change a layout.
+set slew_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    if {[worst_load_slew $net] > $slew_target && [driver_of $net] ne "NULL"} {
+        lappend slew_nets $net
+    }
+}
+set left {}
+foreach net $slew_nets {
+    set before [worst_load_slew $net]
+    set driver [[driver_of $net] getInst]
+    set original [[$driver getMaster] getName]
+    set steps {}
+    if {[swappable $driver]} {
+        lassign [vt_of $original] stem vt
+        if {$vt ne "SL"} {
+            swap_vt $driver SL
+            lappend steps "driver SLVT"
+        }
+    }
+    if {[worst_load_slew $net] > $slew_target} {
+        set slowed 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [worst_load_slew $net] <= $slew_target} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![swappable $inst 1]} {
+                continue
+            }
+            lassign [vt_of [[$inst getMaster] getName]] stem vt
+            set index [lsearch -exact $vt_order $vt]
+            if {$index == 0} {
+                continue
+            }
+            set slew_before [worst_load_slew $net]
+            set setup_before [through_slack $inst max]
+            swap_vt $inst [lindex $vt_order [expr {$index - 1}]]
+            set keep [expr {[worst_load_slew $net] < $slew_before
+                && ([through_slack $inst max] >= $vt_setup_margin || [through_slack $inst max] >= $setup_before)}]
+            if {$keep && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                lassign [flop_pin_slacks $inst] pin_setup pin_hold
+                set keep [expr {$pin_setup >= $vt_setup_margin}]
+            }
+            if {$keep} {
+                incr slowed
+            } else {
+                swap_vt $inst $vt
+            }
+        }
+        if {$slowed > 0} {
+            lappend steps "$slowed loads one flavour slower"
+        }
+    }
+    while {[worst_load_slew $net] > $slew_target} {
+        set step_before [worst_load_slew $net]
+        set master [[$driver getMaster] getName]
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        set grown [upsize $driver]
+        $driver setDoNotTouch $held
+        if {!$grown} {
+            break
+        }
+        if {[worst_load_slew $net] >= $step_before} {
+            replace_cell [string map {\\ ""} [$driver getName]] $master
+            break
+        }
+        lappend steps "driver [[$driver getMaster] getName]"
+        if {[lsearch -exact $resized $driver] < 0} {
+            lappend resized $driver
+        }
+    }
+    append_report repair.txt [format "%s: %s %.1f to %.1f ps (%s), %s" $stage [$net getName] $before \
+        [worst_load_slew $net] $original [expr {[llength $steps] ? [join $steps ", "] : "no step"}]]
+    if {[worst_load_slew $net] > $slew_limit} {
+        lappend left [format "%s (%.1f ps)" [$net getName] [worst_load_slew $net]]
+    }
+}
+append_report repair.txt [format "%s: %d nets over %.1f ps at either corner, %d drivers resized, %d left over the limit" \
+    $stage [llength $slew_nets] $slew_target [llength $resized] [llength $left]]
+foreach line $left {
+    append_report repair.txt "$stage: slew on net $line"
+}
+
+# HOLD
+# Endpoints under the floor in func (this session) and in shift (a session of its
+# own, flow/eco_drive_shift.tcl, on the database as it stands) take one slower
+# flavour on a cell of their path per pass, where setup through it keeps its margin
+# in both modes. On T20 sign-off read the shift chain link edge_desc_q[191] into
+# flag_share[9] at -0.2 fs at FF, through a scan mux of LVT.
+proc shift_hold_paths {} {
+    global out_dir stage input hold_floor
+    set snapshot $out_dir/$stage.shift.odb
+    write_db $snapshot
+    set tsv $out_dir/reports/$stage.shift_hold.tsv
+    exec env DRIVE_DB=$snapshot DRIVE_SPEF=$out_dir/$input.spef DRIVE_SHIFT_TSV=$tsv \
+        DRIVE_HOLD_FLOOR=$hold_floor openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+        flow/eco_drive_shift.tcl >> $out_dir/logs/$stage.shift.log 2>@1
+    file delete $snapshot
+    set paths {}
+    set channel [open $tsv]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign [split $line \t] endpoint corner slack cells
+        lappend paths [list $endpoint $corner $slack $cells]
+    }
+    close $channel
+    return $paths
+}
+
+proc step_slower {inst shift_setup} {
+    global vt_order vt_setup_margin shift_setup_margin
+    if {![swappable $inst] || $shift_setup < $shift_setup_margin} {
+        return 0
+    }
+    lassign [vt_of [[$inst getMaster] getName]] stem vt
+    set index [lsearch -exact $vt_order $vt]
+    if {$index == 0} {
+        return 0
+    }
+    set setup_before [through_slack $inst max]
+    swap_vt $inst [lindex $vt_order [expr {$index - 1}]]
+    set setup_after [through_slack $inst max]
+    if {$setup_after >= $vt_setup_margin || $setup_after >= $setup_before} {
+        return 1
+    }
+    swap_vt $inst $vt
+    return 0
+}
+
+set hold_swaps 0
+set hold_left {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set progress 0
+    set hold_left {}
+    # func, read here; the shift setup of a cell on a func path is not read, so only
+    # cells that the shift reading lists below step for shift.
+    foreach corner {fast slow} {
+        foreach {endpoint insts} [collect_paths min $corner $hold_floor] {
+            set name [get_full_name $endpoint]
+            set stepped 0
+            foreach inst $insts {
+                if {[step_slower $inst 1e9]} {
+                    incr hold_swaps
+                    incr progress
+                    set stepped 1
+                    break
+                }
+            }
+            if {!$stepped} {
+                lappend hold_left "$name (func, $corner)"
+            }
+        }
+    }
+    foreach path [shift_hold_paths] {
+        lassign $path name corner slack cells
+        set stepped 0
+        foreach {inst_name shift_setup} $cells {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL" && [step_slower $inst $shift_setup]} {
+                incr hold_swaps
+                incr progress
+                set stepped 1
+                break
+            }
+        }
+        if {!$stepped} {
+            lappend hold_left [format "%s (shift, %s, %.2f ps)" $name $corner $slack]
+        }
+    }
+    if {$progress == 0} {
+        break
+    }
+}
+append_report repair.txt [format "%s: %d threshold swaps for hold under %.1f ps, %d endpoints left" \
+    $stage $hold_swaps $hold_floor [llength $hold_left]]
+foreach line $hold_left {
+    append_report repair.txt "$stage: hold under the floor at $line"
+}
+
+# PLACEMENT AND ROUTE
+# A resized driver is legalized with the cells within 3 um of it (1 um above and
+# below) free, as eco_wire does for a grown leaf, and every other cell locked. Only
+# the nets of cells that changed size or place lose their wires; the router keeps the
+# rest. If no cell changed size, the round has changed no wire.
+if {[llength $resized] > 0} {
+    set free_boxes {}
+    foreach inst $resized {
+        set box [$inst getBBox]
+        lappend free_boxes [list [expr {[$box xMin] - 3 * $dbu}] [expr {[$box yMin] - $dbu}] \
+            [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + $dbu}]]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set near 0
+        foreach area $free_boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize {20 10}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $locations $name]
+            && [lindex [dict get $locations $name] 0] eq [$inst getLocation]
+            && [lsearch -exact $resized $inst] < 0} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$stage.rpt
+    global_connect
+    append_report repair.txt "$stage: [llength $touched] nets routed again"
+    foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
+        file delete $report
+    }
+    detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set violations 0
+    if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
+        set channel [open $out_dir/reports/${stage}_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    append_report route.txt "$stage detailed route: $violations violations"
+    if {$violations > 0} {
+        error "$stage: $violations violations after the route"
+    }
+}
+append_report repair.txt "$stage: [cells_changed $locations] cells swapped, resized or moved"
+write_db $out_dir/$stage.odb.tmp
+
+# TIMING, read as sign-off reads it
+if {[llength $resized] > 0} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/$stage.spef
+} else {
+    file copy -force $out_dir/$input.spef $out_dir/$stage.spef
+}
+read_corner_parasitics $out_dir/$stage.spef
+array unset ::clock_arrival::chosen
+read_constraints
+report_stage_timing $stage
+report_hold_buffers $stage
+set over 0
+foreach corner {slow fast} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -scenes $corner
+    set slew_log [utl::redirectStringEnd]
+    incr over [regexp -all -line {VIOLATED} $slew_log]
+}
+append_report repair.txt "$stage: $over pins over the slew limit at slow or fast after the round"
+file rename -force $out_dir/$stage.odb.tmp $out_dir/$stage.odb

@@ -147,14 +147,13 @@ foreach line $left {
 # own, flow/eco_drive_shift.tcl, on the database as it stands) take one slower
 # flavour on a cell of their path per pass, where setup through it keeps its margin
 # in both modes. On T20 sign-off read the shift chain link edge_desc_q[191] into
-# flag_share[9] at -0.2 fs at FF, through a scan mux of LVT.
+# flag_share[9] at -0.17 ps at FF, through a scan mux of LVT.
 proc shift_hold_paths {} {
-    global out_dir stage input hold_floor trim_ports
+    global out_dir stage input hold_floor
     set snapshot $out_dir/$stage.shift.odb
     write_db $snapshot
     set tsv $out_dir/reports/$stage.shift_hold.tsv
     exec env DRIVE_DB=$snapshot DRIVE_SPEF=$out_dir/$input.spef DRIVE_SHIFT_TSV=$tsv \
-        DRIVE_PORT_TSV=$out_dir/reports/$stage.port_hold.tsv DRIVE_PORTS=$trim_ports \
         DRIVE_HOLD_FLOOR=$hold_floor openroad -no_init -no_splash -exit -threads $::env(THREADS) \
         flow/eco_drive_shift.tcl >> $out_dir/logs/$stage.shift.log 2>@1
     file delete $snapshot
@@ -191,7 +190,6 @@ proc step_slower {inst shift_setup} {
     return 0
 }
 
-set trim_ports {tap_valid* tap_desc* cfg_valid cfg_data* rpt_ready}
 set hold_swaps 0
 set hold_left {}
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -241,148 +239,6 @@ append_report repair.txt [format "%s: %d threshold swaps for hold under %.1f ps,
 foreach line $hold_left {
     append_report repair.txt "$stage: hold under the floor at $line"
 }
-
-# PORT SINKS, AS FLAT TIMING READS THEM
-# eco_vt steps the functional inputs' sinks for hold as the flat check reads them,
-# on fast-corner figures without wire. On T20 it left edge_desc_q[612] at -0.3 ps in
-# that reading, all its delay cells RVT, and the flat check of T21 read it at -0.4 ps
-# at FF in shift. Here the reading is made again on both corners' parasitics (the
-# shift session's last pass), and a sink under the floor first steps its single-load
-# buffers and delay cells slower, as eco_vt does, then its capturing flop one flavour
-# faster where its setup and the flat reading gain, then its delay cell nearest the pin
-# one size along the delay ladder (BUFx2, HB1xp67 to HB4xp67), while its setup at SS
-# keeps the margin; a size step is legalized and routed below.
-set port_flat_floor 1.5                 ;# ps
-set delay_ladder {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set shift_hold {}
-set channel [open $out_dir/reports/$stage.port_hold.tsv]
-foreach line [split [string trim [read $channel]] \n] {
-    lassign [split $line \t] name slow fast
-    dict set shift_hold $name [dict create slow $slow fast $fast]
-}
-close $channel
-set shift_flat [dict get $shift_hold flat]
-set func_flat [flat_offsets core_clk]
-set shift_offset {}
-set port_sinks {}
-foreach port [get_ports $trim_ports] {
-    foreach iterm [port_endpoints [get_full_name $port]] {
-        set pin [sta_pin $iterm]
-        set name [get_full_name $pin]
-        if {![dict exists $shift_hold $name]} {
-            error "$stage: no shift hold read for $name"
-        }
-        foreach corner {slow fast} {
-            dict set shift_offset $name $corner \
-                [expr {[corner_slack $pin min $corner] - [dict get $shift_hold $name $corner]}]
-        }
-        lappend port_sinks $pin
-    }
-}
-set port_swaps 0
-set port_sizes 0
-set port_flops 0
-array unset flop_stepped
-set port_short {}
-foreach pin $port_sinks {
-    if {[sink_flat_hold $pin] >= $port_flat_floor} {
-        continue
-    }
-    set before_sink [sink_flat_hold $pin]
-    set stepped 1
-    while {$stepped && [sink_flat_hold $pin] < $port_flat_floor} {
-        set stepped 0
-        set chain [chain_insts $pin]
-        foreach inst $chain {
-            set loads 0
-            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads != 1} {
-                break
-            }
-            lassign [vt_of [[$inst getMaster] getName]] stem vt
-            set index [lsearch -exact $vt_order $vt]
-            if {$stem eq "" || $index <= 0} {
-                continue
-            }
-            set before [sink_flat_hold $pin]
-            swap_vt $inst [lindex $vt_order [expr {$index - 1}]]
-            if {[corner_slack $pin max slow] < $vt_setup_margin || [sink_flat_hold $pin] <= $before} {
-                swap_vt $inst $vt
-                continue
-            }
-            incr port_swaps
-            set stepped 1
-            break
-        }
-        if {$stepped} {
-            continue
-        }
-        # The capturing flop one flavour faster, once: on the tenth pass an SLVT edge
-        # register gained 3.0 ps of setup time with hold at its pin 0.3 ps better, which
-        # gives the delay cells room for a slower step.
-        set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {![info exists flop_stepped($pin)] && [swappable $flop 1]
-            && [regexp {^(DFF|SDF)} [[$flop getMaster] getName]]} {
-            set flop_stepped($pin) 1
-            lassign [vt_of [[$flop getMaster] getName]] stem vt
-            set index [lsearch -exact $vt_order $vt]
-            if {$index < [llength $vt_order] - 1} {
-                set before [sink_flat_hold $pin]
-                set setup_before [corner_slack $pin max slow]
-                set through_before [through_slack $flop min]
-                swap_vt $flop [lindex $vt_order [expr {$index + 1}]]
-                set through_after [through_slack $flop min]
-                if {[sink_flat_hold $pin] >= $before && [corner_slack $pin max slow] > $setup_before
-                    && ($through_after >= $hold_floor || $through_after >= $through_before)} {
-                    incr port_flops
-                    set stepped 1
-                    continue
-                }
-                swap_vt $flop $vt
-            }
-        }
-        if {[llength $chain] == 0} {
-            continue
-        }
-        set inst [lindex $chain 0]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUFx2|HB[1-4]xp67)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
-            continue
-        }
-        set index [lsearch -exact $delay_ladder $size]
-        if {$index == [llength $delay_ladder] - 1} {
-            continue
-        }
-        set before [sink_flat_hold $pin]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        replace_cell [string map {\\ ""} [$inst getName]] [lindex $delay_ladder [expr {$index + 1}]]_ASAP7_75t_$vt
-        $inst setDoNotTouch $held
-        if {[corner_slack $pin max slow] < $vt_setup_margin || [sink_flat_hold $pin] <= $before} {
-            $inst setDoNotTouch 0
-            replace_cell [string map {\\ ""} [$inst getName]] $master
-            $inst setDoNotTouch $held
-            continue
-        }
-        incr port_sizes
-        if {[lsearch -exact $resized $inst] < 0} {
-            lappend resized $inst
-        }
-        set stepped 1
-    }
-    append_report repair.txt [format "%s: port sink %s %.2f to %.2f ps flat, setup %.1f ps" $stage \
-        [get_full_name $pin] $before_sink [sink_flat_hold $pin] [corner_slack $pin max slow]]
-    if {[sink_flat_hold $pin] < $port_flat_floor} {
-        lappend port_short [get_full_name $pin]
-    }
-}
-append_report repair.txt [format "%s: shift flat offsets %.1f / %.1f ps; %d port sinks, %d slower swaps, %d capturing flops faster and %d delay size steps for flat hold, %d left under %.1f ps" \
-    $stage [dict get $shift_flat slow] [dict get $shift_flat fast] [llength $port_sinks] $port_swaps $port_flops $port_sizes \
-    [llength $port_short] $port_flat_floor]
 
 # PLACEMENT AND ROUTE
 # A resized driver is legalized with the cells within 3 um of it (1 um above and

@@ -39,27 +39,3 @@ foreach corner {slow fast} {
 close $channel
 file rename -force $::env(DRIVE_SHIFT_TSV).tmp $::env(DRIVE_SHIFT_TSV)
 puts "shift hold: $count endpoints under $floor ps"
-
-# Hold in shift at each functional input port's sinks, at both corners, and the flat
-# offsets of group 0's clock, for eco_drive's port step, as flow/eco_vt_shift.tcl
-# reads them for eco_vt but with the parasitics read for each corner.
-if {[array size ::clock_arrival::chosen] == 0 || [llength [array names ::clock_arrival::chosen scan_clk_0,*]] != 1} {
-    error "scan_clk_0 has [llength [array names ::clock_arrival::chosen scan_clk_0,*]] reference registers"
-}
-set channel [open $::env(DRIVE_PORT_TSV).tmp w]
-set offsets [flat_offsets scan_clk_0]
-puts $channel "flat\t[dict get $offsets slow]\t[dict get $offsets fast]"
-set sinks 0
-foreach port [get_ports $::env(DRIVE_PORTS)] {
-    foreach iterm [port_endpoints [get_full_name $port]] {
-        set pin [sta_pin $iterm]
-        puts $channel "[get_full_name $pin]\t[corner_slack $pin min slow]\t[corner_slack $pin min fast]"
-        incr sinks
-    }
-}
-close $channel
-if {$sinks == 0} {
-    error "no port sinks found for $::env(DRIVE_PORTS)"
-}
-file rename -force $::env(DRIVE_PORT_TSV).tmp $::env(DRIVE_PORT_TSV)
-puts "shift hold read at $sinks port sinks"

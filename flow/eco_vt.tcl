@@ -299,6 +299,18 @@ foreach port [get_ports $trim_ports] {
         lappend port_sinks $pin
     }
 }
+proc sink_flat_hold {pin} {
+    global shift_offset func_flat shift_flat
+    set name [get_full_name $pin]
+    set hold 1e9
+    foreach corner {slow fast} {
+        set func_hold [corner_slack $pin min $corner]
+        set shift_hold [expr {$func_hold - [dict get $shift_offset $name $corner]}]
+        set hold [expr {min($hold, $func_hold, $shift_hold, $func_hold + [dict get $func_flat $corner],
+            $shift_hold + [dict get $shift_flat $corner])}]
+    }
+    return $hold
+}
 set port_swaps 0
 set port_short {}
 foreach pin $port_sinks {

@@ -118,20 +118,3 @@ proc flop_pin_slacks {inst} {
     }
     return [list $setup $hold]
 }
-
-# A functional input's sink's hold as the flat check reads it: the least of func and
-# shift, alone and flat, at both corners, with no credit back. shift_offset (func less
-# shift hold at each corner, for each sink), func_flat and shift_flat (flat_offsets of
-# core_clk and scan_clk_0) are set by the caller.
-proc sink_flat_hold {pin} {
-    global shift_offset func_flat shift_flat
-    set name [get_full_name $pin]
-    set hold 1e9
-    foreach corner {slow fast} {
-        set func_hold [corner_slack $pin min $corner]
-        set shift_hold [expr {$func_hold - [dict get $shift_offset $name $corner]}]
-        set hold [expr {min($hold, $func_hold, $shift_hold, $func_hold + [dict get $func_flat $corner],
-            $shift_hold + [dict get $shift_flat $corner])}]
-    }
-    return $hold
-}

@@ -560,6 +560,13 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
        first place off the slices on each input port net over 100 um; and every signal
        wire routed again from the guides (a route of the changed nets alone stopped on
        pin access and then left shorts)
+   * - ``build/gyrolite_mba/eco_wire.odb`` (top only)
+     - ``eco_wire.odb``
+     - ``flow/eco_wire.tcl``, on ``eco_slew``'s parasitics: far clock sinks moved to a
+       nearer sibling leaf, and each leaf that takes sinks sized up with its sink count;
+       a larger driver or repeaters on nets over the slew limit; the input ports' delay
+       cells stepped for hold as flat timing reads it; and every signal wire routed
+       again from the guides
    * - ``build/gyrolite_mba/eco_vt.odb`` (top only)
      - ``eco_vt.odb``
      - ``flow/eco_vt.tcl``: threshold swaps on the routed wires, with no wire changed,
@@ -567,6 +574,14 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
        slew limit, faster flavours on setup misses at SS (the outputs to their flat
        budget) and slower ones on hold misses at FF, each kept only where the other
        side holds
+   * - ``build/gyrolite_mba/eco_drive.odb`` (top only)
+     - ``eco_drive.odb``
+     - ``flow/eco_drive.tcl`` (with ``flow/eco_drive_shift.tcl`` for the shift mode's
+       hold), with the parasitics read for each corner as sign-off reads them: nets
+       over 98% of the slew limit at SS or FF take an SLVT driver, loads one flavour
+       slower where that lowers their pin capacitance, and a larger driver in place;
+       hold paths under 2 ps in func and shift step one cell slower; only the nets of a
+       resized cell are routed again
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

@@ -19,15 +19,17 @@ Figures that the sixth pass did not measure again are the second full pass's and
 marked as such (run record of the second full pass, commit ``1f88f40``, on outlines of
 108.0 x 103.68 um and 476.28 x 238.14 um).
 
-The tenth pass signed the block off again (T17, SIGNOFF PASS, flow of commit
-``a04174e``), with the slice of S6 unchanged, and every project check passes on its
-databases, flat timing included [K17]. The model-against-layout and clock tables below
-are written from the T17 views by ``make integration-tables`` [V17], and the slice's
-from its views of the sixth pass [V6]. Figures that the tenth pass changed elsewhere in
-this note: mean ``core_clk`` insertion at the flops, late and early, 550.40 / 480.60 ps
-at SS, 420.97 / 368.59 ps at TT and 345.26 / 303.48 ps at FF (the views' insertion files
-of the T17 database); power 658.3 mW at 1.0 times, and static IR drop 0.97% on VDD
-(6.10 mV) and 0.92% on VSS (5.79 mV) [T17]; the longest chain 232 flops [K17]. Figures that rest on the register file's
+The twelfth pass signed the block off at its current flow (T21, SIGNOFF PASS, commit
+``5a4ff3e``; the databases rebuilt at ``43ea742`` are byte-equal), with the slice of S6
+unchanged. Every project check passes on its databases but flat timing, which misses hold
+by 0.37 ps at FF in shift at one descriptor edge register [K21]; the block's own
+sign-off passes. The model-against-layout and clock tables below are written from the
+T21 views by ``make integration-tables`` [V21], and the slice's from its views of the
+sixth pass [V6]. Figures that the twelfth pass changed elsewhere in this note: mean
+``core_clk`` insertion at the flops, late and early, 552.61 / 482.68 ps at SS, 422.53 /
+370.11 ps at TT and 346.45 / 304.62 ps at FF (the views' insertion files of the T21
+database); power 658.1 mW at 1.0 times, and static IR drop 1.01% on VDD (6.33 mV) and
+0.94% on VSS (5.93 mV) [T21]; the longest chain 232 flops [K21]. Figures that rest on the register file's
 typical-only model are estimates, as listed at the end.
 
 Views
@@ -146,7 +148,7 @@ top's resets are not compared.
 
 .. table block_model, written by flow/integration_tables.py
 
-.. list-table:: Block model less routed block (ps), range over the port groups [V17]
+.. list-table:: Block model less routed block (ps), range over the port groups [V21]
    :header-rows: 1
 
    * - Figure
@@ -154,33 +156,33 @@ top's resets are not compared.
      - TT
      - FF
    * - Input setup
-     - -50.2 to -35.1
-     - -39.0 to -26.6
-     - -31.4 to -20.6
+     - -52.7 to -34.0
+     - -40.6 to -25.2
+     - -32.3 to -19.7
    * - Input hold
-     - -38.1 to -28.4
-     - -27.8 to -18.2
-     - -22.2 to -13.9
+     - -36.4 to -31.0
+     - -26.8 to -19.6
+     - -21.7 to -15.0
    * - Latest clock-to-output
-     - -8.2 to +2.1
-     - -5.0 to +3.3
-     - -4.0 to +3.2
+     - -8.6 to +1.6
+     - -5.9 to +2.9
+     - -4.2 to +2.9
    * - Earliest clock-to-output, south and TAP
-     - +17.2 to +25.7
-     - +11.8 to +19.4
-     - +8.2 to +15.2
+     - +17.2 to +24.9
+     - +12.0 to +18.8
+     - +8.3 to +15.0
    * - Earliest clock-to-output, west
-     - +113.7 to +211.1
-     - +84.8 to +159.9
-     - +66.5 to +130.7
+     - +117.9 to +206.2
+     - +84.0 to +153.4
+     - +65.7 to +124.2
    * - ``core_clk`` insertion, late and early
-     - -33.2, -101.6
-     - -24.4, -77.9
-     - -19.6, -64.6
+     - -33.9, -101.8
+     - -25.1, -78.0
+     - -20.3, -64.8
    * - ``tck`` insertion, late and early
-     - -25.4, +26.1
-     - -15.1, +22.0
-     - -11.3, +18.2
+     - -26.1, +25.6
+     - -15.7, +21.6
+     - -11.9, +17.9
 
 .. end of table block_model
 
@@ -188,14 +190,14 @@ We read these as follows.
 
 * Most of the setup and hold difference is the derating that the model's check arcs do
   not carry. It grows with the block's internal insertion, 132.9 to 224.0 ps in the slice
-  [V6] and 399.9 to 586.3 ps at the top at SS [V17], so the block's figures are larger
+  [V6] and 396.6 to 602.8 ps at the top at SS [V21], so the block's figures are larger
   than the slice's.
 * The clock pin is modelled with an ideal edge, while in use a buffer gives it a slower
   one, so the first stage of the block's tree runs later than the model says. This is
   most of the slice's clock-to-output and insertion difference.
-* At the top the model's earliest clock-to-output at the west edge is up to 211.1 ps
-  later than the layout's, and its early ``core_clk`` insertion is 101.6 ps earlier
-  [V17]. In the second pass the layout's earliest sink was the register file branch in
+* At the top the model's earliest clock-to-output at the west edge is up to 206.2 ps
+  later than the layout's, and its early ``core_clk`` insertion is 101.8 ps earlier
+  [V21]. In the second pass the layout's earliest sink was the register file branch in
   slice 0, 303 ps to the slice's clock pin and 111 ps beyond it at SS, and the model's
   early latency arc matched the first part only.
 
@@ -359,50 +361,50 @@ Clocks
      - ``core_clk``
      - 840 ps
      - func, capture, bist
-     - 399.9 to 586.3
-     - 312.0 to 447.9
-     - 260.3 to 367.9
+     - 396.6 to 602.8
+     - 308.6 to 462.1
+     - 257.0 to 380.3
    * - ``tck``
      - ``tck``
      - 40 ns
      - func, capture, bist
-     - 456.3 to 567.0
-     - 337.3 to 417.9
-     - 269.1 to 333.0
+     - 462.4 to 567.8
+     - 340.3 to 417.4
+     - 270.9 to 336.3
    * - ``scan_clk[0]``
      - ``scan_clk_0``
      - 4 ns, rising at 0 ns
      - shift
-     - 478.4 to 678.7
-     - 359.3 to 504.2
-     - 291.7 to 405.5
+     - 471.8 to 691.6
+     - 353.6 to 515.8
+     - 286.6 to 415.8
    * - ``scan_clk[1]``
      - ``scan_clk_1``
      - 4 ns, rising at 1 ns
      - shift
-     - 420.6 to 532.1
-     - 312.4 to 395.2
-     - 250.3 to 316.5
+     - 446.0 to 560.5
+     - 331.7 to 416.8
+     - 266.3 to 334.3
    * - ``scan_clk[2]``
      - ``scan_clk_2``
      - 4 ns, rising at 2 ns
      - shift
-     - 403.8 to 513.1
-     - 304.1 to 385.9
-     - 246.1 to 311.6
+     - 404.2 to 513.3
+     - 304.4 to 386.1
+     - 246.4 to 311.8
    * - ``scan_clk[3]``
      - ``scan_clk_3``
      - 4 ns, rising at 3 ns
      - shift
-     - 394.8 to 503.1
-     - 302.6 to 384.3
-     - 248.9 to 314.9
+     - 408.8 to 519.7
+     - 315.3 to 399.3
+     - 260.5 to 328.6
 
 .. end of table clocks
 
 Insertion runs from the pin, with a BUFx4 driving it as at sign-off, to every register
 and register file clock pin, the slices' own trees included, with 5% derating (``make
-views-read``, routed block [V17]). The shift clocks are timed with ``test_mode`` and
+views-read``, routed block [V21]). The shift clocks are timed with ``test_mode`` and
 ``scan_en`` at 1.
 
 * The shift clocks are 250 MHz, high for 2 ns, and each group's edges come 1 ns after
@@ -743,14 +745,14 @@ Current
      - Run
    * - ``func``
      - all ports at minimum frames with slice clears (``+test=sustained``)
-     - 658.3 mW, 1.045 A [T17]
-     - 822.9 mW, 1.306 A [T17]
+     - 658.1 mW, 1.045 A [T21]
+     - 822.6 mW, 1.306 A [T21]
      - 79.7 mW, 126.5 mA and 158.2 mA [S6]
      - ``signoff run``
    * - ``shift``
      - full chains of random data
-     - 63.8 mW, 101.3 mA [K17]
-     - 79.8 mW, 126.6 mA [K17]
+     - 63.4 mW, 100.6 mA [K21]
+     - 79.3 mW, 125.8 mA [K21]
      - 6.3 mW, 10.0 mA and 12.5 mA [K7]
      - ``make check-shift-ir-LEVEL``
    * - ``capture``
@@ -767,7 +769,7 @@ Current
      -
 
 Currents are the power at 0.63 V, at the slow corner. In ``func`` the slices draw 637.7 of
-the 658.3 mW (eight times the 79.71 mW of the slice's own run) [T17]. BIST works all 64 macros at once, and at the 2.0 mW per macro that the
+the 658.1 mW (eight times the 79.71 mW of the slice's own run) [T21]. BIST works all 64 macros at once, and at the 2.0 mW per macro that the
 IR analysis takes for full rate the macros alone would draw 128 mW (203 mA).
 
 IR drop
@@ -791,12 +793,12 @@ and 0.3% in the slice (13.2 mV and 1.9 mV at 0.63 V).
      - 0.062%, the worse rail, at 1.25 x 6.3 mW [K7]
    * - Block, slices at their own power
      - 2.1%
-     - 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T17]
-     - 0.474%, the worse rail, at 1.25 x 63.8 mW [K17]
+     - 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21]
+     - 0.454%, the worse rail, at 1.25 x 63.4 mW [K21]
 
 The analysis holds each bump at its rail's voltage, at points on the M9 straps of its
 rail under the pad, three heights on each strap, 183 points for VDD and 168 for VSS in all
-[T17]. The chip's package, bumps and
+[T21]. The chip's package, bumps and
 anything above M9 therefore take none of the block's 3%, and the chip must keep their
 drop within its own budget. Every bump of the map must be present and connected.
 

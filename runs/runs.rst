@@ -690,6 +690,46 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,830
      - 26,446
+   * - twelfth pass, receiving leaves sized, eco_vt, flow report
+     - gyrolite_mba
+     - routing
+     - +1.0
+     - 0
+     - +8.1
+     -
+     - 0
+     -
+     -
+   * - twelfth pass, sign-off (T20), electrical and slack failed
+     - gyrolite_mba
+     - sign-off
+     - +1.4
+     -
+     - -0.2
+     -
+     - 0
+     - 5,831
+     -
+   * - twelfth pass, eco_drive, flow report (both corners' parasitics)
+     - gyrolite_mba
+     - routing
+     - +1.3
+     - 0
+     - +6.7
+     -
+     - 0
+     -
+     -
+   * - twelfth pass, sign-off (T21), SIGNOFF PASS
+     - gyrolite_mba
+     - sign-off
+     - +1.4
+     -
+     - +2.1
+     -
+     - 0
+     - 5,831
+     -
 
 Records
 -------
@@ -718,3 +758,4 @@ Records
    ninth_pass
    tenth_pass
    eleventh_pass
+   twelfth_pass

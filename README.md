@@ -8,33 +8,31 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the tenth pass (T17), the last top that signed off, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the twelfth pass (T21), cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 The slice signs off at its locked outline (SIGNOFF PASS, 29 checks [S6], again [S7],
-and on a slice built from an empty build folder [S9]). The top at the current flow does
-not: its last sign-off [T19, `67de80f`] passes every item but `clocks`, where 12 strip registers
-read up to 61.7 ps of clock slew at TT against 60 ps, and the project's flat timing
-check misses hold by 1.5 ps at FF in shift at one descriptor edge register [K19, `67de80f`]. Both
-misses stand in `signoff/pending`. Setup is +0.8 ps at SS and hold +0.7 ps at FF (in shift) in
-that run. The best signed-off top is still T17 (SIGNOFF PASS, 29 checks, every project
-check passing [K17]; both at `a04174e`), built at the flow of `a04174e`, whose clock tree
-stage did not repeat [D1]; a second build at that flow missed setup by 3.5 ps [R2, sign-off at `3319083`].
+and on a slice built from an empty build folder [S9]). The top signs off at the current
+flow: SIGNOFF PASS, 29 checks [T21, `5a4ff3e`], with setup +1.4 ps at SS, hold +2.1 ps
+at FF (in shift), slew within the limit at every corner and the worst clock pin at
+58.9 ps at TT against 60. Every project check passes on its databases but one: the flat
+timing check misses hold by 0.37 ps at FF in shift at one descriptor edge register,
+`edge_desc_q[612]` [K21], which stands in `signoff/pending`. The block is signed off by
+`signoff`, and not yet closed by the project's own checks.
 
-The top's flow now repeats. Without the clock tree's mirroring step (`64b60f9`), two
+The top's flow repeats. Without the clock tree's mirroring step (`64b60f9`), two
 builds at the same commits and thread count wrote byte-equal databases at every stage
-from `cts` to the last round, and GDS files equal but for their time stamps [D2, D3].
-The second build's stages before `cts` and its slice were made from an empty build
+from `cts` to the last round, and GDS files equal but for their time stamps [D2, D3,
+D4]. The second build's stages before `cts` and its slice were made from an empty build
 folder, and they equal the main build's (the slice in its DEF, GDS, SPEF and every
 view the top reads). A clean build should therefore give the main build's databases,
 so that the main build's sign-off would stand for a clean build's; this is inferred from
-the comparisons, and no build from an empty folder was run at this flow. At this flow the first sign-off [T18, flow of `64b60f9`, sign-off at `8f598cc`] failed clock
-slew at 64.3 ps on one strip leaf whose far sinks sat 27 to 33 um from it and 4 to 9 um
-from its sibling. `eco_wire` now moves far `core_clk` sinks to a nearer sibling leaf as it did for
-`tck`, and `eco_vt` steps a leaf that lost sinks one flavour slower where its flops miss
-setup [T19]; the leaf that took 23 sinks is now the one over the limit. There is no
-release: the release run, one `make signoff RELEASE=1` from an empty build folder, takes
-about 8 hours on this machine (see Open), and a build at the current flow does not yet
-sign off.
+the comparisons, and no build from an empty folder was run at this flow. The twelfth
+pass sized the clock leaves that take far sinks in `eco_wire`, which closed the clock
+slew at TT [T20], and added a last round, `eco_drive`, that reads the parasitics for
+each corner as sign-off does: the earlier rounds read them once, which annotates only
+the slow corner, so their fast-corner slew and hold carried no wire [T20, T21]. There is
+no release: the release run, one `make signoff RELEASE=1` from an empty build folder,
+takes about 8 hours on this machine (see Open).
 
 ## RTL freeze
 
@@ -52,6 +50,13 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| V21 | `make VIEW_STAGE=final gyrolite_mba-views` and `views-read-gyrolite_mba-*` on the views written from the T21 database (rebuilt at `43ea742`, byte-equal to T21's) | `43ea742` |
+| T22 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on a build whose `eco_drive` also stepped the input ports' sinks for flat hold; its flat check (K22) read `edge_desc_q[612]` at -2.4 ps at FF in shift, so the step was reverted and the build not kept (run record of the twelfth pass) | `c5413dc` |
+| K21 | Own checks on the T21 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T21's and S7's sign-off netlists and SPEF (flat timing fails in shift at FF, -0.37 ps) | `5a4ff3e` |
+| T21 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the main build with the last round `eco_drive`; its row is in runs/signoff.csv (run record of the twelfth pass) | `5a4ff3e` |
+| D4 | Both builds taken on at the same commits, 8 threads each, compared stage by stage from `eco_wire` to the GDS at `7f5cddc` and from `eco_vt` at `5a4ff3e` (run record of the twelfth pass) | `7f5cddc`, `5a4ff3e` |
+| K20 | The same own checks on the T20 databases (flat timing fails in shift at FF, -0.17 ps at `flag_share[9]`) | `7f5cddc` |
+| T20 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: `electrical`, 7 slew pins up to 0.345 ns; `slack`, hold -0.17 ps at FF in shift; 27 passed, `clocks` among them) on the main build with the receiving leaves sized in `eco_wire`; its row was not kept (run record of the twelfth pass) | `7f5cddc` |
 | T19 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: `clocks`, 12 pins up to 61.7 ps at TT; 28 passed) on the main build at the repeatable flow, with `eco_wire` moving far `core_clk` sinks and `eco_vt` stepping donor leaves slower; the row it wrote in runs/signoff.csv was not kept (run record of the eleventh pass) | `67de80f` |
 | K19 | Own checks on the T19 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T19's and S7's sign-off netlists and SPEF (flat timing fails in shift at FF, -1.5 ps) | `67de80f` |
 | T18 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: `clocks`, 15 pins up to 64.3 ps at TT; 28 passed) on the main build at the repeatable flow of `64b60f9`, built from `cts`; its row was not kept (run record of the eleventh pass) | flow of `64b60f9`, sign-off at `8f598cc` |
@@ -100,30 +105,44 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T17] |
-| Flag latency | at most 14 cycles | 12 [S7] | 12 [T17] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +2.1 ps func, capture and bist (`tap_desc[371]` into its edge register), +167.4 ps shift [T17]; +0.8 ps at `tap_desc[385]` at the current flow [T19] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +4.0 ps at FF in shift (`edge_desc_q[371]` into `flag_share[25]`), +5.5 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +22.7 ps func and +6.9 ps shift at SS [T17]; +0.7 ps in shift and +6.0 ps in func at FF [T19] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | every mode passes at SS and FF: setup +8.7 ps at SS (+108.7 ps shift), hold +1.5 ps at FF in func, capture and bist and +2.3 ps in shift, +20.4 ps and +6.9 ps at SS [K17]; at the current flow fails at FF in shift, -1.5 ps at `edge_desc_q[371]` (3 endpoints), and passes the rest [K19] |
-| Slew at SS | 0.32 ns | passes [S7] | passes, worst 0.303 ns [T17], and at the current flow [T19]; 1 pin over, 0.344 ns [T13] |
-| SLVT share | at most 25% | 4.9% [K6] | 8.3% [K17]; 8.4% [K19] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 0.97% VDD (6.10 mV), 0.92% VSS (5.79 mV) at 658.3 mW [T17] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 48.2 ps, 50.9 ps on the top's own flops [K17]; 75.4 ps, 75.4 ps flat [K17]; clock slew 56.7 ps at TT (limit 60) [T17]; at the current flow 65.3 ps own, 95.4 ps flat [K19], clock slew 61.7 ps at TT, fails [T19] |
-| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.59% (4,536 cells, 445.1 of 5,865.2 um2) [K17]; 7.18% [K19] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K17] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T21] |
+| Flag latency | at most 14 cycles | 12 [S7] | 12 [T21] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +1.4 ps func, capture and bist (`tap_desc[385]` into its edge register), +209.1 ps shift [T21]; +2.1 ps [T17] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +2.1 ps at FF in shift (`edge_desc_q[191]` into `flag_share[9]`), +6.7 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +23.1 ps func and +18.4 ps shift at SS [T21]; -0.17 ps at FF in shift before `eco_drive` [T20] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | fails at FF in shift, -0.37 ps at `edge_desc_q[612]` (one endpoint); passes the rest: setup +6.3 ps at SS (+150.8 ps shift), hold +2.9 ps at FF in func, capture and bist, +22.5 ps and +9.5 ps at SS [K21]; every mode passed on T17 [K17] |
+| Slew at SS | 0.32 ns | passes [S7] | passes at every corner, worst 0.301 ns at SS and 0.299 ns at FF [T21]; 1 pin over at SS (0.345 ns) and 6 at FF (0.324 ns) before `eco_drive` [T20] |
+| SLVT share | at most 25% | 4.9% [K6] | 8.9% [K21]; 8.3% [K17] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21]; 0.97% [T17] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 67.2 ps, 67.2 ps on the top's own flops, 95.8 ps, 95.8 ps flat [K21]; clock slew passes at TT, worst 58.9 ps (limit 60) in a reading with sign-off's TT parasitics [T21]; 48.2 / 75.4 ps [K17] |
+| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.18% (4,628 cells, 418.56 of 5,830.86 um2) [K21]; 7.59% [K17] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K21] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T17] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.474% at 1.25 x 63.8 mW [K17] |
-| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T17] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K17] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K17] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T17] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T17] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T21] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.454% at 1.25 x 63.4 mW [K21] |
+| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T21] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K21] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K21] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T21] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T21] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
+
+### Closed in the twelfth pass
+
+* Sign-off of the top at the repeatable flow: SIGNOFF PASS, 29 checks [T21]. The
+  eleventh pass's `gyrolite_mba:clocks` row left `signoff/pending`.
+* Clock slew at TT (61.7 ps [T19]): `eco_wire` steps a leaf that takes far sinks up
+  the buffer ladder with its sink count and legalizes it with its neighbours free; the
+  strip leaf that took 23 sinks is a BUFx16f, and `clocks` passes [T20, T21].
+* Slew at SS and FF after the last route (0.345 ns at SS on one 224 um wire, 0.324 ns at
+  FF on a scan enable net's far loads [T20]) and hold in shift at FF (-0.17 ps at
+  `flag_share[9]` [T20]): the new last round `eco_drive` reads the parasitics for each
+  corner, steps drivers and loads in flavour and drivers in size, steps hold paths'
+  cells slower in func and shift, and routes only the nets of a resized cell (8 nets, 0
+  violations) [T21]. The second build repeats it byte for byte [D4].
 
 ### Closed in the tenth pass
 
@@ -231,30 +250,36 @@ records of the third and fourth full passes).
 
 ### Open
 
-* The top at the current flow does not sign off [T19]: 12 strip registers read up to
-  61.7 ps of clock slew at TT (`gyrolite_mba:clocks` in `signoff/pending`). They sit on
-  `strip_clock_tree_1_0_0_0_0_buffer`, a BUFx8 SLVT that `eco_wire`'s far-sink move took
-  from 44 to 67 sinks with its size kept. The same leaf's later clock at FF leaves three
-  descriptor edge registers under zero hold in the flat check, in shift (`flat_timing`,
-  -1.5 ps at `edge_desc_q[371]` [K19]). A leaf that takes sinks must be sized for them
-  before the route. A trial that grew those leaves (an uncommitted copy of `eco_wire` on `67de80f`) stopped in legalization against
-  locked neighbours, and a second that freed the neighbours legalized and was stopped
-  early in its detailed route for want of time (run record of the eleventh pass); each
-  trial needs `eco_wire` and a sign-off, about two hours.
+* Flat timing at FF in shift (`flat_timing` in `signoff/pending`): `edge_desc_q[612]`
+  misses hold by 0.37 ps [K21]. Its port path from `tap_desc[612]` is five buffers and
+  delay cells with no slower flavour left that keeps the 4 ps setup margin at SS (7.0 ps
+  of setup). A step that sized its nearest delay cell (`c5413dc`) read -2.4 ps in the
+  flat check [T22]: the size step added 0.2 ps of data delay, and the sink's capture
+  clock came 2.0 ps later after the round's incremental route, with no cell of the clock
+  path changed. The step was reverted. The fix must come from the port's window, which
+  is a few picoseconds wide between setup and hold at this sink, or from the capture
+  clock, and has not been found.
+* The earlier routed rounds (`eco_close` to `eco_vt`, and the final report) still read
+  their parasitics once, so their fast-corner figures carry no wire; `eco_drive` reads
+  them for each corner and repairs what that leaves [T21]. Moving every round to the
+  per-corner reading changes every stage from `route` on and needs a full build of the
+  top (about 6 hours at 8 threads), not made in this pass.
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder)
   was not made: the slice takes about an hour and a quarter (78 min of stage times in
-  R1's folder), the top's stages from `cts` to the GDS 5.6 hours at 8 threads [D3] and
-  those before `cts` about 10 minutes, and each level's sign-off 25 to 50 minutes, more
-  than a working session leaves. Sign-off's release bars pass on the T17 and S6
-  databases [T17R, S8], which is not the release run.
-* A clean build is taken to equal the main build from the comparisons of D2 and D3,
+  R1's folder), the top's stages from `cts` to the GDS about 5.8 hours at 8 threads [D3,
+  twelfth pass] and those before `cts` about 10 minutes, and each level's sign-off 25 to
+  50 minutes, more than a working session leaves. Sign-off's release bars passed on the
+  T17 and S6 databases [T17R, S8], which is not the release run, and were not run on T21.
+* A clean build is taken to equal the main build from the comparisons of D2, D3 and D4,
   not from a run: no build at the repeatable flow started from an empty folder.
-* Thin margins at the current flow: setup +0.8 ps at SS, hold +0.7 ps at FF in shift
-  [T19], flat skew 95.4 ps against 100 [K19]. The descriptor ports' window between
-  setup and hold is a few picoseconds wide, and each route moves it.
-* The top's timing model reads `rpt_last` 211.1 ps later than its layout at SS [V17]
-  (207.2 ps [V15]), not yet explained.
-* The mutant survivors at the top [T17, T19] (28 of 30 and 19 of 20 caught; run record
+* Thin margins at the current flow: setup +1.4 ps at SS, hold +2.1 ps at FF in shift,
+  clock slew 58.9 ps at TT against 60 [T21], flat skew 95.8 ps against 100 [K21]. The
+  descriptor ports' window between setup and hold is a few picoseconds wide, and each
+  route moves it.
+* The top's timing model reads the west outputs' earliest clock-to-output up to
+  206.2 ps later than its layout at SS (`rpt_data`) [V21] (211.1 ps [V17]), not yet
+  explained.
+* The mutant survivors at the top [T21] (28 of 30 and 19 of 20 caught; run record
   of the third mutant pass); the March test's polarity is unchecked by the bench. The
   pad via test of the floorplan's grid check still passes with one via left under a pad
   (design review row D6).
@@ -270,7 +295,7 @@ records of the third and fourth full passes).
 | `make LEVEL-gds` | Scan stitching, clock tree, routing, the ECO rounds, fill and GDS |
 | `make VIEW_STAGE=final LEVEL-views` | Hand-off views from the routed level: GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, SDC for each mode, the mean clock insertion for each corner |
 | `make views` | Both levels' views, then `views-read`, which places each block from its views in a test design and compares their port timing with the routed level's |
-| `make integration-tables VIEWS_RUN=V17 SLICE_VIEWS_RUN=V6` | The model-against-layout and clock tables of `doc/integration.rst`, from the reports of `views-read`, with those run tags in their titles |
+| `make integration-tables VIEWS_RUN=V21 SLICE_VIEWS_RUN=V6` | The model-against-layout and clock tables of `doc/integration.rst`, from the reports of `views-read`, with those run tags in their titles |
 | `make pictures` | The placement of each level by RTL unit into `runs/pictures/` (`PICTURE_STAGE=cts` for the database after the tree) |
 | `make LEVEL-ir` | IR drop of the placed level from its bumps or pins |
 | `make power-sources` | The top's bump points for sign-off, `signoff/gyrolite_mba.sources.toml` |

@@ -14,7 +14,8 @@ The slice signs off at its locked outline (SIGNOFF PASS, 29 checks [S6], again [
 and on a slice built from an empty build folder [S9]). The top signs off at the current
 flow: SIGNOFF PASS, 29 checks [T21, `5a4ff3e`], with setup +1.4 ps at SS, hold +2.1 ps
 at FF (in shift), slew within the limit at every corner and the worst clock pin at
-58.9 ps at TT against 60. Every project check passes on its databases but one: the flat
+58.9 ps at TT against 60 (read in a session of its own on sign-off's TT parasitics).
+Every project check passes on its databases but one: the flat
 timing check misses hold by 0.37 ps at FF in shift at one descriptor edge register,
 `edge_desc_q[612]` [K21], which stands in `signoff/pending`. The block is signed off by
 `signoff`, and not yet closed by the project's own checks.

@@ -126,7 +126,9 @@ the main build's (MD5 ``7ca851aa``, ``263b75b1``, ``777ba294``), and so are its 
 the date fields blanked. At ``5a4ff3e`` its ``eco_vt``, ``eco_drive`` and ``final``
 databases are byte-equal too (``263b75b1``, ``815de133``, ``c12bab3d``), its
 ``eco_drive`` SPEF equal but for ``*DATE``, and its GDS equal with the dates blanked.
-``eco_drive``'s incremental route repeats.
+``eco_drive``'s incremental route repeats. At ``43ea742`` (below) the second build's
+``eco_drive`` and ``final`` databases are again ``815de133`` and ``c12bab3d``, and its GDS
+equal with the dates blanked.
 
 T21: the top signs off at the repeatable flow
 ---------------------------------------------
@@ -197,9 +199,15 @@ databases (``eco_vt`` ``263b75b1``, ``eco_drive`` ``815de133``, ``final`` ``c12b
 byte-equal to T21's, and so is the GDS with the dates blanked, so T21 and K21 stand for this commit, and
 the hand-off views were written from it (V21).
 
+T21R: ``signoff run signoff/gyrolite_mba.toml --release`` on these databases (at
+``2c069f5``, its own output folder): SIGNOFF PASS, 30 checks, ``record`` compared with
+T21's row (20 of 20 items) and ``levels`` with the slice's sign-off run in its folder. These are
+sign-off's release bars on a build that did not start from an empty folder, so this is
+not the release run.
+
 Not run in this pass
 --------------------
 
-The release run; ``signoff run --release`` on T21; a build of the top with every routed
+The release run; a build of the top with every routed
 round reading the parasitics for each corner; the slice's own level checks (its
 databases are those of K6, unchanged).

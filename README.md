@@ -51,11 +51,12 @@ figures.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T21R | `signoff run signoff/gyrolite_mba.toml --release` on the T21 databases as rebuilt at `43ea742` (SIGNOFF PASS, 30 checks, `record` compared with T21's row, `levels` with the slice's sign-off run in its folder); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `2c069f5` |
 | V21 | `make VIEW_STAGE=final gyrolite_mba-views` and `views-read-gyrolite_mba-*` on the views written from the T21 database (rebuilt at `43ea742`, byte-equal to T21's) | `43ea742` |
 | T22 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on a build whose `eco_drive` also stepped the input ports' sinks for flat hold; its flat check (K22) read `edge_desc_q[612]` at -2.4 ps at FF in shift, so the step was reverted and the build not kept (run record of the twelfth pass) | `c5413dc` |
 | K21 | Own checks on the T21 databases: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, `check-shift-ir-gyrolite_mba`, and `check-flat-timing` and `check-flat-skew` on T21's and S7's sign-off netlists and SPEF (flat timing fails in shift at FF, -0.37 ps) | `5a4ff3e` |
 | T21 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on the main build with the last round `eco_drive`; its row is in runs/signoff.csv (run record of the twelfth pass) | `5a4ff3e` |
-| D4 | Both builds taken on at the same commits, 8 threads each, compared stage by stage from `eco_wire` to the GDS at `7f5cddc` and from `eco_vt` at `5a4ff3e` (run record of the twelfth pass) | `7f5cddc`, `5a4ff3e` |
+| D4 | Both builds taken on at the same commits, 8 threads each, compared stage by stage from `eco_wire` to the GDS at `7f5cddc` and from `eco_vt` at `5a4ff3e` and `43ea742` (run record of the twelfth pass) | `7f5cddc`, `5a4ff3e`, `43ea742` |
 | K20 | The same own checks on the T20 databases (flat timing fails in shift at FF, -0.17 ps at `flag_share[9]`) | `7f5cddc` |
 | T20 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: `electrical`, 7 slew pins up to 0.345 ns; `slack`, hold -0.17 ps at FF in shift; 27 passed, `clocks` among them) on the main build with the receiving leaves sized in `eco_wire`; its row was not kept (run record of the twelfth pass) | `7f5cddc` |
 | T19 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF FAIL: `clocks`, 12 pins up to 61.7 ps at TT; 28 passed) on the main build at the repeatable flow, with `eco_wire` moving far `core_clk` sinks and `eco_vt` stepping donor leaves slower; the row it wrote in runs/signoff.csv was not kept (run record of the eleventh pass) | `67de80f` |
@@ -269,8 +270,8 @@ records of the third and fourth full passes).
   was not made: the slice takes about an hour and a quarter (78 min of stage times in
   R1's folder), the top's stages from `cts` to the GDS about 5.8 hours at 8 threads [D3,
   twelfth pass] and those before `cts` about 10 minutes, and each level's sign-off 25 to
-  50 minutes, more than a working session leaves. Sign-off's release bars passed on the
-  T17 and S6 databases [T17R, S8], which is not the release run, and were not run on T21.
+  50 minutes, more than a working session leaves. Sign-off's release bars pass on the
+  T21 and S6 databases [T21R, S8], which is not the release run.
 * A clean build is taken to equal the main build from the comparisons of D2, D3 and D4,
   not from a run: no build at the repeatable flow started from an empty folder.
 * Thin margins at the current flow: setup +1.4 ps at SS, hold +2.1 ps at FF in shift,

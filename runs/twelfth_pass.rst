@@ -172,8 +172,12 @@ steps, no flop step, and routed 14 nets again (0 violations); four sinks stay un
 floor in its reading, ``edge_desc_q[612]`` at -1.32 ps (-1.59 before) with 7.0 ps of
 setup, ``edge_desc_q[34]`` at 0.95 ps, ``edge_desc_q[57]`` and ``[42]`` at 1.4 ps. Its
 reading of ``edge_desc_q[612]`` lies 1.2 ps under the flat check's, so it is the
-pessimistic side; the sink's window between the setup margin and the hold floor is
-what binds.
+pessimistic side: the sink's hold in shift at FF, the top alone, reads 10.84 ps in that
+session, and the flat offset of group 0's clock at FF reads -12.44 ps there, where the
+flat check's figure (-0.37 ps) implies -11.2 ps (``eco_vt``, reading the fast corner
+without wire, had -11.2 ps). The round asked for 3.1 ps where 0.4 ps would have done,
+and no step that it tried kept the setup margin; the sink's window between the setup
+margin and the hold floor is what binds.
 
 T22: the port step, reverted
 ----------------------------

@@ -258,9 +258,12 @@ records of the third and fourth full passes).
   of setup). A step that sized its nearest delay cell (`c5413dc`) read -2.4 ps in the
   flat check [T22]: the size step added 0.2 ps of data delay, and the sink's capture
   clock came 2.0 ps later after the round's incremental route, with no cell of the clock
-  path changed. The step was reverted. The fix must come from the port's window, which
-  is a few picoseconds wide between setup and hold at this sink, or from the capture
-  clock, and has not been found.
+  path changed. The step was reverted. `eco_drive`'s flat reading of the sink was
+  1.2 ps more pessimistic than the flat check (group 0's flat offset at FF -12.4 ps
+  against the -11.2 ps that the check implies), so it asked for 3.1 ps where 0.4 ps
+  would have done (run record of the twelfth pass). The fix must come from the port's
+  window, a few picoseconds wide between setup and hold at this sink, from that offset,
+  or from the capture clock, and has not been found.
 * The earlier routed rounds (`eco_close` to `eco_vt`, and the final report) still read
   their parasitics once, so their fast-corner figures carry no wire; `eco_drive` reads
   them for each corner and repairs what that leaves [T21]. Moving every round to the

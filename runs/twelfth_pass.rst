@@ -176,7 +176,7 @@ pessimistic side: the sink's hold in shift at FF, the top alone, reads 10.84 ps 
 session, and the flat offset of group 0's clock at FF reads -12.44 ps there, where the
 flat check's figure (-0.37 ps) implies -11.2 ps (``eco_vt``, reading the fast corner
 without wire, had -11.2 ps). The round asked for 3.1 ps where 0.4 ps would have done,
-and no step that it tried kept the setup margin; the sink's window between the setup
+and of the steps that it tried only the delay size step kept the setup margin; the sink's window between the setup
 margin and the hold floor is what binds.
 
 T22: the port step, reverted

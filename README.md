@@ -10,28 +10,27 @@ of a hardened port slice, `port_slice`, and 64 register-file macros.
 
 ![Top level after routing in the twelfth pass (T21), cells by unit](runs/pictures/gyrolite_mba_final.png)
 
-The slice signs off at its locked outline (SIGNOFF PASS, 29 checks [S6], again [S7],
-and on a slice built from an empty build folder [S9]). The top signs off at the current
-flow: SIGNOFF PASS, 29 checks [T21, `5a4ff3e`], with setup +1.4 ps at SS, hold +2.1 ps
+The slice signs off at its locked outline (SIGNOFF PASS, 29 checks [S6 at `bcfcd49`], again [S7 at `ee76285`],
+and on a slice built from an empty build folder [S9 at `81f5013`]). The top signs off at the current
+flow: SIGNOFF PASS, 29 checks [T21 at `5a4ff3e`], with setup +1.4 ps at SS, hold +2.1 ps
 at FF (in shift), slew within the limit at every corner and the worst clock pin at
 58.9 ps at TT against 60 (read in a session of its own on sign-off's TT parasitics).
 Every project check passes on its databases but one: the flat
 timing check misses hold by 0.37 ps at FF in shift at one descriptor edge register,
-`edge_desc_q[612]` [K21], which stands in `signoff/pending`. The block is signed off by
+`edge_desc_q[612]` [K21 at `5a4ff3e`], which stands in `signoff/pending`. The block is signed off by
 `signoff`, and not yet closed by the project's own checks.
 
 The top's flow repeats. Without the clock tree's mirroring step (`64b60f9`), two
 builds at the same commits and thread count wrote byte-equal databases at every stage
-from `cts` to the last round, and GDS files equal but for their time stamps [D2, D3,
-D4]. The second build's stages before `cts` and its slice were made from an empty build
+from `cts` to the last round, and GDS files equal but for their time stamps [D2 at `beec0fb`, D3 at `67de80f`, D4 at `43ea742`]. The second build's stages before `cts` and its slice were made from an empty build
 folder, and they equal the main build's (the slice in its DEF, GDS, SPEF and every
 view the top reads). A clean build should therefore give the main build's databases,
 so that the main build's sign-off would stand for a clean build's; this is inferred from
 the comparisons, and no build from an empty folder was run at this flow. The twelfth
 pass sized the clock leaves that take far sinks in `eco_wire`, which closed the clock
-slew at TT [T20], and added a last round, `eco_drive`, that reads the parasitics for
+slew at TT [T20 at `7f5cddc`], and added a last round, `eco_drive`, that reads the parasitics for
 each corner as sign-off does: the earlier rounds read them once, which annotates only
-the slow corner, so their fast-corner slew and hold carried no wire [T20, T21]. There is
+the slow corner, so their fast-corner slew and hold carried no wire [T20 at `7f5cddc`, T21 at `5a4ff3e`]. There is
 no release: the release run, one `make signoff RELEASE=1` from an empty build folder,
 takes about 8 hours on this machine (see Open).
 
@@ -45,7 +44,8 @@ has followed: the report channel's ready is registered behind a one-beat skid re
 
 ## Targets and results
 
-Each figure names its run in brackets. Paths that touch a register file are estimates,
+Each figure names its run and that run's commit in brackets; the run table below says
+what each run was. Paths that touch a register file are estimates,
 because the register file has only a typical timing view, and so are the power and IR
 figures.
 
@@ -107,25 +107,25 @@ figures.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7] | 595.24 Mpps [T21] |
-| Flag latency | at most 14 cycles | 12 [S7] | 12 [T21] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S7] | +1.4 ps func, capture and bist (`tap_desc[385]` into its edge register), +209.1 ps shift [T21]; +2.1 ps [T17] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7] | +2.1 ps at FF in shift (`edge_desc_q[191]` into `flag_share[9]`), +6.7 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +23.1 ps func and +18.4 ps shift at SS [T21]; -0.17 ps at FF in shift before `eco_drive` [T20] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | fails at FF in shift, -0.37 ps at `edge_desc_q[612]` (one endpoint); passes the rest: setup +6.3 ps at SS (+150.8 ps shift), hold +2.9 ps at FF in func, capture and bist, +22.5 ps and +9.5 ps at SS [K21]; every mode passed on T17 [K17] |
-| Slew at SS | 0.32 ns | passes [S7] | passes at every corner, worst 0.301 ns at SS and 0.299 ns at FF [T21]; 1 pin over at SS (0.345 ns) and 6 at FF (0.324 ns) before `eco_drive` [T20] |
-| SLVT share | at most 25% | 4.9% [K6] | 8.9% [K21]; 8.3% [K17] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6] | 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21]; 0.97% [T17] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6] | 67.2 ps, 67.2 ps on the top's own flops, 95.8 ps, 95.8 ps flat [K21]; clock slew passes at TT, worst 58.9 ps (limit 60) in a reading with sign-off's TT parasitics [T21]; 48.2 / 75.4 ps [K17] |
-| Hold buffers | under 8% of cell area | 1.37% [K6] | 7.18% (4,628 cells, 418.56 of 5,830.86 um2) [K21]; 7.59% [K17] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6] | 232, on 160 chains through the block (35,093 flops) [K21] |
-| Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6] | 36,300 [T7] |
-| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T21] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14] | 0.454% at 1.25 x 63.4 mW [K21] |
-| DRC, LVS, routing | clean | pass [S7] | pass, DRC on 231 of 1,152 windows [T21] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K21] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K21] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6] | 28 of 30, 19 of 20 [T21] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6] | 99.2%, 94.7% [T21] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7 at `ee76285`] | 595.24 Mpps [T21 at `5a4ff3e`] |
+| Flag latency | at most 14 cycles | 12 [S7 at `ee76285`] | 12 [T21 at `5a4ff3e`] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7 at `ee76285`] | +1.4 ps func, capture and bist (`tap_desc[385]` into its edge register), +209.1 ps shift [T21 at `5a4ff3e`]; +2.1 ps [T17 at `a04174e`] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7 at `ee76285`] | +2.1 ps at FF in shift (`edge_desc_q[191]` into `flag_share[9]`), +6.7 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +23.1 ps func and +18.4 ps shift at SS [T21 at `5a4ff3e`]; -0.17 ps at FF in shift before `eco_drive` [T20 at `7f5cddc`] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | fails at FF in shift, -0.37 ps at `edge_desc_q[612]` (one endpoint); passes the rest: setup +6.3 ps at SS (+150.8 ps shift), hold +2.9 ps at FF in func, capture and bist, +22.5 ps and +9.5 ps at SS [K21 at `5a4ff3e`]; every mode passed on T17 [K17 at `a04174e`] |
+| Slew at SS | 0.32 ns | passes [S7 at `ee76285`] | passes at every corner, worst 0.301 ns at SS and 0.299 ns at FF [T21 at `5a4ff3e`]; 1 pin over at SS (0.345 ns) and 6 at FF (0.324 ns) before `eco_drive` [T20 at `7f5cddc`] |
+| SLVT share | at most 25% | 4.9% [K6 at `bcfcd49`] | 8.9% [K21 at `5a4ff3e`]; 8.3% [K17 at `a04174e`] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6 at `bcfcd49`] | 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21 at `5a4ff3e`]; 0.97% [T17 at `a04174e`] |
+| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6 at `bcfcd49`] | 67.2 ps, 67.2 ps on the top's own flops, 95.8 ps, 95.8 ps flat [K21 at `5a4ff3e`]; clock slew passes at TT, worst 58.9 ps (limit 60) in a reading with sign-off's TT parasitics [T21 at `5a4ff3e`]; 48.2 / 75.4 ps [K17 at `a04174e`] |
+| Hold buffers | under 8% of cell area | 1.37% [K6 at `bcfcd49`] | 7.18% (4,628 cells, 418.56 of 5,830.86 um2) [K21 at `5a4ff3e`]; 7.59% [K17 at `a04174e`] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6 at `bcfcd49`] | 232, on 160 chains through the block (35,093 flops) [K21 at `5a4ff3e`] |
+| Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6 at `bcfcd49`] | 36,300 [T7 at `16c6bc9`] |
+| Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6 at `bcfcd49`] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T21 at `5a4ff3e`] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14 at `5307dc1`] | 0.454% at 1.25 x 63.4 mW [K21 at `5a4ff3e`] |
+| DRC, LVS, routing | clean | pass [S7 at `ee76285`] | pass, DRC on 231 of 1,152 windows [T21 at `5a4ff3e`] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K21 at `5a4ff3e`] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K21 at `5a4ff3e`] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6 at `bcfcd49`] | 28 of 30, 19 of 20 [T21 at `5a4ff3e`] |
+| Coverage, lines and branches | 90% | 100%, 100% [S6 at `bcfcd49`] | 99.2%, 94.7% [T21 at `5a4ff3e`] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
@@ -134,17 +134,17 @@ note.
 
 ### Closed in the twelfth pass
 
-* Sign-off of the top at the repeatable flow: SIGNOFF PASS, 29 checks [T21]. The
+* Sign-off of the top at the repeatable flow: SIGNOFF PASS, 29 checks [T21 at `5a4ff3e`]. The
   eleventh pass's `gyrolite_mba:clocks` row left `signoff/pending`.
-* Clock slew at TT (61.7 ps [T19]): `eco_wire` steps a leaf that takes far sinks up
+* Clock slew at TT (61.7 ps [T19 at `67de80f`]): `eco_wire` steps a leaf that takes far sinks up
   the buffer ladder with its sink count and legalizes it with its neighbours free; the
-  strip leaf that took 23 sinks is a BUFx16f, and `clocks` passes [T20, T21].
+  strip leaf that took 23 sinks is a BUFx16f, and `clocks` passes [T20 at `7f5cddc`, T21 at `5a4ff3e`].
 * Slew at SS and FF after the last route (0.345 ns at SS on one 224 um wire, 0.324 ns at
-  FF on a scan enable net's far loads [T20]) and hold in shift at FF (-0.17 ps at
-  `flag_share[9]` [T20]): the new last round `eco_drive` reads the parasitics for each
+  FF on a scan enable net's far loads [T20 at `7f5cddc`]) and hold in shift at FF (-0.17 ps at
+  `flag_share[9]` [T20 at `7f5cddc`]): the new last round `eco_drive` reads the parasitics for each
   corner, steps drivers and loads in flavour and drivers in size, steps hold paths'
   cells slower in func and shift, and routes only the nets of a resized cell (8 nets, 0
-  violations) [T21]. The second build repeats it byte for byte [D4].
+  violations) [T21 at `5a4ff3e`]. The second build repeats it byte for byte [D4 at `43ea742`].
 
 ### Closed in the tenth pass
 
@@ -253,10 +253,10 @@ records of the third and fourth full passes).
 ### Open
 
 * Flat timing at FF in shift (`flat_timing` in `signoff/pending`): `edge_desc_q[612]`
-  misses hold by 0.37 ps [K21]. Its port path from `tap_desc[612]` is five buffers and
+  misses hold by 0.37 ps [K21 at `5a4ff3e`]. Its port path from `tap_desc[612]` is five buffers and
   delay cells with no slower flavour left that keeps the 4 ps setup margin at SS (7.0 ps
   of setup). A step that sized its nearest delay cell (`c5413dc`) read -2.4 ps in the
-  flat check [T22]: the size step added 0.2 ps of data delay, and the sink's capture
+  flat check [T22 at `c5413dc`]: the size step added 0.2 ps of data delay, and the sink's capture
   clock came 2.0 ps later after the round's incremental route, with no cell of the clock
   path changed. The step was reverted. `eco_drive`'s flat reading of the sink was
   1.2 ps more pessimistic than the flat check (group 0's flat offset at FF -12.4 ps
@@ -266,25 +266,24 @@ records of the third and fourth full passes).
   or from the capture clock, and has not been found.
 * The earlier routed rounds (`eco_close` to `eco_vt`, and the final report) still read
   their parasitics once, so their fast-corner figures carry no wire; `eco_drive` reads
-  them for each corner and repairs what that leaves [T21]. Moving every round to the
+  them for each corner and repairs what that leaves [T21 at `5a4ff3e`]. Moving every round to the
   per-corner reading changes every stage from `route` on and needs a full build of the
   top (about 6 hours at 8 threads), not made in this pass.
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder)
-  was not made: the slice takes about an hour and a quarter (78 min of stage times in
-  R1's folder), the top's stages from `cts` to the GDS about 5.8 hours at 8 threads [D3,
-  twelfth pass] and those before `cts` about 10 minutes, and each level's sign-off 25 to
+  was not made: the slice takes about an hour and a quarter (78 min of stage times
+  [R1 at `be740ca`]), the top's stages from `cts` to the GDS about 5.8 hours at 8 threads [D3 at `67de80f`, twelfth pass] and those before `cts` about 10 minutes, and each level's sign-off 25 to
   50 minutes, more than a working session leaves. Sign-off's release bars pass on the
-  T21 and S6 databases [T21R, S8], which is not the release run.
+  T21 and S6 databases [T21R at `2c069f5`, S8 at `92febe3`], which is not the release run.
 * A clean build is taken to equal the main build from the comparisons of D2, D3 and D4,
   not from a run: no build at the repeatable flow started from an empty folder.
 * Thin margins at the current flow: setup +1.4 ps at SS, hold +2.1 ps at FF in shift,
-  clock slew 58.9 ps at TT against 60 [T21], flat skew 95.8 ps against 100 [K21]. The
+  clock slew 58.9 ps at TT against 60 [T21 at `5a4ff3e`], flat skew 95.8 ps against 100 [K21 at `5a4ff3e`]. The
   descriptor ports' window between setup and hold is a few picoseconds wide, and each
   route moves it.
 * The top's timing model reads the west outputs' earliest clock-to-output up to
-  206.2 ps later than its layout at SS (`rpt_data`) [V21] (211.1 ps [V17]), not yet
+  206.2 ps later than its layout at SS (`rpt_data`) [V21 at `43ea742`] (211.1 ps [V17 at `a04174e`]), not yet
   explained.
-* The mutant survivors at the top [T21] (28 of 30 and 19 of 20 caught; run record
+* The mutant survivors at the top [T21 at `5a4ff3e`] (28 of 30 and 19 of 20 caught; run record
   of the third mutant pass); the March test's polarity is unchecked by the bench. The
   pad via test of the floorplan's grid check still passes with one via left under a pad
   (design review row D6).

@@ -80,6 +80,17 @@ module gyrolite_tb;
     localparam real SCAN_STEP_NS = 1.0;        // stagger between groups, a quarter of the 4 ns shift period
     localparam int SHIFT_PERIODS = 600;
     localparam int MARCH_OPERATIONS = 1280;    // March C- on 128 words, one operation a cycle
+    localparam int SHARE_LEAD = 500;
+    localparam int SHARE_WINDOW = 4000;
+    localparam int SHARE_SPREAD = 4;            // records between the busiest and the least served busy port
+    localparam int PULSE_TRAFFIC = 100;
+    localparam int PULSE_WATCH = 200;
+    localparam real PULSE_NS = 0.1;
+    localparam real STOPPED_PULSE_NS = 1.0;
+    localparam real CLOCK_STOP_NS = 2.0;         // core_clk low on each side of that pulse
+    localparam int TLR_RELEASE = 8;
+    localparam int TLR_MARGIN = 2;              // cycles of STATUS polling granularity
+    localparam logic [127:0] ESTIMATE_FIELDS = {6'h0, {23{1'b1}}, 99'h0};   // record share and estimate
 
     // PINS
     logic                          core_clk;
@@ -189,6 +200,8 @@ module gyrolite_tb;
     logic [63:0] record_high = '0;
     bit rpt_held = 1'b0;
     int unsigned beats_taken = 0;
+    logic [63:0] taken_data = '0;               // the beat taken at the last edge that took one
+    bit taken_last = 1'b0;
     int unsigned reply_taken_cycle = 0;
     int unsigned reply_taken_records = 0;
     int release_beats = 0;                      // edges after a stall that must each take a beat
@@ -215,6 +228,13 @@ module gyrolite_tb;
     bit drive_culprit [PORTS];
     logic [6:0] drive_share [PORTS];
     logic [127:0] drive_record [PORTS];
+
+    // generated traffic, with no case file behind it
+    bit estimate_unknown = 1'b0;                // flag share and record share and estimate go unjudged
+    bit dequeue_next [PORTS];
+    logic [2:0] recent_queue [PORTS][4];        // recent enqueues of each port, for its dequeues
+    logic [31:0] recent_flow [PORTS][4];
+    logic [31:0] recent_time [PORTS][4];
 
     // case playback
     logic [LINE_BITS-1:0] case_lines [MAX_LINES];
@@ -356,6 +376,19 @@ module gyrolite_tb;
         end
     end
 
+    // core_clk stops low and restarts on its own phase
+    task automatic stop_core_clock();
+        core_clk_stop = 1'b1;
+        if (core_clk) begin
+            @(negedge core_clk);
+        end
+    endtask
+
+    task automatic start_core_clock();
+        core_clk_stop = 1'b0;
+        @(negedge core_clk);
+    endtask
+
     // rpt_ready changes a sixteenth of a cycle after the other inputs, so that an output that
     // follows it within the cycle is seen
     always @(negedge core_clk) begin
@@ -408,18 +441,7 @@ module gyrolite_tb;
                 fail($sformatf("flag_valid is %b while rst_n is asserted, sampled at edge %0d of the reset%s",
                                flag_valid, reset_edges, test_mode ? " in test mode" : ""));
             end
-            for (int port = 0; port < PORTS; port++) begin
-                flag_queue[port].delete();
-                record_queue[port].delete();
-                drop_tally[port] = 0;
-            end
-            in_record = 1'b0;
-            rpt_held = 1'b0;
-            reply_pending = 1'b0;
-            enable_watch = 1'b0;
-            time_load_pending = 1'b0;
-            now_known = 1'b0;
-            engine_on = 1'b0;
+            forget_core_state();
         end else begin
             reset_edges = 0;
         end
@@ -451,6 +473,22 @@ module gyrolite_tb;
         check_report_stream();
     endtask
 
+    // everything the core loses in a reset
+    task automatic forget_core_state();
+        for (int port = 0; port < PORTS; port++) begin
+            flag_queue[port].delete();
+            record_queue[port].delete();
+            drop_tally[port] = 0;
+        end
+        in_record = 1'b0;
+        rpt_held = 1'b0;
+        reply_pending = 1'b0;
+        enable_watch = 1'b0;
+        time_load_pending = 1'b0;
+        now_known = 1'b0;
+        engine_on = 1'b0;
+    endtask
+
     task automatic check_flags();
         for (int port = 0; port < PORTS; port++) begin
             bit expected;
@@ -469,7 +507,7 @@ module gyrolite_tb;
                                port, FLAG_DELAY, entry.sampled));
                 continue;
             end
-            if (flag_culprit[port] != entry.culprit || flag_share[7*port +: 7] != entry.share) begin
+            if (flag_culprit[port] != entry.culprit || (!estimate_unknown && flag_share[7*port +: 7] != entry.share)) begin
                 fail($sformatf("port %0d: dequeue sampled at edge %0d flagged culprit %b share %0d, expected culprit %b share %0d",
                                port, entry.sampled, flag_culprit[port], flag_share[7*port +: 7],
                                entry.culprit, entry.share));
@@ -550,6 +588,8 @@ module gyrolite_tb;
             return;
         end
         beats_taken++;
+        taken_data = rpt_data;
+        taken_last = rpt_last;
 
         if (in_record) begin
             in_record = 1'b0;
@@ -573,6 +613,13 @@ module gyrolite_tb;
         end
     endtask
 
+    function automatic bit record_equal(input logic [127:0] record, input logic [127:0] expected);
+        if (estimate_unknown) begin
+            return (record | ESTIMATE_FIELDS) == (expected | ESTIMATE_FIELDS);
+        end
+        return record == expected;
+    endfunction
+
     // a record must be the next expected one of its port, or a later one when some were dropped
     task automatic check_record(input logic [127:0] record);
         int port;
@@ -589,7 +636,7 @@ module gyrolite_tb;
         end
         first = record_queue[port][0];
         skipped = 0;
-        while (record_queue[port].size() != 0 && record_queue[port][0] != record) begin
+        while (record_queue[port].size() != 0 && !record_equal(record, record_queue[port][0])) begin
             void'(record_queue[port].pop_front());
             skipped++;
         end
@@ -769,6 +816,25 @@ module gyrolite_tb;
         end
     endtask
 
+    // one request outside the driver, so that the caller judges its reply
+    task automatic request_by_hand(input logic [63:0] request, output logic [63:0] reply);
+        int guard;
+        wait_config_idle();
+        config_manual = 1'b1;
+        cfg_valid = 1'b1;
+        cfg_data = request;
+        wait_accept(cfg_accepts, 16, $sformatf("request %h", request));
+        cfg_valid = 1'b0;
+        cfg_data = junk64();
+        guard = 0;
+        while (reply_queue.size() == 0 && guard < 400) begin
+            @(negedge core_clk);
+            guard++;
+        end
+        reply = reply_queue.size() != 0 ? reply_queue.pop_front() : '0;
+        config_manual = 1'b0;
+    endtask
+
     // TAP DRIVER
     function automatic tap_state_t tap_next(input tap_state_t state, input bit mode);
         case (state)
@@ -912,6 +978,71 @@ module gyrolite_tb;
             @(negedge core_clk);
         end
         drive_idle();
+    endtask
+
+    // Busy ports alternate an enqueue and a dequeue in every cycle, each dequeue taking the flow
+    // of one of the port's recent enqueues. With every threshold at 0 each dequeue is a culprit.
+    task automatic busy_start();
+        for (int port = 0; port < PORTS; port++) begin
+            dequeue_next[port] = 1'($urandom());
+            for (int slot = 0; slot < 4; slot++) begin
+                recent_queue[port][slot] = 3'($urandom());
+                recent_flow[port][slot] = $urandom();
+                recent_time[port][slot] = now_cur;
+            end
+        end
+    endtask
+
+    function automatic logic [127:0] busy_record(input int port, input logic [DESC_BITS-1:0] descriptor);
+        logic [31:0] delay;
+        logic [14:0] delay_field;
+        delay = now_cur - descriptor[95:64];
+        delay_field = delay[31] ? 15'h0 : delay > 32'h7FFF ? 15'h7FFF : delay[14:0];
+        return {3'(port), descriptor[3:1], 7'h0, 16'h0, descriptor[63:44], delay_field, descriptor[35:4], now_cur};
+    endfunction
+
+    task automatic busy_cycle(input logic [PORTS-1:0] ports);
+        for (int port = 0; port < PORTS; port++) begin
+            logic [DESC_BITS-1:0] descriptor;
+            int slot;
+            if (!ports[port]) begin
+                tap_valid[port] = 1'b0;
+                tap_desc[DESC_BITS*port +: DESC_BITS] = junk_descriptor();
+                drive_accept[port] = 1'b0;
+                drive_culprit[port] = 1'b0;
+                continue;
+            end
+            slot = $urandom_range(0, 3);
+            if (dequeue_next[port]) begin
+                descriptor = {recent_time[port][slot], 20'($urandom_range(0, 1023)), 8'($urandom()),
+                              recent_flow[port][slot], recent_queue[port][slot], 1'b1};
+                drive_record[port] = busy_record(port, descriptor);
+            end else begin
+                descriptor = {$urandom(), 20'($urandom()), 8'($urandom_range(1, 255)), $urandom(), 3'($urandom()), 1'b0};
+                recent_queue[port][slot] = descriptor[3:1];
+                recent_flow[port][slot] = descriptor[35:4];
+                recent_time[port][slot] = now_cur;
+            end
+            tap_valid[port] = 1'b1;
+            tap_desc[DESC_BITS*port +: DESC_BITS] = descriptor;
+            drive_accept[port] = 1'b1;
+            drive_culprit[port] = descriptor[0];
+            drive_share[port] = '0;
+            dequeue_next[port] = !dequeue_next[port];
+        end
+    endtask
+
+    task automatic busy_traffic(input logic [PORTS-1:0] ports, input int cycles);
+        repeat (cycles) begin
+            busy_cycle(ports);
+            @(negedge core_clk);
+        end
+    endtask
+
+    task automatic zero_thresholds();
+        for (int index = 0; index < PORTS * QUEUES; index++) begin
+            write_ok(REG_THRESHOLD + 16'(index), 32'h0);
+        end
     endtask
 
     task automatic load_case(input string path, output bit loaded);
@@ -1688,10 +1819,7 @@ module gyrolite_tb;
     // Every clock is held low while scan_en changes, and group g's shift clock rises g ns
     // into each 4 ns period.
     task automatic scan_shift(input int periods);
-        core_clk_stop = 1'b1;
-        if (core_clk) begin
-            @(negedge core_clk);
-        end
+        stop_core_clock();
         #(period_ns);
         test_mode = 1'b1;
         #(SCAN_STEP_NS);
@@ -1726,8 +1854,7 @@ module gyrolite_tb;
 
         // the timebase ran on scan_clk[0], so now is unknown until TIME is written
         now_known = 1'b0;
-        core_clk_stop = 1'b0;
-        @(negedge core_clk);
+        start_core_clock();
     endtask
 
     // With test_mode at 1 the TAP's asynchronous clear is held off, so trst_n with tck
@@ -1931,6 +2058,249 @@ module gyrolite_tb;
         read_expect(REG_STATUS, 32'h0);
     endtask
 
+    // MERGE SHARE RUN
+    // Each busy port offers a record every two cycles, as many as the whole stream carries, so
+    // the busy ports' FIFOs stay full and the merge alone decides the shares.
+    task automatic merge_share_phase(input logic [PORTS-1:0] ports);
+        int unsigned lowest;
+        int unsigned highest;
+        bit idle_served;
+        string busy_list;
+        string summary;
+
+        start_segment(9, $urandom(), 8'h00);
+        busy_start();
+        busy_traffic(ports, SHARE_LEAD);
+
+        // records taken in the window
+        for (int port = 0; port < PORTS; port++) begin
+            fair_count[port] = 0;
+        end
+        fair_on = 1'b1;
+        busy_traffic(ports, SHARE_WINDOW);
+        fair_on = 1'b0;
+        drive_idle();
+
+        lowest = SHARE_WINDOW;
+        highest = 0;
+        idle_served = 1'b0;
+        busy_list = "";
+        summary = "";
+        for (int port = 0; port < PORTS; port++) begin
+            summary = {summary, $sformatf(" %0d", fair_count[port])};
+            if (ports[port]) begin
+                busy_list = {busy_list, $sformatf(" %0d", port)};
+                lowest = fair_count[port] < lowest ? fair_count[port] : lowest;
+                highest = fair_count[port] > highest ? fair_count[port] : highest;
+            end else if (fair_count[port] != 0) begin
+                idle_served = 1'b1;
+            end
+        end
+        $display("merge share, ports%s busy: records by port%s in %0d cycles", busy_list, summary, SHARE_WINDOW);
+        if (lowest == 0 || highest > lowest + SHARE_SPREAD || idle_served) begin
+            fail($sformatf("unequal shares of the report stream with ports%s busy: records by port%s in %0d cycles, expected busy ports within %0d of each other and none for idle ports",
+                           busy_list, summary, SHARE_WINDOW, SHARE_SPREAD));
+        end
+
+        finish_segment();
+        write_ok(REG_CONTROL, 32'h0);
+    endtask
+
+    task automatic merge_share_run();
+        estimate_unknown = 1'b1;
+        zero_thresholds();
+        merge_share_phase(8'b1000_0001);
+        merge_share_phase(8'b0001_0101);
+        merge_share_phase(8'b0110_0010);
+    endtask
+
+    // RESET PULSE RUN
+    // Records wait in the port FIFOs behind a stalled stream when rst_n pulses, either between
+    // two core_clk edges or with core_clk stopped. None of them may leave afterwards.
+    task automatic reset_pulse(input bit clock_stopped);
+        logic [63:0] request;
+        logic [63:0] reply;
+        int unsigned count;
+        int unsigned beats_before;
+        int unsigned release_cycle;
+        bit accepted;
+        bit replied;
+        bit stale_seen;
+        real width;
+        string when;
+        width = clock_stopped ? STOPPED_PULSE_NS : PULSE_NS;
+        when = clock_stopped ? "an rst_n pulse with core_clk stopped" : "an rst_n pulse between two edges";
+
+        // a backlog on every port
+        zero_thresholds();
+        start_segment(10, $urandom(), 8'h00);
+        busy_start();
+        ready_mode = READY_LOW;
+        busy_traffic('1, PULSE_TRAFFIC);
+        if (!rpt_valid) begin
+            fail($sformatf("no record waiting at the report port before %s", when));
+        end
+        wait_config_idle();
+        config_manual = 1'b1;
+        request = request_beat(OP_READ, REG_STATUS, $urandom());
+        count = cfg_accepts;
+
+        // the pulse, with traffic up to the last edge before it
+        busy_cycle('1);
+        @(posedge core_clk);
+        if (clock_stopped) begin
+            stop_core_clock();
+            drive_idle();
+            #(CLOCK_STOP_NS);
+        end else begin
+            #(PULSE_NS);
+        end
+        rst_n = 1'b0;
+        forget_core_state();
+        segment_live = 1'b0;
+        drive_idle();
+        #(width / 2.0);
+        if (cfg_ready || rpt_valid || flag_valid != '0) begin
+            fail($sformatf("cfg_ready %b, rpt_valid %b, flag_valid %b during %s", cfg_ready, rpt_valid, flag_valid, when));
+        end
+        #(width / 2.0);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+
+        // a STATUS read waits for the first cycle with cfg_ready at 1
+        ready_mode = READY_HIGH;
+        rpt_ready = 1'b1;
+        cfg_valid = 1'b1;
+        cfg_data = request;
+        beats_before = beats_taken;
+        if (clock_stopped) begin
+            #(CLOCK_STOP_NS);
+            start_core_clock();
+        end
+
+        // only the reply of that read may be taken
+        accepted = 1'b0;
+        replied = 1'b0;
+        stale_seen = 1'b0;
+        while (cycle < release_cycle + PULSE_WATCH) begin
+            if (!accepted && cfg_accepts != count) begin
+                accepted = 1'b1;
+                cfg_valid = 1'b0;
+                cfg_data = junk64();
+                if (cfg_accept_cycle > release_cycle + READY_AFTER_RESET + 1) begin
+                    fail($sformatf("cfg_ready returned %0d cycles after %s, later than %0d",
+                                   cfg_accept_cycle - release_cycle - 1, when, READY_AFTER_RESET));
+                end
+            end
+            if (beats_taken != beats_before) begin
+                beats_before = beats_taken;
+                if (!replied && taken_last && taken_data[63:32] == {CODE_READ, request[55:32]}) begin
+                    replied = 1'b1;
+                end else if (!stale_seen) begin
+                    stale_seen = 1'b1;
+                    fail($sformatf("report beat %h (rpt_last %b) taken %0d cycles after %s, with no traffic since",
+                                   taken_data, taken_last, cycle - release_cycle, when));
+                end
+            end
+            @(negedge core_clk);
+        end
+        cfg_valid = 1'b0;
+        if (!accepted) begin
+            fail($sformatf("cfg_ready still 0 %0d cycles after %s", PULSE_WATCH, when));
+        end else if (reply_queue.size() == 0) begin
+            fail($sformatf("no reply to the STATUS read after %s", when));
+        end
+        while (reply_queue.size() != 0) begin
+            reply = reply_queue.pop_front();
+            if (reply != {CODE_READ, request[55:32], 32'h0}) begin
+                fail($sformatf("first request after %s, a STATUS read: reply %h, expected %h", when, reply,
+                               {CODE_READ, request[55:32], 32'h0}));
+            end
+        end
+        config_manual = 1'b0;
+
+        // registers at their reset values
+        read_expect(REG_CONTROL, 32'h0);
+        read_expect(REG_PERIOD_SHIFT, 32'd9);
+        read_expect(REG_STATUS, 32'h0);
+        for (int port = 0; port < PORTS; port++) begin
+            read_expect(REG_DROP_COUNT + 16'(port), 32'h0);
+        end
+        for (int index = 0; index < PORTS * QUEUES; index++) begin
+            read_expect(REG_THRESHOLD + 16'(index), 32'd64);
+        end
+    endtask
+
+    task automatic reset_pulse_run();
+        estimate_unknown = 1'b1;
+        reset_pulse(1'b0);
+        reset_pulse(1'b1);
+    endtask
+
+    // TAP RESET BY TMS
+    task automatic tap_tms_reset_run();
+        logic [31:0] status;
+        logic [127:0] captured;
+        logic [63:0] request;
+        logic [63:0] reply;
+        int unsigned entry_cycle;
+
+        tap_move(1'b0);
+        tap_ir(IR_BIST_CTRL);
+        tap_bist_ctrl(2'b01, 2'b00);
+        wait_status(32'h4, 20, "once BIST select is set");
+
+        // STATUS polled from the tck edge that enters Test-Logic-Reset
+        fork
+            tap_reset_by_tms();
+            begin
+                wait (tap_state == TLR);
+                entry_cycle = cycle;
+                do begin
+                    config_read(REG_STATUS, status);
+                end while (status[2] && cfg_accept_cycle < entry_cycle + TLR_RELEASE + TLR_MARGIN);
+            end
+        join
+        if (status[2]) begin
+            fail($sformatf("STATUS.bist_active still reads 1 %0d core_clk cycles after Test-Logic-Reset was entered by tms",
+                           cfg_accept_cycle - entry_cycle));
+        end else if (status != 32'h0) begin
+            fail($sformatf("STATUS reads %h after Test-Logic-Reset was entered by tms, expected 0", status));
+        end
+
+        // The captured bits are shifted back in, so the capture leaves BIST_CTRL as it was. tdo
+        // is read a nanosecond after the falling edge that sets it.
+        tap_ir(IR_BIST_CTRL);
+        tap_enter_shift_dr();
+        captured = '0;
+        for (int bit_index = 0; bit_index < 2; bit_index++) begin
+            bit out_bit;
+            #(1.0);
+            tap_step(bit_index == 1, tdo, out_bit);
+            captured[bit_index] = out_bit;
+        end
+        tap_move(1'b1);
+        tap_move(1'b0);
+        if (captured[1:0] != 2'b00) begin
+            fail($sformatf("BIST_CTRL captures %b after Test-Logic-Reset by tms, expected 00", captured[1:0]));
+        end
+
+        // the engine can be enabled
+        request = request_beat(OP_WRITE, REG_CONTROL, 32'h1);
+        request_by_hand(request, reply);
+        if (reply[63:56] == CODE_ERROR) begin
+            fail($sformatf("enable after Test-Logic-Reset by tms refused with error reason %0d", reply[31:0]));
+        end else if (reply != {CODE_WRITE, request[55:32], 32'h0}) begin
+            fail($sformatf("enable after Test-Logic-Reset by tms: reply %h", reply));
+        end else begin
+            engine_on = 1'b1;
+        end
+        read_expect(REG_CONTROL, 32'h1);
+        read_expect(REG_STATUS, 32'h1);
+        write_ok(REG_CONTROL, 32'h0);
+        read_expect(REG_STATUS, 32'h0);
+    endtask
+
     // WATCHDOG
     task automatic watchdog(input real limit_us);
         #(limit_us * 1000.0);
@@ -1973,7 +2343,8 @@ module gyrolite_tb;
         end
 
         case (test_name)
-            "sustained", "collide", "backpressure", "reset_core", "reset_capture", "random": fork watchdog(40.0); join_none
+            "sustained", "collide", "backpressure", "reset_core", "reset_capture", "random", "merge_share", "reset_pulse",
+            "tap_tms_reset": fork watchdog(40.0); join_none
             "config", "reset_tap": fork watchdog(80.0); join_none
             default: fork watchdog(200.0); join_none
         endcase
@@ -2014,12 +2385,16 @@ module gyrolite_tb;
                         stalled_stream();
                     end
                 join
+                write_ok(REG_CONTROL, 32'h0);
+                merge_share_run();
             end
             "reset_core": begin
                 fork
                     run_case("reset_core");
                     reset_core_in_traffic(MARK_RESET_CORE);
                 join
+                write_ok(REG_CONTROL, 32'h0);
+                reset_pulse_run();
             end
             "reset_capture": begin
                 test_mode = 1'b1;
@@ -2035,6 +2410,8 @@ module gyrolite_tb;
                     run_case("reset_tap");
                     reset_tap_in_traffic();
                 join
+                write_ok(REG_CONTROL, 32'h0);
+                tap_tms_reset_run();
             end
             "bist": begin
                 fork
@@ -2047,6 +2424,9 @@ module gyrolite_tb;
             end
             "bist_fault": bist_stuck_cell();
             "random": run_case($sformatf("random_%0d", seed));
+            "merge_share": merge_share_run();
+            "reset_pulse": reset_pulse_run();
+            "tap_tms_reset": tap_tms_reset_run();
             default: fail($sformatf("unknown test '%s'", test_name));
         endcase
 

@@ -251,11 +251,15 @@ module gyrolite_mba
     logic [COLUMNS:0]       chain_valid;
     logic [RECORD_BITS-1:0] chain_data [COLUMNS+1];
     /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]             chain_busy [COLUMNS+1]; // the serializer needs no count
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [COLUMNS:0]       chain_take; // nothing lies east of column 3
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign chain_valid[COLUMNS] = 1'b0;
     assign chain_data[COLUMNS] = '0;
+    assign chain_busy[COLUMNS] = '0;
 
     for (genvar k = 0; k < COLUMNS; k++) begin : g_column
         merge_column #(
@@ -267,9 +271,11 @@ module gyrolite_mba
             .slice_data     (res_rec_data[2*k*SLICE_RECORD_BITS +: 2*SLICE_RECORD_BITS]),
             .upstream_valid (chain_valid[k+1]),
             .upstream_data  (chain_data[k+1]),
+            .upstream_busy  (chain_busy[k+1]),
             .upstream_take  (chain_take[k+1]),
             .out_valid      (chain_valid[k]),
             .out_data       (chain_data[k]),
+            .out_busy       (chain_busy[k]),
             .out_take       (chain_take[k]),
             .drop           (record_drop[2*k +: 2])
         );

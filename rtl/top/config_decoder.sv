@@ -161,9 +161,10 @@ module config_decoder
         end
     end
 
-    // A write of the STATUS bits wins over an overrun reported in the same cycle.
+    // A write of the STATUS bits wins over an overrun reported in the same cycle. The
+    // slices' bits take the later reset, which outlasts the slices' own.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             clearing_q <= 1'b0;
             overrun_pulse_q <= '0;
             overrun_q <= '0;

@@ -86,10 +86,13 @@ module gyrolite_mba
     // RESETS
     // core_rst_n falls with rst_n and rises on the second edge after it. The top
     // uses it as a synchronous reset, and each slice gets it through a flop of its own.
-    // flag_rst_n clears the flag edge registers and report_rst_n gates the west
-    // outputs, each with a small fanout on its own edge. Their extra stages keep
-    // synthesis from merging them into the core tree, and they release one and two
-    // cycles after the core.
+    // flag_rst_n clears the flag edge registers and releases one cycle after the core.
+    // report_rst_n releases two cycles after the core. It clears the merge and the
+    // slices' bits of STATUS and gates the west outputs. A slice is reset two edges
+    // after the core, so its outputs still carry state from before the reset at the
+    // third edge, and every register that samples them must be cleared until then,
+    // whatever the pulse width and whether or not the clock runs. The extra stages also
+    // keep synthesis from merging these resets into the core tree.
     logic             core_rst_n;
     logic             flag_rst_n;
     logic             report_rst_n;
@@ -266,7 +269,7 @@ module gyrolite_mba
             .COLUMN (k)
         ) u_merge_column (
             .clk            (clk),
-            .rst_n          (core_rst_n),
+            .rst_n          (report_rst_n),
             .slice_valid    (res_rec_valid[2*k +: 2]),
             .slice_data     (res_rec_data[2*k*SLICE_RECORD_BITS +: 2*SLICE_RECORD_BITS]),
             .upstream_valid (chain_valid[k+1]),

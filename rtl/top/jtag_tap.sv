@@ -169,8 +169,12 @@ module jtag_tap (
         end
     end
 
+    // The edge that enters Test-Logic-Reset clears the control, so it is clear in that
+    // state whether trst_n or tms brought the controller there.
     always_comb begin
-        if (state == UPDATE_DR && select_control) begin
+        if (state_next == TEST_LOGIC_RESET) begin
+            bist_control_next = 2'b00;
+        end else if (state == UPDATE_DR && select_control) begin
             bist_control_next = dr_shift_q[1:0];
         end else begin
             bist_control_next = bist_control;

@@ -90,10 +90,11 @@ Plan review
      - One FIFO per column starved a light port and could not take two records in one
        cycle.
      - minor
-     - A FIFO for each port, round robin in the column, columns weighted 2 against 2,
-       4 and 6 ports.
-     - Bench run ``backpressure`` (one heavy and one light port in a column, drop counters,
-       the light port's share).
+     - A FIFO for each port, round robin in the column. Each column counts the ports
+       with records waiting east of it along the chain and takes the east and its own
+       ports in the ratio of the busy ports on each side.
+     - Bench runs ``backpressure`` (one heavy and one light port in a column, drop
+       counters, the light port's share) and ``merge_share``.
    * - R10
      - The TAP had no clock in capture, so check_setup found unclocked registers.
      - minor

@@ -621,8 +621,9 @@ shift least significant bit first.
      - 32 bits, ``0x1B7A1DEB``. Selected in Test-Logic-Reset.
    * - ``BIST_CTRL``
      - ``1000``
-     - 2 bits: bit 0 ``select``, bit 1 ``run``. Captures its own value and loads in
-       Update-DR.
+     - 2 bits: bit 0 ``select``, bit 1 ``run``. Captures its own value. Loads on the
+       rising edge of ``tck`` that leaves Update-DR, not on the falling edge in Update-DR
+       as IEEE 1149.1 has it. Cleared in Test-Logic-Reset.
    * - ``BIST_STATUS``
      - ``1001``
      - 67 bits, read only: bit 0 ``done``, bit 1 ``fail`` (any macro), bit 2
@@ -634,7 +635,8 @@ shift least significant bit first.
 Sequence:
 
 #. Reset the TAP with ``trst_n`` (or five ``tck`` cycles with ``tms`` high) and go to
-   Run-Test/Idle. The engine must be disabled, as it is after ``rst_n``.
+   Run-Test/Idle. Either way Test-Logic-Reset clears ``BIST_CTRL``. The engine must be
+   disabled, as it is after ``rst_n``.
 #. Load ``BIST_CTRL`` and shift in ``01`` (``select``). The core accepts it within a few
    ``core_clk`` cycles, and ``BIST_STATUS.active`` and ``STATUS.bist_active`` read 1.
    Enable writes are now refused.
@@ -642,8 +644,9 @@ Sequence:
 #. Stay in Run-Test/Idle so that the Capture-DR of the next step comes at least 32
    ``tck`` cycles after the rising edge that loaded ``run``. Then load ``BIST_STATUS`` and
    shift out 67 bits. ``done`` at 1 with ``fail`` at 0 is a pass.
-#. Shift ``01`` and then ``00`` into ``BIST_CTRL``. The core releases the macros within 8
-   ``core_clk`` cycles, and the next enable's initial clear removes the test patterns.
+#. Shift ``01`` and then ``00`` into ``BIST_CTRL``, or reset the TAP as in step 1. The
+   core releases the macros within 8 ``core_clk`` cycles, and the next enable's initial
+   clear removes the test patterns.
 
 The March C- pass makes 1,280 operations, one a cycle on all 64 macros at once. With 4
 idle cycles before each of its six elements, 16 after the last read and one cycle at
@@ -687,7 +690,9 @@ Resets
        160 cycles of the accepted enable write. ``rpt_ready`` may be high at any time.
    * - ``trst_n``
      - The TAP only: Test-Logic-Reset, ``IDCODE`` selected, ``BIST_CTRL`` cleared, so
-       ``select`` and ``run`` fall and a running BIST pass stops.
+       ``select`` and ``run`` fall, a running BIST pass stops and the core releases the
+       macros within 8 ``core_clk`` cycles. Five ``tck`` cycles with ``tms`` high reach
+       Test-Logic-Reset and clear ``BIST_CTRL`` in the same way.
      - ``tdo`` is 0. The core's ports carry on, unless BIST held the macros.
      - The first ``tck`` edge is a normal TAP step.
 

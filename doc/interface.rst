@@ -177,12 +177,13 @@ stream, with the tag copied from the request. Replies leave in request order.
      - Enable refused while memory BIST holds the macros
 
 A request that ends in an error changes nothing. ``cfg_ready`` is 1 only while no
-request is in flight, no reset is asserted and no slice is in its initial clear. A request
+request is in flight, no reset is asserted and no initial clear holds it. An initial clear
+holds ``cfg_ready`` at 0 from the accepted enable write until the clear ends. A request
 is in flight from the cycle in which it is accepted until its reply beat is taken at the
 report port, with ``rpt_valid`` and ``rpt_ready`` both 1. A reply that is still held inside
-the block does not count as taken. If the reply is taken in cycle *t*, the next request
-can be accepted in cycle *t* + 1 at the earliest. So with ``rpt_ready`` held at 0, the
-decoder accepts one request and then keeps ``cfg_ready`` at 0.
+the block does not count as taken. If the reply is taken in cycle *t*, ``cfg_ready`` is 1
+in cycle *t* + 1 unless a reset or an initial clear holds it at 0. So with ``rpt_ready``
+held at 0, the decoder accepts one request and then keeps ``cfg_ready`` at 0.
 
 A write accepted in cycle *a* takes effect in cycle *a* + 2. A register read returns the
 value of cycle *a* + 1. A request that breaks several rules gets the lowest error reason
@@ -217,7 +218,8 @@ Register map
      - RW
      - 9
      - K, 9 to 13. The time-slice period is 2\ :sup:`K` cycles. Writable only while
-       disabled (reason 4); other values give reason 5.
+       disabled (reason 4). The whole 32-bit write data must be 9 to 13, and any other
+       value, ``0x109`` for one, gives reason 5.
    * - ``0x0003``
      - ``TIME``
      - RW
@@ -258,10 +260,12 @@ The stream carries two kinds of packet, which a receiver tells apart by ``rpt_la
 * a configuration reply, one beat with ``rpt_last`` = 1.
 
 A reply never enters a record. The reply of a request accepted in cycle *a* is ready in
-cycle *a* + 3, or in cycle *a* + 7 for a read of ``THRESHOLD``. After that, the only record
-that can leave before the reply is one that has a beat on ``rpt_data`` in the cycle in
-which the reply becomes ready. A record whose first beat has not reached the port waits
-behind the reply. Apart from this rule, the order between replies and records is free.
+cycle *a* + 3, or in cycle *a* + 7 for a read of ``THRESHOLD``. If ``rpt_valid`` is 0 in
+that cycle, the reply's beat is on ``rpt_data`` in the next cycle (*a* + 4, or *a* + 8).
+Otherwise it is on ``rpt_data`` in the cycle after the packet that is on the port in the
+ready cycle has been taken. So the only record that can leave before the reply is one that
+has a beat on ``rpt_data`` in the cycle in which the reply becomes ready, and a record
+whose first beat has not reached the port waits behind the reply.
 
 Transfers
 ~~~~~~~~~
@@ -270,7 +274,9 @@ A beat is taken at exactly the rising edges at which ``rpt_valid`` and ``rpt_rea
 both 1. The receiver can drop ``rpt_ready`` in any cycle without losing a beat, and it
 needs no room for beats in flight.
 
-* While ``rpt_ready`` stays 1 and beats are ready, one beat is taken at every edge.
+* A record's beats are ready from 8 cycles after its flag, and a reply's beat from the
+  cycle after the reply is ready. While ``rpt_ready`` stays 1 and some beat is ready, one
+  beat is taken at every edge.
 * After a stall, the held beat is taken at the first edge with ``rpt_ready`` at 1, and the
   next beat, if the block has one, is on the port in the following cycle.
 * During a stall, the block holds at most six records beyond the port FIFOs: one in each
@@ -304,18 +310,23 @@ Culprit record
 
 Every accepted dequeue whose flag is a culprit yields one record. Each port has a FIFO of
 four records. A record that finds its port's FIFO full is dropped, and ``DROP_COUNT[p]``
-counts it. Records of one port leave in the order of their dequeues. The order between
-ports is free, but under sustained backpressure each port gets an equal share of the
-stream (one record in eight when all eight ports are busy). For each port, records that
-left plus records dropped equal the culprit flags given.
+counts it. The FIFO is full by its state at the start of the cycle, even if a record
+leaves it in that cycle. Records of one port leave in the order of their dequeues. The
+order between ports is free, but under sustained backpressure every busy port gets an
+equal share of the stream, whichever ports are busy (one record in three when three ports
+are busy). For each port, records that left plus records dropped equal the culprit flags
+given.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` resets it
 asynchronously, with or without ``tck``, to Test-Logic-Reset with ``IDCODE`` selected and
-``BIST_CTRL`` cleared. ``rst_n`` does not reset the TAP. ``tdo`` changes on the falling
-edge of ``tck`` and is 0 outside the Shift-IR and Shift-DR states.
+``BIST_CTRL`` cleared. Test-Logic-Reset reached with ``tms`` (five ``tck`` cycles with
+``tms`` high) clears ``BIST_CTRL`` too, at the rising edge of ``tck`` that enters that state.
+Either way the core then releases the macros within 8 ``core_clk`` cycles. ``rst_n`` does
+not reset the TAP. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside the
+Shift-IR and Shift-DR states.
 
 .. list-table::
    :header-rows: 1
@@ -338,21 +349,28 @@ edge of ``tck`` and is 0 outside the Shift-IR and Shift-DR states.
      - ``1111`` and every unused code
      - 1 bit, captures 0
 
-Register bits are shifted in and out least significant bit first. ``BIST_CTRL`` is updated
-in Update-DR.
+Register bits are shifted in and out least significant bit first. ``BIST_CTRL`` is loaded,
+and ``select`` and ``run`` change, on the rising edge of ``tck`` that leaves Update-DR.
+This deviates from IEEE 1149.1, which updates on the falling edge of ``tck`` in Update-DR.
 
 Memory BIST
 ~~~~~~~~~~~
 
-``select`` is accepted by the core only while the engine is disabled. Once accepted,
-``STATUS.bist_active`` and ``BIST_STATUS.active`` are 1, the slices ignore descriptors,
-and enable writes are refused (reason 6). A rising ``run`` starts one March C- pass over
-every macro. ``done`` is 1 once the pass has ended and stays 1 until ``run`` or ``select``
-falls. The fail bits are valid once ``done`` reads 1, and a new pass clears them when it
-starts. When ``select`` falls, the core releases the macros within 8 ``core_clk`` cycles.
-The sketch then holds test patterns until the next enable, whose initial clear removes
-them. A ``select`` written while the engine is enabled is not accepted; ``active`` stays 0
-and the engine goes on undisturbed.
+``select`` is a level, and the core accepts it whenever it is 1 while the engine is
+disabled. A ``select`` set while the engine is enabled is not accepted, and the engine
+goes on undisturbed with ``active`` at 0. If ``select`` is still set when the engine is
+disabled, it is accepted then. Once accepted, ``STATUS.bist_active`` and
+``BIST_STATUS.active`` are 1, the slices ignore descriptors, and enable writes are refused
+(reason 6).
+
+A March C- pass over every macro starts when ``run`` is 1 while ``select`` is accepted,
+once until ``run`` or ``select`` falls. So ``run`` alone does nothing, and because
+``rst_n`` does not clear ``BIST_CTRL``, a ``select`` and ``run`` still set after ``rst_n``
+start a new pass. ``done`` is 1 once the pass has ended and stays 1 until ``run`` or
+``select`` falls. The fail bits are valid once ``done`` reads 1, and a new pass clears
+them when it starts. When ``select`` falls, the core releases the macros within 8
+``core_clk`` cycles. The sketch then holds test patterns until the next enable, whose
+initial clear removes them.
 
 Resets
 ------
@@ -409,11 +427,16 @@ Requests that meet
        ``select`` is accepted
      - Error reason 6. The engine stays disabled.
    * - BIST ``select`` while enabled
-     - Not accepted. The engine is undisturbed.
-   * - A descriptor within 16 cycles after an enable or disable write is accepted
-     - Order free: it is either fully processed or ignored.
-   * - A threshold written while dequeues are in flight
-     - Order free for dequeues within 16 cycles of the write.
+     - Not accepted while the engine stays enabled. The engine is undisturbed.
+   * - A descriptor on the tap in cycles *a* to *a* + 16 of an enable or disable write
+       accepted in cycle *a*
+     - Order free. The descriptor is either fully processed or ignored.
+   * - Dequeues on the tap in cycles *a* - 16 to *a* + 16 of a ``THRESHOLD`` write
+       accepted in cycle *a*
+     - Order free. Each of them is compared with either the old or the new threshold.
+   * - A record drop of port *p* and a write of ``DROP_COUNT[p]``
+     - The drop of a dequeue on the tap in cycle *t* is counted in cycle *t* + 13. A
+       write that takes effect in that cycle wins, so that drop is not counted.
    * - ``rst_n`` alone, in mid-traffic
      - See Resets. In-flight flags and records are lost. The TAP is undisturbed.
    * - ``trst_n`` alone, in mid-traffic

@@ -4,7 +4,7 @@ Specification
 Gyrolite-MBA finds the flows that cause microbursts on one 3.2 Tb/s egress pipe of a
 51.2 Tb/s switch. It watches every enqueue and dequeue on the pipe's eight 400GbE ports,
 keeps a time-sliced count-min sketch of bytes per flow for each queue, and flags each
-dequeued packet whose flow holds more than a set share of the queue it waited in. Flagged
+dequeued packet whose flow holds at least a set share of the queue it waited in. Flagged
 packets are also reported as culprit records on a stream to the control plane.
 
 The block is ``gyrolite_mba``. It holds eight copies of the hardened partition
@@ -62,11 +62,12 @@ Bit *j* of ``bucket_r`` is the parity of the flow hash ANDed with mask M\ :sub:`
 Time
 ~~~~
 
-The timebase ``now`` is a 32-bit count of ``core_clk`` cycles. It runs from reset,
-wraps, and is loaded only by a write of ``TIME`` while the engine is disabled. Each
-descriptor is stamped with ``now`` of the cycle in which it is on the tap. The
-period number of a time is ``time >> K``, and its time slice is ``(time >> K) mod 8``.
-K is 9 to 13, so a period is 512 to 8,192 cycles.
+The timebase ``now`` is a 32-bit count of ``core_clk`` cycles. After ``rst_n``, ``now``
+is 0 in cycle *r* + 2, where *r* is the first cycle with ``rst_n`` at 1, and it counts up
+by one each cycle from there. It wraps, and is loaded only by a write of ``TIME`` while
+the engine is disabled. Each descriptor is stamped with ``now`` of the cycle in which it
+is on the tap. The period number of a time is ``time >> K``, and its time slice is
+``(time >> K) mod 8``. K is 9 to 13, so a period is 512 to 8,192 cycles.
 
 The current time slice *c* of a descriptor is the time slice of its own stamp.
 
@@ -157,12 +158,16 @@ Culprit records and the merge
 -----------------------------
 
 A culprit dequeue yields the 128-bit record of the interface note. Each port's record
-goes into a FIFO of four records in its column of the spine. Each column takes its two
-ports in round robin, and the columns are chained westward to the report serializer. At
-each column the arbiter weighs its own two ports against the ports behind it (2 against
-2, 4 and 6 from east to west), so each port gets an equal share of the stream under
-sustained backpressure. A record that finds its FIFO full is dropped and counted in that
-port's 32-bit saturating ``DROP_COUNT``.
+goes into a FIFO of four records in its column of the spine, and the columns are chained
+westward to the report serializer. Each column counts its own non-empty FIFOs, adds the
+count that it receives from the column east of it and passes the sum west from a
+register, so it knows, a few cycles late, how many ports east of it have records waiting.
+When its own FIFOs and a record offered from the east compete, the column takes the two
+sides in the ratio of those counts (the east count, at least 1 while a record is offered,
+against its own non-empty FIFOs), and it takes its two ports in round robin. Under
+sustained backpressure every busy port thus gets an equal share of the stream, whichever
+ports are busy. A record that finds its FIFO full is dropped and counted in that port's
+32-bit saturating ``DROP_COUNT``.
 
 The serializer sends a record as two beats and a configuration reply as one beat, never
 inside a record, with the reply first when both are waiting. Its output stage is a port
@@ -173,7 +178,9 @@ if that register is empty or its beat is being taken, and to the skid register o
 ``rpt_ready`` arrives with 55% of the cycle left. It enables the port register, loads the
 skid register's valid bit and tells the decoder that a reply was taken, and it reaches
 nothing else, so its path is a fanout tree and one multiplexer. The merge's pops depend on
-flops only.
+flops only. A column refills its output register only when it was empty at the start of
+the cycle, which gives a record every two cycles, so at saturation the stream carries one
+beat an edge.
 
 A waiting reply can find the first beat of a record in the skid register, behind a
 finished packet on the port. The reply then goes to the port ahead of that record, which

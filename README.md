@@ -3,7 +3,7 @@
 Gyrolite-MBA finds the flows behind microbursts on one 3.2 Tb/s egress pipe of a
 51.2 Tb/s switch. It taps every enqueue and dequeue of the pipe's eight 400GbE ports,
 keeps a time-sliced count-min sketch of bytes per flow for each queue, and flags each
-dequeued packet whose flow holds more than a set share of its queue, 12 cycles after the
+dequeued packet whose flow holds at least a set share of its queue, 12 cycles after the
 dequeue. Flagged packets are also reported as 128-bit culprit records. The block is
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.

@@ -2,9 +2,16 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 8
 LEVELS := port_slice gyrolite_mba
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# THREADS
+# The detailed router's result depends on the thread count, so each level is built at
+# a count of its own: the slice at 8 and the top at 14. THREADS on the command line
+# sets both.
+THREADS ?= 8
+TOP_THREADS := 14
+build/gyrolite_mba/%: private THREADS = $(TOP_THREADS)
 TIMED = /usr/bin/time -f "%e s, %M kB" -o $(1).time
 
 # Source and constraint lists come from each level's design file. A stage that reads
@@ -26,7 +33,7 @@ $(1)_RTL := $$(call design_list,$(1),["files"])
 $(1)_SDC ?= $$(call design_list,$(1),["flow"]["sdc"])
 $(1)_SDC_SOURCES := $$(sort $$($(1)_SDC) $$(wildcard constraints/*.sdc constraints/$(1)/*.sdc)) \
 	/opt/signoff/sdc.tcl
-$(1)_ENV = LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) SDC_FILES="$$($(1)_SDC)"
+$(1)_ENV = LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$$(THREADS) SDC_FILES="$$($(1)_SDC)"
 $(1)_SETUP := flow/lib/platform.tcl flow/$(1)/setup.tcl
 $(1)_LIB := $$($(1)_SETUP) flow/lib/load.tcl flow/lib/reports.tcl
 
@@ -52,7 +59,7 @@ build/$(1)/floorplan.stamp: FORCE | build/$(1)/synth.v $$($(1)_BLOCK_VIEWS)
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	$$($(1)_ENV) $$(call TIMED,build/$(1)/logs/floorplan) \
-		$(OPENROAD) flow/floorplan.tcl > build/$(1)/logs/floorplan.log
+		$$(OPENROAD) flow/floorplan.tcl > build/$(1)/logs/floorplan.log
 
 build/$(1)/place.stamp: FORCE | build/$(1)/floorplan.odb
 	@STAMP_SETTINGS="$$(TOOL_VERSIONS) $$($(1)_SDC)" flow/lib/stamp.sh $$@ \
@@ -61,7 +68,7 @@ build/$(1)/place.stamp: FORCE | build/$(1)/floorplan.odb
 
 build/$(1)/place.odb: build/$(1)/place.stamp
 	$$($(1)_ENV) $$(call TIMED,build/$(1)/logs/place) \
-		$(OPENROAD) flow/place.tcl > build/$(1)/logs/place.log
+		$$(OPENROAD) flow/place.tcl > build/$(1)/logs/place.log
 
 build/$(1)/ir.stamp: FORCE | build/$(1)/place.odb $$($(1)_BLOCK_IR)
 	@STAMP_SETTINGS="$$(TOOL_VERSIONS) $$($(1)_SDC)" flow/lib/stamp.sh $$@ \
@@ -70,7 +77,7 @@ build/$(1)/ir.stamp: FORCE | build/$(1)/place.odb $$($(1)_BLOCK_IR)
 
 build/$(1)/ir.rpt: build/$(1)/ir.stamp
 	$$($(1)_ENV) $$(call TIMED,build/$(1)/logs/ir) \
-		$(OPENROAD) flow/ir.tcl > build/$(1)/logs/ir.log
+		$$(OPENROAD) flow/ir.tcl > build/$(1)/logs/ir.log
 endef
 
 # VIEWS

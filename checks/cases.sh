@@ -78,6 +78,32 @@ skew="env LEVEL=port_slice MODE=func OUT_DIR=$work/skew THREADS=${THREADS:-2} SD
 expect PASS skew_balanced "skew 0.0 ps" $skew DATABASE=$cases/skew_balanced.def $openroad checks/skew.tcl
 expect FAIL skew_delay_chain "skew_func.port_slice FAIL [0-9.]* ps on core_clk" \
     $skew DATABASE=$cases/skew_delay_chain.def $openroad checks/skew.tcl
+expect PASS skew_regfile_balanced "register file pins: 2, " \
+    $skew DATABASE=$cases/skew_regfile_balanced.def $openroad checks/skew.tcl
+expect FAIL skew_regfile_early "FAIL [0-9.]* ps on core_clk, from register file u_regfile/[rw]clk .*flops alone 0.0 ps" \
+    $skew DATABASE=$cases/skew_regfile_early.def $openroad checks/skew.tcl
+expect FAIL skew_foreign_spef "6 clock network drivers not covered" \
+    $skew DATABASE=$cases/skew_regfile_balanced.def SPEF=$cases/flat_block.spef $openroad checks/skew.tcl
+expect FAIL skew_missing_spef "missing $work/none.spef" \
+    $skew DATABASE=$cases/skew_regfile_balanced.def SPEF=$work/none.spef $openroad checks/skew.tcl
+
+# FLAT SKEW
+# A failed stitch leaves no stitched SPEF, which the first case then reports as missing.
+stitched=$work/flat_skew_stitched.spef
+rm -f "$stitched"
+python3 checks/spef_stitch.py --block-cell flat_skew_block --top $cases/flat_skew_top.spef \
+    --block $cases/flat_skew_block.spef --out "$stitched" > "$work/flat_skew_stitch.log" 2>&1
+flat_skew="env MODE=case CORNER=slow FLAT_CHECK=skew TOP=flat_skew_top BLOCK=flat_skew_block
+    OUT_DIR=$work/flat_skew TOP_NETLIST=$cases/flat_skew_top.v BLOCK_NETLIST=$cases/flat_skew_block.v
+    TOP_SPEF=$cases/flat_skew_top.spef BLOCK_SPEF=$cases/flat_skew_block.spef STITCHED_SPEF=$stitched"
+sta="sta -no_init -no_splash -exit -threads ${THREADS:-2} checks/flat_timing.tcl"
+expect FAIL flat_skew_regfile_early \
+    "FAIL [0-9.]* ps on core_clk, from register file u_block_[01]/u_regfile/[rw]clk .*flops alone 0.0 ps" \
+    $flat_skew SDC_FILES=$cases/flat_skew.sdc $sta
+expect FAIL flat_skew_wrong_group "u_block_[01]/u_capture/CLK of stagger group 0 is on scan_clk_1" \
+    $flat_skew SDC_FILES=$cases/flat_skew_shift.sdc $sta
+expect FAIL flat_skew_regfile_off "register file clock pin u_block_1/u_regfile/wclk is on no checked clock" \
+    $flat_skew SDC_FILES=$cases/flat_skew_regfile_off.sdc $sta
 
 # SPEF STITCHING
 stitch="python3 checks/spef_stitch.py --block-cell stitch_block --top $cases/stitch_top.spef"

@@ -11,7 +11,11 @@ set corner $::env(CORNER)
 set top $::env(TOP)
 set block $::env(BLOCK)
 # The SDCs run in this scope and set 'name' themselves.
-set check flat_timing_${mode}_$corner.$top
+set flat_check timing
+if {[info exists ::env(FLAT_CHECK)]} {
+    set flat_check $::env(FLAT_CHECK)
+}
+set check flat_${flat_check}_${mode}_$corner.$top
 set inputs [list $::env(TOP_NETLIST) $::env(BLOCK_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_SPEF) \
     $::env(STITCHED_SPEF)]
 foreach input [concat $inputs $::env(SDC_FILES)] {
@@ -68,22 +72,32 @@ proc has_load {name} {
 # that its network does not reach, and the count stands in the figure.
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
-set annotation_file $out_dir/${mode}_$corner.annotation
+set annotation_file $out_dir/$check.annotation
 report_parasitic_annotation -report_unannotated > $annotation_file
 set channel [open $annotation_file]
-set section ""
-set partial 0
+set sections {}
 set unannotated {}
+set partly {}
+set partial 0
 foreach line [split [read $channel] \n] {
-    if {[regexp {^Found \d+ unannotated} $line]} {
-        set section whole
-    } elseif {[regexp {^Found (\d+) partially} $line -> partial]} {
-        set section partial
-    } elseif {$section eq "whole" && [string trim $line] ne "" && [has_load [string trim $line]]} {
-        lappend unannotated [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+        lappend sections whole
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+        lappend sections partial
+    } elseif {[regexp {^ (\S+)$} $line -> driver] && [llength $sections] > 0} {
+        if {[lindex $sections end] eq "partial"} {
+            lappend partly $driver
+        } elseif {[has_load $driver]} {
+            lappend unannotated $driver
+        }
+    } elseif {![regexp {^(  \S+)?$} $line]} {
+        verdict $check 0 "unparsed line in $annotation_file: $line"
     }
 }
 close $channel
+if {$sections ne {whole partial}} {
+    verdict $check 0 "no unannotated and partially annotated sections in $annotation_file"
+}
 
 # CONSTRAINTS
 # A placed database has no clock tree yet, so its clocks stay ideal.
@@ -97,42 +111,152 @@ if {!$placed} {
 }
 
 # FLAT SKEW
-# With FLAT_CHECK=skew the figure is the spread of clock arrivals over every flip-flop
-# of the top and of each copy, for each of core_clk and the stagger groups' clocks.
-# The register files run early by design and are left out.
+# The spread of clock arrivals over every sink of the top and of each copy, flops and
+# register files alike, for core_clk and for each stagger group's clock in shift.
+# all_registers gives only one of a register file's two clock pins, so both are taken
+# from the macro. Only rising edges are read, which leaves out the tdo flop, the one
+# falling-edge sink (scan_clk_0 in shift). Its paths run half a period and keep 2 ns of
+# hold margin.
 set limit 100.0                         ;# ps
-if {[info exists ::env(FLAT_CHECK)] && $::env(FLAT_CHECK) eq "skew"} {
-    set check flat_skew_${mode}_$corner.$top
+if {$flat_check eq "skew"} {
     if {$placed} {
         verdict $check 0 "ideal clocks: a placed database has no clock tree"
     }
-    set worst 0.0
-    set worst_clock ""
-    foreach clock [get_clocks -quiet {core_clk scan_clk*}] {
-        set arrivals {}
+    if {[llength $unannotated] > 0} {
+        verdict $check 0 "[llength $unannotated] loaded drivers without parasitics, first\
+            [lindex $unannotated 0]"
+    }
+
+    # Clock sinks
+    set clocks [get_clocks -quiet {core_clk scan_clk*}]
+    set sinks [dict create]
+    foreach clock $clocks {
+        set clock_sinks {}
         foreach pin [all_registers -rise_clock $clock -clock_pins] {
             if {[get_property [get_cells -of_objects $pin] ref_name] ne $regfile_master} {
-                lappend arrivals [get_property $pin arrival_max_rise]
+                lappend clock_sinks [list $pin flop]
             }
         }
-        if {[llength $arrivals] == 0} {
+        dict set sinks [get_name $clock] $clock_sinks
+    }
+    foreach regfile [get_cells -quiet -hierarchical -filter "ref_name == $regfile_master" *] {
+        set regfile_pins [get_pins -quiet -of_objects $regfile -filter "is_clock"]
+        if {[llength $regfile_pins] == 0} {
+            verdict $check 0 "no clock pin found on register file [get_full_name $regfile]"
+        }
+        foreach pin $regfile_pins {
+            set checked 0
+            foreach clock [get_property $pin clocks] {
+                if {[dict exists $sinks [get_name $clock]]} {
+                    dict lappend sinks [get_name $clock] [list $pin "register file"]
+                    set checked 1
+                }
+            }
+            if {!$checked} {
+                verdict $check 0 "register file clock pin [get_full_name $pin] is on no checked clock"
+            }
+        }
+    }
+
+    # Partly annotated clock nets
+    # A clock net whose parasitics miss a load gives that load no wire, so a partly
+    # annotated driver on the clock network fails the check.
+    set clock_sources {}
+    foreach clock $clocks {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    foreach driver $partly {
+        set pin [get_pins -quiet $driver]
+        if {$driver in $clock_sources || ([llength $pin] > 0 && [llength [get_property $pin clocks]] > 0)} {
+            verdict $check 0 "clock network driver $driver partly annotated"
+        }
+    }
+
+    # Stagger groups
+    # The top and copies 0 and 1 are on scan_clk_0, copies 2g and 2g+1 on scan_clk_g.
+    # Every copy must show sinks, and in shift only on its own group's clock.
+    set copy_names [lmap copy $copies {get_full_name $copy}]
+    set owners {}
+    dict for {clock_name clock_sinks} $sinks {
+        set group ""
+        regexp {^scan_clk_(\d+)$} $clock_name -> group
+        foreach sink $clock_sinks {
+            set pin_name [get_full_name [lindex $sink 0]]
+            set owner [lindex [split $pin_name /] 0]
+            if {$owner ni $copy_names} {
+                set owner top
+            }
+            dict set owners $owner 1
+            if {$group eq ""} {
+                continue
+            }
+            if {$owner eq "top"} {
+                set owner_group 0
+            } elseif {[regexp {_(\d+)$} $owner -> index]} {
+                set owner_group [expr {$index / 2}]
+            } else {
+                verdict $check 0 "no copy number in $owner, so its stagger group is unknown"
+            }
+            if {$owner_group != $group} {
+                verdict $check 0 "$pin_name of stagger group $owner_group is on $clock_name"
+            }
+        }
+    }
+    foreach copy_name $copy_names {
+        if {![dict exists $owners $copy_name]} {
+            verdict $check 0 "no clock sink of $copy_name on [join [get_name $clocks]]"
+        }
+    }
+
+    # Arrival spread
+    set worst ""
+    dict for {clock_name clock_sinks} $sinks {
+        if {[llength $clock_sinks] == 0} {
             continue
         }
-        set arrivals [lsort -real $arrivals]
-        set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-        puts [format "clock %s: %d flops, %.1f to %.1f ps, skew %.1f ps" [get_name $clock] \
-            [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $spread]
-        if {$worst_clock eq "" || $spread > $worst} {
-            set worst $spread
-            set worst_clock [get_name $clock]
+        set arrivals {}
+        foreach sink $clock_sinks {
+            lassign $sink pin kind
+            lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin] $kind]
+        }
+        set arrivals [lsort -real -index 0 $arrivals]
+        lassign [lindex $arrivals 0] early_arrival early_pin early_kind
+        lassign [lindex $arrivals end] late_arrival late_pin late_kind
+        set spread [expr {$late_arrival - $early_arrival}]
+
+        puts [format "clock %s: %d sinks, arrivals %.1f to %.1f ps, skew %.1f ps" $clock_name \
+            [llength $arrivals] $early_arrival $late_arrival $spread]
+        puts [format "  earliest %s %s at %.1f ps, latest %s %s at %.1f ps" \
+            $early_kind $early_pin $early_arrival $late_kind $late_pin $late_arrival]
+        set flop_spread ""
+        foreach kind {flop "register file"} {
+            set group [lsearch -all -inline -exact -index 2 $arrivals $kind]
+            if {[llength $group] == 0} {
+                continue
+            }
+            lassign [lindex $group 0] first first_pin
+            lassign [lindex $group end] last last_pin
+            puts [format "  %s pins: %d, %.1f ps at %s to %.1f ps at %s, spread %.1f ps" $kind \
+                [llength $group] $first $first_pin $last $last_pin [expr {$last - $first}]]
+            if {$kind eq "flop"} {
+                set flop_spread [format ", flops alone %.1f ps" [expr {$last - $first}]]
+            }
+        }
+
+        if {$worst eq "" || $spread > [lindex $worst 0]} {
+            set worst [list $spread [format "%.1f ps on %s, from %s %s at %.1f ps to %s %s at %.1f ps%s" \
+                $spread $clock_name $early_kind $early_pin $early_arrival $late_kind $late_pin \
+                $late_arrival $flop_spread]]
         }
     }
-    if {$worst_clock eq ""} {
-        verdict $check 0 "no flip-flops on core_clk or scan_clk in mode $mode"
+    if {$worst eq ""} {
+        verdict $check 0 "no clock sinks on core_clk or scan_clk in mode $mode"
     }
-    verdict $check [expr {$worst <= $limit}] [format \
-        "%.1f ps on %s (flat, both netlists and SPEF, %s corner, limit %.0f ps)" \
-        $worst $worst_clock $corner $limit]
+    lassign $worst spread figure
+    verdict $check [expr {$spread <= $limit}] [format \
+        "%s (flat, both netlists and SPEF, %s corner, limit %.0f ps)" $figure $corner $limit]
 }
 
 # ARRIVALS
@@ -140,7 +264,7 @@ if {[info exists ::env(FLAT_CHECK)] && $::env(FLAT_CHECK) eq "skew"} {
 # flip-flops (each copy's flops and register files, and the top's flops by the first
 # level of their instance names), the figures from which the top's tree targets are
 # set. It judges nothing.
-if {[info exists ::env(FLAT_CHECK)] && $::env(FLAT_CHECK) eq "arrivals"} {
+if {$flat_check eq "arrivals"} {
     foreach clock [get_clocks -quiet {core_clk scan_clk*}] {
         set groups {}
         foreach pin [all_registers -rise_clock $clock -clock_pins] {

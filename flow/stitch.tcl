@@ -259,11 +259,62 @@ close $report
 puts "stitch: $mux_count scan muxes added"
 
 # PORT AND ENABLE BUFFERS
+# A scan input's pin at the north edge stands over a slice, where no cell can. Its
+# buffer goes to the nearest side of that slice inside the core, because legalization
+# moves a cell off a block only up or down, which at the north edge is across the
+# whole slice to the spine, and repair then buffers the long port wire at the pin.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu) + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}] \
+    [expr {[$core xMax] / double($dbu) - 1.0}] [expr {[$core yMax] / double($dbu) - 1.0}]]
+set block_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
+        set box [$inst getBBox]
+        lappend block_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set side_gap 1.5                        ;# um
+set moved_buffers 0
 foreach index $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set location [bterm_centre $scan_in]
+    lassign $location x y
+    lassign $core_box core_x0 core_y0 core_x1 core_y1
+    set x [expr {min(max($x, $core_x0), $core_x1)}]
+    set y [expr {min(max($y, $core_y0), $core_y1)}]
+    foreach box $block_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set sides {}
+        foreach side [list [list [expr {$x - $x0}] [expr {$x0 - $side_gap}] $y] \
+            [list [expr {$x1 - $x}] [expr {$x1 + $side_gap}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - $side_gap}]] \
+            [list [expr {$y1 - $y}] $x [expr {$y1 + $side_gap}]]] {
+            lassign $side distance side_x side_y
+            set free [expr {$side_x > $core_x0 && $side_x < $core_x1 && $side_y > $core_y0 && $side_y < $core_y1}]
+            foreach other $block_boxes {
+                lassign $other ox0 oy0 ox1 oy1
+                if {$side_x > $ox0 && $side_x < $ox1 && $side_y > $oy0 && $side_y < $oy1} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                lappend sides $side
+            }
+        }
+        if {[llength $sides] > 0} {
+            set location [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+            incr moved_buffers
+        }
+    }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -net [[$scan_in getNet] getName] \
-        -location [bterm_centre $scan_in] -buffer_name scan_in_buffer_$index
+        -location $location -buffer_name scan_in_buffer_$index
 }
+puts "stitch: $moved_buffers scan input buffers placed beside the hardened block under their pin"
 
 # The flops' enables leave the port net, which keeps the block pins and the clock
 # selects, and get a tree of their own from electrical repair.

@@ -259,10 +259,11 @@ close $report
 puts "stitch: $mux_count scan muxes added"
 
 # PORT AND ENABLE BUFFERS
-# A scan input's pin at the north edge stands over a slice, where no cell can. Its
-# buffer goes to the nearest side of that slice inside the core, because legalization
-# moves a cell off a block only up or down, which at the north edge is across the
-# whole slice to the spine, and repair then buffers the long port wire at the pin.
+# A pin at the north edge stands over a slice, where no cell can. Legalization moves a
+# cell off a block only up or down, which at the north edge is across the whole slice
+# to the spine, and repair then buffered the long port wire at the pin, where its own
+# legalization found no site. So the cell at a port's end of such a wire goes 1.5 um
+# beyond the nearest side of that slice that lies in the core and off the others.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / double($dbu) + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}] \
@@ -275,13 +276,12 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
 }
-set side_gap 1.5                        ;# um
-set moved_buffers 0
-foreach index $chains {
-    set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set location [bterm_centre $scan_in]
-    lassign $location x y
+
+proc beside_block {point} {
+    global core_box block_boxes
+    set side_gap 1.5                    ;# um
     lassign $core_box core_x0 core_y0 core_x1 core_y1
+    lassign $point x y
     set x [expr {min(max($x, $core_x0), $core_x1)}]
     set y [expr {min(max($y, $core_y0), $core_y1)}]
     foreach box $block_boxes {
@@ -307,14 +307,23 @@ foreach index $chains {
             }
         }
         if {[llength $sides] > 0} {
-            set location [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
-            incr moved_buffers
+            return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
         }
+    }
+    return {}
+}
+
+set buffered_ports {}
+foreach index $chains {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set location [beside_block [bterm_centre $scan_in]]
+    if {[llength $location] == 0} {
+        set location [bterm_centre $scan_in]
     }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -net [[$scan_in getNet] getName] \
         -location $location -buffer_name scan_in_buffer_$index
+    lappend buffered_ports [$scan_in getName]
 }
-puts "stitch: $moved_buffers scan input buffers placed beside the hardened block under their pin"
 
 # The flops' enables leave the port net, which keeps the block pins and the clock
 # selects, and get a tree of their own from electrical repair.
@@ -322,6 +331,46 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net scan_en \
     -load_pins [lmap iterm $scan_enable_pins {sta_pin $iterm}] \
     -location [bterm_centre [$block findBTerm scan_en]] -buffer_name scan_en_buffer \
     -net_name scan_en_flops
+
+# Every other signal port over a slice: an input gets a buffer beside the slice for all
+# its loads, and an output's own buffer is moved there. Clock ports are left to the tree.
+set port_buffers 0
+set moved_drivers 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in $buffered_ports
+        || [regexp {^(core_clk|scan_clk\[\d+\]|tck)$} $name]} {
+        continue
+    }
+    set location [beside_block [bterm_centre $bterm]]
+    set net [$bterm getNet]
+    if {[llength $location] == 0 || $net eq "NULL"} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] \
+            -location $location -buffer_name port_buffer_$port_buffers
+        incr port_buffers
+        continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    set driver [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "stitch: output $name over a slice has no buffer of its own and stays as placed"
+        continue
+    }
+    lassign $location x y
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr moved_drivers
+}
+puts "stitch: [llength $buffered_ports] scan input buffers, $port_buffers input port buffers and\
+    $moved_drivers output buffers placed, those of pins over a slice beside it"
 global_connect
 
 # ELECTRICAL REPAIR AND LEGALIZATION

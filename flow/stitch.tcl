@@ -263,7 +263,9 @@ puts "stitch: $mux_count scan muxes added"
 # cell off a block only up or down, which at the north edge is across the whole slice
 # to the spine, and repair then buffered the long port wire at the pin, where its own
 # legalization found no site. So the cell at a port's end of such a wire goes 1.5 um
-# beyond the nearest side of that slice that lies in the core and off the others.
+# beyond the nearest side of that slice that lies in the core and off the others, and
+# a second buffer at the foot of that side turns the wire's run into a straight line
+# down the channel, along which repair can place its buffers.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / double($dbu) + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}] \
@@ -295,7 +297,7 @@ proc beside_block {point} {
             [list [expr {$y - $y0}] $x [expr {$y0 - $side_gap}]] \
             [list [expr {$y1 - $y}] $x [expr {$y1 + $side_gap}]]] {
             lassign $side distance side_x side_y
-            set free [expr {$side_x > $core_x0 && $side_x < $core_x1 && $side_y > $core_y0 && $side_y < $core_y1}]
+            set free [expr {$side_x >= $core_x0 && $side_x <= $core_x1 && $side_y >= $core_y0 && $side_y <= $core_y1}]
             foreach other $block_boxes {
                 lassign $other ox0 oy0 ox1 oy1
                 if {$side_x > $ox0 && $side_x < $ox1 && $side_y > $oy0 && $side_y < $oy1} {
@@ -307,21 +309,38 @@ proc beside_block {point} {
             }
         }
         if {[llength $sides] > 0} {
-            return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+            lassign [lindex [lsort -real -index 0 $sides] 0] distance side_x side_y
+            set foot {}
+            if {$side_y > $y0 && $side_y < $y1} {
+                set foot_y [expr {$y - $y0 > $y1 - $y ? $y0 - $side_gap : $y1 + $side_gap}]
+                set foot [list $side_x $foot_y]
+            }
+            return [list [list $side_x $side_y] $foot]
         }
     }
     return {}
 }
 
+# foot_buffer NAME NET PLACE: a buffer for every load of a net
+proc foot_buffer {name net place} {
+    global primary_vt
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] -location $place \
+        -buffer_name $name
+}
+
 set buffered_ports {}
+set foot_buffers 0
 foreach index $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set location [beside_block [bterm_centre $scan_in]]
-    if {[llength $location] == 0} {
-        set location [bterm_centre $scan_in]
-    }
+    set places [beside_block [bterm_centre $scan_in]]
+    set location [expr {[llength $places] > 0 ? [lindex $places 0] : [bterm_centre $scan_in]}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -net [[$scan_in getNet] getName] \
         -location $location -buffer_name scan_in_buffer_$index
+    if {[llength [lindex $places 1]] > 0} {
+        set buffer [$block findInst scan_in_buffer_$index]
+        foot_buffer port_foot_$foot_buffers [[$buffer findITerm Y] getNet] [lindex $places 1]
+        incr foot_buffers
+    }
     lappend buffered_ports [$scan_in getName]
 }
 
@@ -342,14 +361,20 @@ foreach bterm [$block getBTerms] {
         || [regexp {^(core_clk|scan_clk\[\d+\]|tck)$} $name]} {
         continue
     }
-    set location [beside_block [bterm_centre $bterm]]
+    set places [beside_block [bterm_centre $bterm]]
     set net [$bterm getNet]
-    if {[llength $location] == 0 || $net eq "NULL"} {
+    if {[llength $places] == 0 || $net eq "NULL"} {
         continue
     }
+    lassign $places location foot
     if {[$bterm getIoType] eq "INPUT"} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] \
             -location $location -buffer_name port_buffer_$port_buffers
+        if {[llength $foot] > 0} {
+            set buffer [$block findInst port_buffer_$port_buffers]
+            foot_buffer port_foot_$foot_buffers [[$buffer findITerm Y] getNet] $foot
+            incr foot_buffers
+        }
         incr port_buffers
         continue
     }
@@ -367,10 +392,15 @@ foreach bterm [$block getBTerms] {
     }
     lassign $location x y
     $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    if {[llength $foot] > 0} {
+        foot_buffer port_foot_$foot_buffers [[$driver findITerm A] getNet] $foot
+        incr foot_buffers
+    }
     incr moved_drivers
 }
 puts "stitch: [llength $buffered_ports] scan input buffers, $port_buffers input port buffers and\
-    $moved_drivers output buffers placed, those of pins over a slice beside it"
+    $moved_drivers output buffers placed, those of pins over a slice beside it, with\
+    $foot_buffers buffers at the foot of that side"
 global_connect
 
 # ELECTRICAL REPAIR AND LEGALIZATION

@@ -321,7 +321,8 @@ proc beside_block {point} {
     return {}
 }
 
-# foot_buffer NAME NET PLACE: a buffer for every load of a net
+# foot_buffer NAME NET PLACE: a buffer for every load of a net. insert_buffer adds a
+# number to the name, so a new buffer is found as the only load of its port's net.
 proc foot_buffer {name net place} {
     global primary_vt
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] -location $place \
@@ -337,7 +338,7 @@ foreach index $chains {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -net [[$scan_in getNet] getName] \
         -location $location -buffer_name scan_in_buffer_$index
     if {[llength [lindex $places 1]] > 0} {
-        set buffer [$block findInst scan_in_buffer_$index]
+        set buffer [[lindex [[$scan_in getNet] getITerms] 0] getInst]
         foot_buffer port_foot_$foot_buffers [[$buffer findITerm Y] getNet] [lindex $places 1]
         incr foot_buffers
     }
@@ -371,7 +372,7 @@ foreach bterm [$block getBTerms] {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] \
             -location $location -buffer_name port_buffer_$port_buffers
         if {[llength $foot] > 0} {
-            set buffer [$block findInst port_buffer_$port_buffers]
+            set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
             foot_buffer port_foot_$foot_buffers [[$buffer findITerm Y] getNet] $foot
             incr foot_buffers
         }

@@ -58,6 +58,13 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 read_spef $spef_file
+
+# Port nets over the slices, kept from repair since stitch, are free from here on.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [llength [$net getBTerms]] > 0} {
+        $net setDoNotTouch 0
+    }
+}
 read_constraints
 report_stage_timing ${stage}_before
 set func_flat [flat_offsets core_clk]

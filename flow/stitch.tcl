@@ -259,90 +259,10 @@ close $report
 puts "stitch: $mux_count scan muxes added"
 
 # PORT AND ENABLE BUFFERS
-# A pin at the north edge stands over a slice, where no cell can. Legalization moves a
-# cell off a block only up or down, which at the north edge is across the whole slice
-# to the spine, and repair then buffered the long port wire at the pin, where its own
-# legalization found no site. So the cell at a port's end of such a wire goes 1.5 um
-# beyond the nearest side of that slice that lies in the core and off the others, and
-# a second buffer at the foot of that side turns the wire's run into a straight line
-# down the channel, along which repair can place its buffers.
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set core_box [list [expr {[$core xMin] / double($dbu) + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}] \
-    [expr {[$core xMax] / double($dbu) - 1.0}] [expr {[$core yMax] / double($dbu) - 1.0}]]
-set block_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $hardened_blocks} {
-        set box [$inst getBBox]
-        lappend block_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    }
-}
-
-proc beside_block {point} {
-    global core_box block_boxes
-    set side_gap 1.5                    ;# um
-    lassign $core_box core_x0 core_y0 core_x1 core_y1
-    lassign $point x y
-    set x [expr {min(max($x, $core_x0), $core_x1)}]
-    set y [expr {min(max($y, $core_y0), $core_y1)}]
-    foreach box $block_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-            continue
-        }
-        set sides {}
-        foreach side [list [list [expr {$x - $x0}] [expr {$x0 - $side_gap}] $y] \
-            [list [expr {$x1 - $x}] [expr {$x1 + $side_gap}] $y] \
-            [list [expr {$y - $y0}] $x [expr {$y0 - $side_gap}]] \
-            [list [expr {$y1 - $y}] $x [expr {$y1 + $side_gap}]]] {
-            lassign $side distance side_x side_y
-            set free [expr {$side_x >= $core_x0 && $side_x <= $core_x1 && $side_y >= $core_y0 && $side_y <= $core_y1}]
-            foreach other $block_boxes {
-                lassign $other ox0 oy0 ox1 oy1
-                if {$side_x > $ox0 && $side_x < $ox1 && $side_y > $oy0 && $side_y < $oy1} {
-                    set free 0
-                }
-            }
-            if {$free} {
-                lappend sides $side
-            }
-        }
-        if {[llength $sides] > 0} {
-            lassign [lindex [lsort -real -index 0 $sides] 0] distance side_x side_y
-            set foot {}
-            if {$side_y > $y0 && $side_y < $y1} {
-                set foot_y [expr {$y - $y0 > $y1 - $y ? $y0 - $side_gap : $y1 + $side_gap}]
-                set foot [list $side_x $foot_y]
-            }
-            return [list [list $side_x $side_y] $foot]
-        }
-    }
-    return {}
-}
-
-# foot_buffer NAME NET PLACE: a buffer for every load of a net. insert_buffer adds a
-# number to the name, so a new buffer is found as the only load of its port's net.
-proc foot_buffer {name net place} {
-    global primary_vt
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] -location $place \
-        -buffer_name $name
-}
-
-set buffered_ports {}
-set foot_buffers 0
 foreach index $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set places [beside_block [bterm_centre $scan_in]]
-    set location [expr {[llength $places] > 0 ? [lindex $places 0] : [bterm_centre $scan_in]}]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_$primary_vt -net [[$scan_in getNet] getName] \
-        -location $location -buffer_name scan_in_buffer_$index
-    if {[llength [lindex $places 1]] > 0} {
-        set buffer [[lindex [[$scan_in getNet] getITerms] 0] getInst]
-        foot_buffer port_foot_$foot_buffers [[$buffer findITerm Y] getNet] [lindex $places 1]
-        incr foot_buffers
-    }
-    lappend buffered_ports [$scan_in getName]
+        -location [bterm_centre $scan_in] -buffer_name scan_in_buffer_$index
 }
 
 # The flops' enables leave the port net, which keeps the block pins and the clock
@@ -351,57 +271,6 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net scan_en \
     -load_pins [lmap iterm $scan_enable_pins {sta_pin $iterm}] \
     -location [bterm_centre [$block findBTerm scan_en]] -buffer_name scan_en_buffer \
     -net_name scan_en_flops
-
-# Every other signal port over a slice: an input gets a buffer beside the slice for all
-# its loads, and an output's own buffer is moved there. Clock ports are left to the tree.
-set port_buffers 0
-set moved_drivers 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || $name in $buffered_ports
-        || [regexp {^(core_clk|scan_clk\[\d+\]|tck)$} $name]} {
-        continue
-    }
-    set places [beside_block [bterm_centre $bterm]]
-    set net [$bterm getNet]
-    if {[llength $places] == 0 || $net eq "NULL"} {
-        continue
-    }
-    lassign $places location foot
-    if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [$net getName] \
-            -location $location -buffer_name port_buffer_$port_buffers
-        if {[llength $foot] > 0} {
-            set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-            foot_buffer port_foot_$foot_buffers [[$buffer findITerm Y] getNet] $foot
-            incr foot_buffers
-        }
-        incr port_buffers
-        continue
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        }
-    }
-    set driver [lindex $drivers 0]
-    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1
-        || ![string match BUF* [[$driver getMaster] getName]]} {
-        puts "stitch: output $name over a slice has no buffer of its own and stays as placed"
-        continue
-    }
-    lassign $location x y
-    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    if {[llength $foot] > 0} {
-        foot_buffer port_foot_$foot_buffers [[$driver findITerm A] getNet] $foot
-        incr foot_buffers
-    }
-    incr moved_drivers
-}
-puts "stitch: [llength $buffered_ports] scan input buffers, $port_buffers input port buffers and\
-    $moved_drivers output buffers placed, those of pins over a slice beside it, with\
-    $foot_buffers buffers at the foot of that side"
 global_connect
 
 # ELECTRICAL REPAIR AND LEGALIZATION
@@ -417,6 +286,37 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing stitch
 report_stage_cells stitch
+
+# PORT WIRES OVER THE SLICES
+# A pin at the north edge stands over a slice, where no cell can, and legalization
+# takes the port's cell straight down across the slice to the spine. Repair on routed
+# estimates then buffered such a wire at the pin, where its own legalization found no
+# site (DPL-0036 in groute). So the nets of signal ports whose pin stands over a
+# hardened block are kept from repair through eco_last, and eco_trim frees them for
+# the rounds that place their repeaters off the slices.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set kept_nets 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"
+        || [regexp {^(core_clk|scan_clk\[\d+\]|tck)$} $name]} {
+        continue
+    }
+    lassign [bterm_centre $bterm] x y
+    set x [expr {min(max($x * $dbu, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+    set y [expr {min(max($y * $dbu, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] in $hardened_blocks
+            && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            [$bterm getNet] setDoNotTouch 1
+            incr kept_nets
+            break
+        }
+    }
+}
+puts "stitch: $kept_nets port nets over a hardened block kept from repair"
 
 write_db $out_dir/stitch.odb.tmp
 file rename -force $out_dir/stitch.odb.tmp $out_dir/stitch.odb

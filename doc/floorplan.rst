@@ -506,7 +506,10 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
      - ``flow/place.tcl``
    * - ``LEVEL-stitch``
      - ``stitch.odb``
-     - ``flow/stitch.tcl``
+     - ``flow/stitch.tcl``: scan chains, port and scan-enable buffers, electrical
+       repair; at the top the nets of signal ports whose pin stands over a slice are
+       kept from repair until ``eco_trim``, since a repeater at such a pin has no site
+       within the legalizer's reach
    * - ``LEVEL-cts``
      - ``cts.odb``
      - ``flow/cts.tcl`` and ``flow/LEVEL/clock.tcl``
@@ -540,7 +543,7 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
    * - ``build/gyrolite_mba/eco_trim.odb`` (top only)
      - ``eco_trim.odb``
      - ``flow/eco_trim.tcl`` (with ``flow/eco_trim_shift.tcl`` for the shift mode's
-       hold): the delay cells on each functional input port's path stepped in size and
+       hold): the port nets over the slices freed for repair; the delay cells on each functional input port's path stepped in size and
        threshold voltage until setup at SS and hold at both corners, in func and shift,
        alone and as the flat reading counts them, keep their margins; repeaters at equal
        steps along the global route's path of each net whose far load is over 90% of

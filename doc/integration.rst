@@ -32,6 +32,15 @@ database); power 658.1 mW at 1.0 times, and static IR drop 1.01% on VDD (6.33 mV
 0.94% on VSS (5.93 mV) [T21]; the longest chain 232 flops [K21]. Figures that rest on the register file's
 typical-only model are estimates, as listed at the end.
 
+The RTL of the top changed after T21 (the merge's weights, the report reset and the
+TAP's Test-Logic-Reset), so the T21 views are of the RTL before those changes, and no
+views of the block exist at the current RTL. Skew is given over every clock sink, the
+register files' clock pins included: within the slice 71.5 ps at SS in func and in
+shift, of which the register files' early branch makes 51 ps (20.6 ps over flops
+alone) [KS10]. The block's flat window over every sink has not been measured at the
+current RTL. Over flops alone it was 95.8 ps [K21], and with the register files it is
+expected to exceed the 100 ps target.
+
 Views
 -----
 

@@ -730,6 +730,56 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 5,831
      -
+   * - thirteenth pass, slice from an empty build folder, sign-off (S10), SIGNOFF PASS
+     - port_slice
+     - sign-off
+     - +11.4
+     -
+     - +7.9
+     -
+     - 0
+     - 3,195
+     -
+   * - thirteenth pass, repaired RTL, port buffers beside the slices, global route
+     - gyrolite_mba
+     - global route
+     - +0.4
+     - 0
+     - -61.4
+     - 0
+     -
+     -
+     -
+   * - thirteenth pass, the same, detailed route (stopped: spine tree late, 115.1 ps)
+     - gyrolite_mba
+     - routing
+     - -38.8
+     - -403
+     - -42.0
+     - 0
+     - 0
+     -
+     -
+   * - thirteenth pass, port nets over the slices kept from repair, global route
+     - gyrolite_mba
+     - global route
+     - +6.9
+     - 0
+     - -18.2
+     - 0
+     -
+     - 5,279
+     - 35,446
+   * - thirteenth pass, the same, detailed route (T23)
+     - gyrolite_mba
+     - routing
+     - -12.0
+     - -73
+     - -31.0
+     - 0
+     - 0
+     -
+     -
 
 Records
 -------
@@ -759,3 +809,4 @@ Records
    tenth_pass
    eleventh_pass
    twelfth_pass
+   thirteenth_pass

@@ -780,6 +780,16 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      -
      -
+   * - thirteenth pass, the same, eco_setup, flow report (T23)
+     - gyrolite_mba
+     - routing
+     - -32.3
+     - -147
+     - -1.0
+     -
+     - 0
+     -
+     -
 
 Records
 -------

@@ -8,49 +8,65 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the twelfth pass (T21), cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the twelfth pass (T21), at the RTL before the thirteenth pass's repairs, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
-The slice signs off at its locked outline (SIGNOFF PASS, 29 checks [S6 at `bcfcd49`], again [S7 at `ee76285`],
-and on a slice built from an empty build folder [S9 at `81f5013`]). The top signs off at the current
-flow: SIGNOFF PASS, 29 checks [T21 at `5a4ff3e`], with setup +1.4 ps at SS, hold +2.1 ps
-at FF (in shift), slew within the limit at every corner and the worst clock pin at
-58.9 ps at TT against 60 (read in a session of its own on sign-off's TT parasitics).
-Every project check passes on its databases but one: the flat
-timing check misses hold by 0.37 ps at FF in shift at one descriptor edge register,
-`edge_desc_q[612]` [K21 at `5a4ff3e`], which stands in `signoff/pending`. The block is signed off by
-`signoff`, and not yet closed by the project's own checks.
+The top is not signed off at the current RTL. Three faults of its RTL were repaired in
+the thirteenth pass, each with a bench test that failed before the repair [B1 at `4d557a2` and `f055bd2`]:
+the merge's column weights follow the ports that have records waiting (`328c148`), the
+merge and the slices' bits of `STATUS` take the four-stage report reset, so that no
+record from before a short `rst_n` pulse leaves after it (`460b8ea`), and Test-Logic-Reset
+reached with `tms` clears `BIST_CTRL` (`f055bd2`). The top's last sign-off, SIGNOFF PASS
+with 29 checks [T21 at `5a4ff3e`], is of the RTL before these repairs. Its build at the
+current RTL [T23 at `1cd6f96`] had reached `eco_setup` (setup -32.3 ps, hold -1.0 ps on its
+extraction, 0 routing violations) when the pass ended, after
+`stitch` was changed to keep the port wires over the slices from repair (see Open).
+The slice's RTL did not change, and the slice, built again from an empty build folder,
+signs off (SIGNOFF PASS, 29 checks [S10 at `94a4530`]; earlier [S6 at `bcfcd49`], [S7 at `ee76285`], [S9 at `81f5013`]).
 
-The top's flow repeats. Without the clock tree's mirroring step (`64b60f9`), two
-builds at the same commits and thread count wrote byte-equal databases at every stage
-from `cts` to the last round, and GDS files equal but for their time stamps [D2 at `beec0fb`, D3 at `67de80f`, D4 at `43ea742`]. The second build's stages before `cts` and its slice were made from an empty build
-folder, and they equal the main build's (the slice in its DEF, GDS, SPEF and every
-view the top reads). A clean build should therefore give the main build's databases,
-so that the main build's sign-off would stand for a clean build's; this is inferred from
-the comparisons, and no build from an empty folder was run at this flow. The twelfth
-pass sized the clock leaves that take far sinks in `eco_wire`, which closed the clock
-slew at TT [T20 at `7f5cddc`], and added a last round, `eco_drive`, that reads the parasitics for
-each corner as sign-off does: the earlier rounds read them once, which annotates only
-the slow corner, so their fast-corner slew and hold carried no wire [T20 at `7f5cddc`, T21 at `5a4ff3e`]. There is
-no release: the release run, one `make signoff RELEASE=1` from an empty build folder,
-takes about 8 hours on this machine (see Open).
+The skew checks now count every clock sink, the register files' clock pins included.
+The slice's sinks span 71.5 ps at SS in func and in shift against 100 (20.6 ps over flops
+alone) [KS10 at `7ed5712`]. The flat window over every sink of the top has not been measured, since
+the top at the current RTL has no final database yet. Over flops alone it read 95.8 ps on the previous layout
+[K21 at `5a4ff3e`], and the register files lead their slice's flops by about 51 ps, so it is
+expected to miss the limit (see Open).
+
+The top's flow repeated byte for byte at the same commits and thread count from `cts`
+to the GDS [D2 at `beec0fb`, D3 at `67de80f`, D4 at `43ea742`]. The slice built again
+from its placement at `cf60686` has the same final DEF (header aside), SPEF (date aside)
+and views as the slice of S10, and byte-equal databases up to the clock tree; from
+`groute` on its databases differ in their bytes [D5 at `cf60686`]. The top now builds at
+14 threads and the slice at 8 (`94a4530`). There is no release: the release run,
+one `make signoff RELEASE=1` from an empty build folder, has not been made (see Open).
 
 ## RTL freeze
 
 The RTL is frozen as of commit `9a57307`. From then on an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit message. One change
-has followed: the report channel's ready is registered behind a one-beat skid register
-(commit `c1b4f31`), because `rpt_ready` reached 640 endpoints combinationally (setup
--117.1 ps at SS in the second full pass's sign-off, top built at `a66d517`; its worst setup on the synthesized netlist went from 100.7 to 198.2 ps, ideal clocks, at `c1b4f31`).
+a report, a review finding or a failing test, named in its commit message. Four changes
+have followed, all at the top:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `c1b4f31` | The report channel's ready is registered behind a one-beat skid register | `rpt_ready` reached 640 endpoints combinationally (setup -117.1 ps at SS in the second full pass's sign-off, top built at `a66d517`; its worst setup on the synthesized netlist went from 100.7 to 198.2 ps, ideal clocks, at `c1b4f31`) |
+| `328c148` | The merge's column weights follow the busy ports east of each column | Failing test `merge_share`: ports 0 and 7 got 500 and 1,500 records in 4,000 cycles |
+| `460b8ea` | The merge and the slices' bits of `STATUS` take the four-stage report reset | Failing test `reset_pulse`: a record from before a 100 ps `rst_n` pulse left 6 cycles after it |
+| `f055bd2` | The edge that enters Test-Logic-Reset clears `BIST_CTRL` | Failing test `tap_tms_reset`: `STATUS.bist_active` stayed 1 after Test-Logic-Reset by `tms` |
 
 ## Targets and results
 
 Each figure names its run and that run's commit in brackets; the run table below says
 what each run was. Paths that touch a register file are estimates,
 because the register file has only a typical timing view, and so are the power and IR
-figures.
+figures. The top's layout figures are of the T21 layout, at the RTL before the
+thirteenth pass's repairs, so they do not stand for the current RTL.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T23 | The top built at the current RTL from synthesis, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held); `groute` stopped twice on repair buffers at north-edge pins over a slice (DPL-0036), a layout with port buffers beside the slices was stopped after `route` for its late spine tree, and with the port nets over the slices kept from repair it reached `eco_setup`, setup -32.3 ps and hold -1.0 ps in the flow's reading (run record of the thirteenth pass) | `1cd6f96` (stages before `stitch` at `f055bd2`) |
+| D5 | The slice's stages from `stitch` built a second time in a fresh clone, 8 threads, from the main build's placement, beside the top's build; compared with S10's databases, then copied into the main build (run record of the thirteenth pass) | `cf60686` |
+| KS10 | The slice's own checks on the S10 databases: `check-fourstate-netlist`, `check-slvt`, `check-hold-buffers`, `check-chains`, `check-utilization-channels`, `check-skew-func` and `check-skew-shift` (`-port_slice`), the skew over every clock sink | `7ed5712` |
+| S10 | `signoff run signoff/port_slice.toml` (SIGNOFF PASS, 29 checks, the record compared with the slice's row) on the slice built from an empty build folder at 8 threads | `94a4530` (slice flow as at `53ee9da`) |
+| F1 | `signoff run signoff/gyrolite_mba.toml --only lock,design,bench,mutants,coverage` at the repaired RTL (PARTIAL: the 5 groups run pass) | `f055bd2` |
+| B1 | The bench built with Verilator (sign-off's flags) on the RTL of `53ee9da` and on the repaired RTL: the `backpressure`, `reset_core` and `reset_tap` runs and the three new tests alone fail on the first and pass on the second, the other runs pass on both | `4d557a2`, `f055bd2` |
 | T21R | `signoff run signoff/gyrolite_mba.toml --release` on the T21 databases as rebuilt at `43ea742` (SIGNOFF PASS, 30 checks, `record` compared with T21's row, `levels` with the slice's sign-off run in its folder); sign-off's release bars on a build that did not start from an empty folder, so not the release run | `2c069f5` |
 | V21 | `make VIEW_STAGE=final gyrolite_mba-views` and `views-read-gyrolite_mba-*` on the views written from the T21 database (rebuilt at `43ea742`, byte-equal to T21's) | `43ea742` |
 | T22 | `signoff run signoff/gyrolite_mba.toml --record` (SIGNOFF PASS, 29 checks) on a build whose `eco_drive` also stepped the input ports' sinks for flat hold; its flat check (K22) read `edge_desc_q[612]` at -2.4 ps at FF in shift, so the step was reverted and the build not kept (run record of the twelfth pass) | `c5413dc` |
@@ -115,7 +131,7 @@ figures.
 | Slew at SS | 0.32 ns | passes [S7 at `ee76285`] | passes at every corner, worst 0.301 ns at SS and 0.299 ns at FF [T21 at `5a4ff3e`]; 1 pin over at SS (0.345 ns) and 6 at FF (0.324 ns) before `eco_drive` [T20 at `7f5cddc`] |
 | SLVT share | at most 25% | 4.9% [K6 at `bcfcd49`] | 8.9% [K21 at `5a4ff3e`]; 8.3% [K17 at `a04174e`] |
 | Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6 at `bcfcd49`] | 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21 at `5a4ff3e`]; 0.97% [T17 at `a04174e`] |
-| Skew on core_clk, and on each stagger group in shift | at most 100 ps | 20.6 ps, 20.6 ps [K6 at `bcfcd49`] | 67.2 ps, 67.2 ps on the top's own flops, 95.8 ps, 95.8 ps flat [K21 at `5a4ff3e`]; clock slew passes at TT, worst 58.9 ps (limit 60) in a reading with sign-off's TT parasitics [T21 at `5a4ff3e`]; 48.2 / 75.4 ps [K17 at `a04174e`] |
+| Skew on core_clk, and on each stagger group in shift, over every clock sink | at most 100 ps | 71.5 ps, 71.5 ps (20.6 ps over flops alone) [KS10 at `7ed5712`] | not measured over every sink (no final top database at the current RTL); over flops alone 67.2 ps, 67.2 ps on the top's own flops and 95.8 ps, 95.8 ps flat [K21 at `5a4ff3e`], expected to miss with the register files' lead of about 51 ps; clock slew passes at TT, worst 58.9 ps (limit 60) in a reading with sign-off's TT parasitics [T21 at `5a4ff3e`] |
 | Hold buffers | under 8% of cell area | 1.37% [K6 at `bcfcd49`] | 7.18% (4,628 cells, 418.56 of 5,830.86 um2) [K21 at `5a4ff3e`]; 7.59% [K17 at `a04174e`] |
 | Scan chain length | at most 256 flops | 219, on 16 chains [K6 at `bcfcd49`] | 232, on 160 chains through the block (35,093 flops) [K21 at `5a4ff3e`] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6 at `bcfcd49`] | 36,300 [T7 at `16c6bc9`] |
@@ -124,8 +140,8 @@ figures.
 | DRC, LVS, routing | clean | pass [S7 at `ee76285`] | pass, DRC on 231 of 1,152 windows [T21 at `5a4ff3e`] |
 | Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K21 at `5a4ff3e`] |
 | BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K21 at `5a4ff3e`] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 [S6 at `bcfcd49`] | 28 of 30, 19 of 20 [T21 at `5a4ff3e`] |
-| Coverage, lines and branches | 90% | 100%, 100% [S6 at `bcfcd49`] | 99.2%, 94.7% [T21 at `5a4ff3e`] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 100% and 80% (three control survivors in `sketch_row`) [S10 at `94a4530`] | 93.3% and 95.0% (28 of 30, 19 of 20) [F1 at `f055bd2`] |
+| Coverage, lines and branches | 90% | 100%, 100% [S10 at `94a4530`] | 99.2%, 94.8% [F1 at `f055bd2`] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
@@ -252,6 +268,23 @@ records of the third and fourth full passes).
 
 ### Open
 
+* The top at the current RTL: its build [T23 at `1cd6f96`] had reached `eco_setup` when the
+  thirteenth pass ended, so the top has no sign-off, no own checks and no shift or BIST
+  simulation of its final netlist at this RTL. Its `groute` stopped twice in
+  `repair_design` (DPL-0036) on repeaters at north-edge pins over slice 3, which reaches
+  the core's top edge, so no site lies within the legalizer's reach. Placing the port
+  buffers beside the slices let it pass but made the spine's clock tree late (115.1 ps
+  over the top's flops after `route`), so the port nets over the slices are now kept
+  from repair until `eco_trim`, whose rounds place repeaters off the slices. Whether
+  those rounds leave these 279 nets within the slew limit is not yet known (run record
+  of the thirteenth pass).
+* Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): not measured,
+  since the top at the current RTL has no final database yet. Over flops alone the flat window read
+  95.8 ps [K21 at `5a4ff3e`], and the register files lead their slice's flops by about
+  51 ps at SS [KS10 at `7ed5712`], so the window over every sink is expected to exceed 100 ps,
+  up to about 147 ps if the register files are the earliest sinks. Meeting
+  100 ps needs the slices' flops and the top's brought closer in insertion, or a smaller
+  register-file lead in the slice, which the slice's read paths were given.
 * Flat timing at FF in shift (`flat_timing` in `signoff/pending`): `edge_desc_q[612]`
   misses hold by 0.37 ps [K21 at `5a4ff3e`]. Its port path from `tap_desc[612]` is five buffers and
   delay cells with no slower flavour left that keeps the 4 ps setup margin at SS (7.0 ps

@@ -12,7 +12,8 @@ Runs: B1 is the bench on the RTL before and after the repairs (Verilator, the si
 flags). F1 is ``signoff run signoff/gyrolite_mba.toml --only lock,design,bench,mutants,coverage``
 at ``f055bd2``. S10 is ``signoff run signoff/port_slice.toml`` on the slice built at
 ``53ee9da`` from an empty folder, and KS10 the slice's own checks on it. T23 is the
-top's build at ``cf60686`` and later, as far as it went.
+top's build at ``1cd6f96``, after three attempts at other ``stitch`` versions, as far as
+it went.
 
 RTL repairs
 -----------
@@ -47,15 +48,14 @@ twelve runs, and can also be selected alone.
   ``core_rst_n`` holds only the first two, so a record that a slice's output register
   took at the second edge entered a merge FIFO that had left reset. The merge and the
   slices' bits of ``STATUS`` now take ``report_rst_n``, four edges from an asynchronous
-  assertion. In a first trial the TAP repair below cleared ``BIST_CTRL`` one ``tck``
-  edge after Test-Logic-Reset was entered, about 48 ``core_clk`` cycles late, and
-  ``tap_tms_reset`` failed on it.
+  assertion.
 * TAP (``f055bd2``). ``bist_control_next`` is 00 whenever the controller's next state
-  is Test-Logic-Reset.
+  is Test-Logic-Reset. A first version cleared ``BIST_CTRL`` one ``tck`` edge after
+  Test-Logic-Reset was entered, about 48 ``core_clk`` cycles late, and
+  ``tap_tms_reset`` failed on it.
 
 F1 at ``f055bd2``: ``lock``, ``design``, ``bench`` (20 of 20), ``coverage`` (lines 99.2%,
-branches 94.8%) and ``mutants`` (all 28 of 30, control 19 of 20, the same survivors as
-before) pass.
+branches 94.8%) and ``mutants`` (all 28 of 30, control 19 of 20, as at T21) pass.
 
 Skew over every clock sink
 --------------------------

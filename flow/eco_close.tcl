@@ -162,7 +162,8 @@ read_constraints
 # 105 um of M7 across the south row, where no buffer can stand, and repair had left
 # BUFx2 cells driving those wires, up to 566 ps at the far pin. The driver of each
 # pin over 85% of the limit is sized up until it passes, and an input port that
-# drives such a wire gets a buffer beside it.
+# drives such a wire gets a buffer beside it. A port net over a slice, kept from
+# repair since stitch, is freed for that buffer, which leaves the port a short wire.
 set slew_limit [expr {0.85 * 320.0}]    ;# ps
 
 set resized 0
@@ -183,6 +184,7 @@ foreach net [$block getNets] {
                 lappend loads [sta_pin $iterm]
             }
             set location [free_location [bterm_centre [lindex [$net getBTerms] 0]]]
+            $net setDoNotTouch 0
             insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$primary_vt -net [$net getName] \
                 -load_pins $loads -location $location -buffer_name slew_port_buffer_$port_buffers \
                 -net_name slew_port_net_$port_buffers

@@ -508,7 +508,8 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
      - ``stitch.odb``
      - ``flow/stitch.tcl``: scan chains, port and scan-enable buffers, electrical
        repair; at the top the nets of signal ports whose pin stands over a slice are
-       kept from repair until ``eco_trim``, since a repeater at such a pin has no site
+       kept from repair until ``eco_trim`` (``eco_close`` frees one to which its slew
+       step gives a buffer beside the pin), since a repeater at such a pin has no site
        within the legalizer's reach
    * - ``LEVEL-cts``
      - ``cts.odb``

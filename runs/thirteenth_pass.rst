@@ -188,8 +188,15 @@ runs/pictures/gyrolite_mba_route.png (``PICTURE_STAGE=route``).
 
 The rounds shared with the slice followed, each with 0 routing violations:
 ``eco_func`` setup -53.1 ps and hold -2.1 ps on its extraction (3,763 hold buffers,
-5.57% of cell area), ``eco_setup`` setup -32.3 ps (TNS -147 ps) and hold -1.0 ps. The
-pass ended with ``eco_close`` running. Stage times at 14 threads: floorplan 2.2 min,
+5.57% of cell area), ``eco_setup`` setup -32.3 ps (TNS -147 ps) and hold -1.0 ps.
+``eco_close`` then stopped in its slew step::
+
+    [ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'wire780/A'
+
+The step gives an input port whose wire reads over 85% of the limit a buffer beside
+its pin, and ``insert_buffer`` refuses a net marked do-not-touch. The step now frees
+such a net first (``bef5eba``), and ``eco_close`` was running again when
+the pass ended. Stage times at 14 threads: floorplan 2.2 min,
 placement 7.5, ``stitch`` 4.7, ``cts`` 3.9, ``groute`` 7.7, ``route`` 27.7, ``eco_shift``
 2.1, ``eco_func`` 27.2, ``eco_setup`` 29.3.
 

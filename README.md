@@ -275,9 +275,11 @@ records of the third and fourth full passes).
   the core's top edge, so no site lies within the legalizer's reach. Placing the port
   buffers beside the slices let it pass but made the spine's clock tree late (115.1 ps
   over the top's flops after `route`), so the port nets over the slices are now kept
-  from repair until `eco_trim`, whose rounds place repeaters off the slices. Whether
-  those rounds leave these 279 nets within the slew limit is not yet known (run record
-  of the thirteenth pass).
+  from repair until `eco_trim`, whose rounds place repeaters off the slices;
+  `eco_close`'s slew step frees one to which it gives a buffer beside the pin (`bef5eba`,
+  after it had stopped on RSZ-3017 at such a net). `eco_close` was running again when the
+  pass ended. Whether the later rounds leave these 279 nets within the slew limit is not
+  yet known (run record of the thirteenth pass).
 * Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): not measured,
   since the top at the current RTL has no final database yet. Over flops alone the flat window read
   95.8 ps [K21 at `5a4ff3e`], and the register files lead their slice's flops by about

@@ -195,8 +195,10 @@ The rounds shared with the slice followed, each with 0 routing violations:
 
 The step gives an input port whose wire reads over 85% of the limit a buffer beside
 its pin, and ``insert_buffer`` refuses a net marked do-not-touch. The step now frees
-such a net first (``bef5eba``), and ``eco_close`` was running again when
-the pass ended. Stage times at 14 threads: floorplan 2.2 min,
+such a net first (``bef5eba``). Run again, ``eco_close`` passed its slew step (3,065
+size steps, 10 port buffers, 248 repeaters) and was in its detailed route when the
+pass ended and stopped it, at 43 violations after the router's first passes; its
+database was not written. Stage times at 14 threads: floorplan 2.2 min,
 placement 7.5, ``stitch`` 4.7, ``cts`` 3.9, ``groute`` 7.7, ``route`` 27.7, ``eco_shift``
 2.1, ``eco_func`` 27.2, ``eco_setup`` 29.3.
 

@@ -277,8 +277,8 @@ records of the third and fourth full passes).
   over the top's flops after `route`), so the port nets over the slices are now kept
   from repair until `eco_trim`, whose rounds place repeaters off the slices;
   `eco_close`'s slew step frees one to which it gives a buffer beside the pin (`bef5eba`,
-  after it had stopped on RSZ-3017 at such a net). `eco_close` was running again when the
-  pass ended. Whether the later rounds leave these 279 nets within the slew limit is not
+  after it had stopped on RSZ-3017 at such a net). Run again at `bef5eba`, `eco_close` was
+  in its detailed route (43 violations left) when the pass ended it; no database was written. Whether the later rounds leave these 279 nets within the slew limit is not
   yet known (run record of the thirteenth pass).
 * Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): not measured,
   since the top at the current RTL has no final database yet. Over flops alone the flat window read

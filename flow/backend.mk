@@ -76,7 +76,7 @@ $(if $($(1)_LAST_ROUNDS),\
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_slew,eco_scan,flow/eco_slew.tcl flow/lib/slew.tcl flow/lib/block_hold.tcl flow/lib/port_trim.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,SLEW_INPUT=eco_scan))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_wire,eco_slew,flow/eco_wire.tcl flow/lib/slew.tcl flow/lib/port_trim.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,WIRE_INPUT=eco_slew))
+	$(call backend_stage,$(1),eco_wire,eco_slew,flow/eco_wire.tcl flow/lib/slew.tcl flow/lib/detour.tcl flow/lib/port_trim.tcl flow/eco_vt_shift.tcl flow/lib/close.tcl,WIRE_INPUT=eco_slew))
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_vt,eco_wire,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,VT_INPUT=eco_wire))
 $(if $($(1)_LAST_ROUNDS),\

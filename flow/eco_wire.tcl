@@ -493,8 +493,19 @@ foreach port [get_ports $trim_ports] {
 append_report repair.txt [format "%s: %d port sinks, %d delay cell steps slower, %d delay cells added, %d left under %.0f ps of hold; %d steps faster, %d left under %.0f ps of setup" \
     $stage $port_sinks $stepped $added [llength $short] $port_hold_floor $faster $fast_short $port_fast_margin]
 
+# DETOURS
+# Logic gates that take a path short of setup out of its way and back move into the
+# box of the path's entry and exit (flow/lib/detour.tcl), ahead of the legalization
+# below, which leaves them free since their location changed.
+source flow/lib/detour.tcl
+set detour_setup_margin 0.0             ;# ps, slow corner
+set detour_gain 40.0                    ;# um of wire
+foreach line [move_detours $stage] {
+    append_report repair.txt $line
+}
+
 # PLACEMENT
-# Every cell that the round did not add or resize is locked while the new ones are
+# Every cell that the round did not add, resize or move is locked while the new ones are
 # legalized, so that no other cell moves and the guides of the nets left alone stay.
 set free_boxes {}
 foreach leaf $grown_leaves {
@@ -522,7 +533,7 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[dict exists $locations $inst_name]
-        && [lindex [dict get $locations $inst_name] 1] eq [[$inst getMaster] getName]
+        && [dict get $locations $inst_name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -138,6 +138,62 @@ foreach net $slew_nets {
 }
 append_report repair.txt [format "%s: %d nets over %.1f ps at either corner, %d drivers resized, %d left over the limit" \
     $stage [llength $slew_nets] $slew_target [llength $resized] [llength $left]]
+
+# A net still over the limit with its driver at the last size: the driver moves to the
+# median of its loads where that shortens the wire to the farthest load by a fifth at
+# least. On the fourteenth pass eco_wire's last repeater on reg_wdata[6], a BUFx16f
+# at (363.3, 130.5) um, drove the six slices' pins at x = 172.8, 289.0 and 405.2 um,
+# 190 um to the farthest, and read 322.5 ps at SS here; at the median the farthest
+# load is 126 um away. The driver's own input wire grows by the distance moved.
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    return [expr {($count % 2) ? [lindex $values [expr {$count / 2}]]
+        : ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
+}
+set driver_moves 0
+foreach net $slew_nets {
+    if {[worst_load_slew $net] <= $slew_limit} {
+        continue
+    }
+    set driver_term [driver_of $net]
+    set driver [$driver_term getInst]
+    if {[$driver isDoNotTouch] || [$driver getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set point [iterm_centre $iterm]
+            lappend points $point
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+    }
+    set target [free_location [list [median $xs] [median $ys]]]
+    set from [iterm_centre $driver_term]
+    set far_before 0.0
+    set far_after 0.0
+    foreach point $points {
+        set far_before [expr {max($far_before, abs([lindex $point 0] - [lindex $from 0]) + abs([lindex $point 1] - [lindex $from 1]))}]
+        set far_after [expr {max($far_after, abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1]))}]
+    }
+    if {$far_after > 0.8 * $far_before} {
+        continue
+    }
+    set box [$driver getBBox]
+    $driver setLocation [expr {round([lindex $target 0] * $dbu) - [$box getDX] / 2}] \
+        [expr {round([lindex $target 1] * $dbu) - [$box getDY] / 2}]
+    if {[lsearch -exact $resized $driver] < 0} {
+        lappend resized $driver
+    }
+    incr driver_moves
+    append_report repair.txt [format "%s: driver %s of %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, farthest load %.0f to %.0f um" \
+        $stage [$driver getName] [$net getName] {*}$from {*}$target $far_before $far_after]
+}
+append_report repair.txt "$stage: $driver_moves drivers moved to their loads' median"
 foreach line $left {
     append_report repair.txt "$stage: slew on net $line"
 }
@@ -302,7 +358,37 @@ if {[llength $resized] > 0} {
     foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
         file delete $report
     }
-    detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
+    # A pin without access point (DRT-1231) stops the router on a net that the round
+    # did not touch: on the fourteenth pass, the scan enable pin of a flop beside a
+    # resized driver. That pin's net and the other nets of its cell lose their wires
+    # too, and the route starts again, three times at most.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt \
+            -drc_report_iter_step 10 -verbose 1} message]
+        set route_log [utl::redirectStringEnd]
+        puts -nonewline $route_log
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$attempt >= 3 || [llength $pins] == 0} {
+            error "$stage: detailed route stopped: $message"
+        }
+        foreach {match pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "$stage: no cell for pin $pin"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    append_report repair.txt "$stage: [$net getName] routed again for pin $pin (DRT-1231)"
+                }
+            }
+        }
+    }
     set violations 0
     if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
         set channel [open $out_dir/reports/${stage}_drc.rpt]

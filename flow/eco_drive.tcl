@@ -359,34 +359,31 @@ if {[llength $resized] > 0} {
         file delete $report
     }
     # A pin without access point (DRT-1231) stops the router on a net that the round
-    # did not touch: on the fourteenth pass, the scan enable pin of a flop beside a
-    # resized driver. That pin's net and the other nets of its cell lose their wires
-    # too, and the route starts again, three times at most.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::redirectStringBegin
-        set failed [catch {detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt \
-            -drc_report_iter_step 10 -verbose 1} message]
-        set route_log [utl::redirectStringEnd]
-        puts -nonewline $route_log
-        if {!$failed} {
-            break
-        }
+    # did not touch: on the fourteenth pass, the scan enable pins of descriptor flops
+    # near the changed cells, one after the other (slice_desc_data[417], then [268]
+    # once that flop's nets had lost their wires too). The round then routes every
+    # signal wire again from the guides, as eco_wire does; the router keeps the guides
+    # of the nets left alone.
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt \
+        -drc_report_iter_step 10 -verbose 1} message]
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    if {$failed} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {$attempt >= 3 || [llength $pins] == 0} {
+        if {[llength $pins] == 0} {
             error "$stage: detailed route stopped: $message"
         }
-        foreach {match pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "$stage: no cell for pin $pin"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    append_report repair.txt "$stage: [$net getName] routed again for pin $pin (DRT-1231)"
-                }
-            }
+        append_report repair.txt "$stage: [lindex $pins 1] without access point (DRT-1231), every wire routed again from the guides"
+        foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
+            file delete $report
+        }
+        route_from_guides $stage
+        set channel [open $out_dir/reports/route.txt]
+        set route_lines [split [string trim [read $channel]] \n]
+        close $channel
+        if {![regexp "^$stage detailed route: 0 violations" [lindex $route_lines end]]} {
+            error "$stage: [lindex $route_lines end]"
         }
     }
     set violations 0

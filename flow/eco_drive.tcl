@@ -379,11 +379,46 @@ if {[llength $resized] > 0} {
             file delete $report
         }
         route_from_guides $stage
-        set channel [open $out_dir/reports/route.txt]
-        set route_lines [split [string trim [read $channel]] \n]
-        close $channel
-        if {![regexp "^$stage detailed route: 0 violations" [lindex $route_lines end]]} {
-            error "$stage: [lindex $route_lines end]"
+        # On the fourteenth pass that route ended at 85 violations, shorts and spacing
+        # on M3 and M4 among the seven wires that carry slice 0's fail bits east to the
+        # moved OR gates, which eco_wire's route of the same guides had left clean. The
+        # nets named in the report lose their wires and are routed again, twice at most.
+        for {set repair 1} {$repair <= 2} {incr repair} {
+            set channel [open $out_dir/reports/${stage}_drc.rpt]
+            set report [read $channel]
+            close $channel
+            set names {}
+            foreach {match name} [regexp -all -inline -line {net:(\S+)} $report] {
+                if {[lsearch -exact $names $name] < 0} {
+                    lappend names $name
+                }
+            }
+            if {[llength $names] == 0} {
+                break
+            }
+            set cleared 0
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+            append_report repair.txt "$stage: repair route $repair, $cleared nets of the violations routed again"
+            foreach file [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
+                file delete $file
+            }
+            detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
+            set violations 0
+            if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
+                set channel [open $out_dir/reports/${stage}_drc.rpt]
+                set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+                close $channel
+            }
+            append_report route.txt "$stage repair route $repair: $violations violations"
+            if {$violations == 0} {
+                break
+            }
         }
     }
     set violations 0

@@ -790,6 +790,76 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      -
      -
+   * - fourteenth pass, slice, sign-off (S11), SIGNOFF PASS
+     - port_slice
+     - sign-off
+     - +11.4
+     - 
+     - +7.9
+     - 
+     - 0
+     - 3,195
+     - 
+   * - fourteenth pass, eco_close, flow report (T24)
+     - gyrolite_mba
+     - routing
+     - -36.2
+     - -3,554
+     - -7.4
+     - 
+     - 0
+     - 
+     - 
+   * - fourteenth pass, eco_last, flow report (T24)
+     - gyrolite_mba
+     - routing
+     - -45.4
+     - -2,858
+     - +3.9
+     - 
+     - 0
+     - 
+     - 
+   * - fourteenth pass, eco_trim, flow report (T24)
+     - gyrolite_mba
+     - routing
+     - -33.9
+     - -55
+     - +3.2
+     - 
+     - 0
+     - 
+     - 
+   * - fourteenth pass, eco_slew, flow report (T24)
+     - gyrolite_mba
+     - routing
+     - -15.6
+     - -36
+     - +5.6
+     - 
+     - 0
+     - 
+     - 
+   * - fourteenth pass, eco_wire, detour step, flow report (T24)
+     - gyrolite_mba
+     - routing
+     - -30.7
+     - -92
+     - +1.2
+     - 
+     - 0
+     - 
+     - 
+   * - fourteenth pass, eco_vt, flow report (T24)
+     - gyrolite_mba
+     - routing
+     - -3.2
+     - -4
+     - +7.8
+     - 
+     - 0
+     - 
+     - 
 
 Records
 -------
@@ -820,3 +890,4 @@ Records
    eleventh_pass
    twelfth_pass
    thirteenth_pass
+   fourteenth_pass

@@ -17,11 +17,14 @@ merge and the slices' bits of `STATUS` take the four-stage report reset, so that
 record from before a short `rst_n` pulse leaves after it (`460b8ea`), and Test-Logic-Reset
 reached with `tms` clears `BIST_CTRL` (`f055bd2`). The top's last sign-off, SIGNOFF PASS
 with 29 checks [T21 at `5a4ff3e`], is of the RTL before these repairs. Its build at the
-current RTL [T23 at `1cd6f96`] had reached `eco_setup` (setup -32.3 ps, hold -1.0 ps on its
-extraction, 0 routing violations) when the pass ended, after
-`stitch` was changed to keep the port wires over the slices from repair (see Open).
-The slice's RTL did not change, and the slice, built again from an empty build folder,
-signs off (SIGNOFF PASS, 29 checks [S10 at `94a4530`]; earlier [S6 at `bcfcd49`], [S7 at `ee76285`], [S9 at `81f5013`]).
+current RTL went through every routed round up to `eco_vt` (setup -3.2 ps, hold +7.8 ps
+in the flow's reading, 0 routing violations) [T24, run record of the fourteenth pass],
+after `eco_wire` was given a step that takes logic gates off a path's detour
+(`b6f352c`: the path into `BIST_STATUS` from -33.9 to +33.6 ps). Its last round,
+`eco_drive`, has not yet ended clean: its route stopped on a pin without access
+(DRT-1231), and the route of every wire that followed left 85 violations (see Open).
+The slice's RTL did not change, and the slice signs off on its databases of the
+thirteenth pass (SIGNOFF PASS, 28 checks [S11 at `85e9006`]; built from an empty folder [S10 at `94a4530`]).
 
 The skew checks now count every clock sink, the register files' clock pins included.
 The slice's sinks span 71.5 ps at SS in func and in shift against 100 (20.6 ps over flops
@@ -61,6 +64,8 @@ thirteenth pass's repairs, so they do not stand for the current RTL.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T24 | The top's build of T23 taken on from `eco_close` to `eco_vt`, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held); `eco_wire` with the detour step at `b6f352c`; `eco_drive` stopped twice (DRT-1231 at `40bfdbf`, 85 violations at `3daed08`) and was started again at `390243e` (run record of the fourteenth pass) | `85e9006` to `390243e` |
+| S11 | `signoff run signoff/port_slice.toml -j 4 --record` (SIGNOFF PASS, 28 checks, the record's 17 figures written, not compared) on the slice's databases of the thirteenth pass, whose stamps all match the current flow | `85e9006` |
 | T23 | The top built at the current RTL from synthesis, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held); `groute` stopped twice on repair buffers at north-edge pins over a slice (DPL-0036), a layout with port buffers beside the slices was stopped after `route` for its late spine tree, and with the port nets over the slices kept from repair it reached `eco_setup`, setup -32.3 ps and hold -1.0 ps in the flow's reading (run record of the thirteenth pass) | `1cd6f96` (stages before `stitch` at `f055bd2`) |
 | D5 | The slice's stages from `stitch` built a second time in a fresh clone, 8 threads, from the main build's placement, beside the top's build; compared with S10's databases, then copied into the main build (run record of the thirteenth pass) | `cf60686` |
 | KS10 | The slice's own checks on the S10 databases: `check-fourstate-netlist`, `check-slvt`, `check-hold-buffers`, `check-chains`, `check-utilization-channels`, `check-skew-func` and `check-skew-shift` (`-port_slice`), the skew over every clock sink | `7ed5712` |
@@ -268,18 +273,20 @@ records of the third and fourth full passes).
 
 ### Open
 
-* The top at the current RTL: its build [T23 at `1cd6f96`] had reached `eco_setup` when the
-  thirteenth pass ended, so the top has no sign-off, no own checks and no shift or BIST
-  simulation of its final netlist at this RTL. Its `groute` stopped twice in
-  `repair_design` (DPL-0036) on repeaters at north-edge pins over slice 3, which reaches
-  the core's top edge, so no site lies within the legalizer's reach. Placing the port
-  buffers beside the slices let it pass but made the spine's clock tree late (115.1 ps
-  over the top's flops after `route`), so the port nets over the slices are now kept
-  from repair until `eco_trim`, whose rounds place repeaters off the slices;
-  `eco_close`'s slew step frees one to which it gives a buffer beside the pin (`bef5eba`,
-  after it had stopped on RSZ-3017 at such a net). Run again at `bef5eba`, `eco_close` was
-  in its detailed route (43 violations left) when the pass ended it; no database was written. Whether the later rounds leave these 279 nets within the slew limit is not
-  yet known (run record of the thirteenth pass).
+* The top at the current RTL has no sign-off, no own checks and no shift or BIST
+  simulation of its final netlist. Its build [T23 at `1cd6f96`, T24] keeps the port nets
+  over the slices from repair until `eco_trim` (`groute` had stopped twice in
+  `repair_design`, DPL-0036, on repeaters at north-edge pins over slice 3), and went
+  through the routed rounds to `eco_vt`: setup -3.2 ps (the port path of `tap_desc[569]`),
+  hold +7.8 ps, 7.22% hold cells, every route clean. The last round, `eco_drive`, sized
+  two drivers; the route of their nets stopped on DRT-1231 at a descriptor flop's scan
+  enable pin, and the route of every wire from the guides that now follows such a stop
+  left 85 violations among the seven wires of slice 0's BIST fail bits, which run 150 um
+  east to the OR gates that `eco_wire`'s detour step moved. `390243e` routes the nets
+  of a route's violations again; its run had not ended when this was written. The net
+  `wire_net_213632` (`reg_wdata[6]` to six slices) read 322.5 ps at SS against 320 in
+  `eco_drive`'s first run, with its BUFx16f driver 190 um from its farthest load, which
+  `eco_drive` now moves to its loads' median (run record of the fourteenth pass).
 * Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): not measured,
   since the top at the current RTL has no final database yet. Over flops alone the flat window read
   95.8 ps [K21 at `5a4ff3e`], and the register files lead their slice's flops by about

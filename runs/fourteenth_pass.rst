@@ -139,7 +139,8 @@ detour step moved. ``eco_wire``'s route of the same guides had left them clean.
 Not done in this pass
 ---------------------
 
-* ``eco_drive`` at ``390243e`` had not ended when this record was written, so the top
+* ``eco_drive`` at ``390243e`` was started and then stopped before its route, at the
+  end of the pass, so the repair route is untried and the top
   has no final database, no sign-off, no own check and no final-netlist simulation at
   the current RTL, and the flat skew over every sink was not measured on it.
 * No views of the top at the current RTL, so the integration note's tables stay those

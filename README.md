@@ -22,7 +22,8 @@ in the flow's reading, 0 routing violations) [T24, run record of the fourteenth 
 after `eco_wire` was given a step that takes logic gates off a path's detour
 (`b6f352c`: the path into `BIST_STATUS` from -33.9 to +33.6 ps). Its last round,
 `eco_drive`, has not yet ended clean: its route stopped on a pin without access
-(DRT-1231), and the route of every wire that followed left 85 violations (see Open).
+(DRT-1231), and the route of every wire that followed left 85 violations; the repair
+route added after that (`390243e`) has not been run (see Open).
 The slice's RTL did not change, and the slice signs off on its databases of the
 thirteenth pass (SIGNOFF PASS, 28 checks [S11 at `85e9006`]; built from an empty folder [S10 at `94a4530`]).
 
@@ -283,7 +284,9 @@ records of the third and fourth full passes).
   enable pin, and the route of every wire from the guides that now follows such a stop
   left 85 violations among the seven wires of slice 0's BIST fail bits, which run 150 um
   east to the OR gates that `eco_wire`'s detour step moved. `390243e` routes the nets
-  of a route's violations again; its run had not ended when this was written. The net
+  of a route's violations again; its run was stopped at the end of the fourteenth pass
+  before its route, so it is untried, and the next build starts at `eco_drive` from
+  `eco_vt`'s database. The net
   `wire_net_213632` (`reg_wdata[6]` to six slices) read 322.5 ps at SS against 320 in
   `eco_drive`'s first run, with its BUFx16f driver 190 um from its farthest load, which
   `eco_drive` now moves to its loads' median (run record of the fourteenth pass).

@@ -18,7 +18,7 @@ record from before a short `rst_n` pulse leaves after it (`460b8ea`), and Test-L
 reached with `tms` clears `BIST_CTRL` (`f055bd2`). The top's last sign-off, SIGNOFF PASS
 with 29 checks [T21 at `5a4ff3e`], is of the RTL before these repairs. Its build at the
 current RTL went through every routed round up to `eco_vt` (setup -3.2 ps, hold +7.8 ps
-in the flow's reading, 0 routing violations) [T24, run record of the fourteenth pass],
+in the flow's reading, 0 routing violations) [T24 at `b6f352c`, run record of the fourteenth pass],
 after `eco_wire` was given a step that takes logic gates off a path's detour
 (`b6f352c`: the path into `BIST_STATUS` from -33.9 to +33.6 ps). Its last round,
 `eco_drive`, has not yet ended clean: its route stopped on a pin without access

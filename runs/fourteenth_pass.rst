@@ -145,3 +145,5 @@ Not done in this pass
   the current RTL, and the flat skew over every sink was not measured on it.
 * No views of the top at the current RTL, so the integration note's tables stay those
   of T21.
+* The top's state at the current RTL stands in ``signoff/pending`` as the project's own
+  row ``top_current_rtl``, with T24's figures.

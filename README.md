@@ -20,9 +20,9 @@ with 29 checks [T21 at `5a4ff3e`], is of the RTL before these repairs. Its build
 current RTL went through every routed round up to `eco_vt` (setup -3.2 ps, hold +7.8 ps
 in the flow's reading, 0 routing violations) [T24 at `b6f352c`, run record of the fourteenth pass],
 after `eco_wire` was given a step that takes logic gates off a path's detour
-(`b6f352c`: the path into `BIST_STATUS` from -33.9 to +33.6 ps). Its last round,
+(`b6f352c`: the path into `BIST_STATUS` from -33.9 to +33.6 ps in the flow's reading [T24 at `b6f352c`]). Its last round,
 `eco_drive`, has not yet ended clean: its route stopped on a pin without access
-(DRT-1231), and the route of every wire that followed left 85 violations; the repair
+(DRT-1231), and the route of every wire that followed left 85 violations [T24 at `3daed08`]; the repair
 route added after that (`390243e`) has not been run (see Open).
 The slice's RTL did not change, and the slice signs off on its databases of the
 thirteenth pass (SIGNOFF PASS, 28 checks [S11 at `85e9006`]; built from an empty folder [S10 at `94a4530`]).
@@ -274,21 +274,22 @@ records of the third and fourth full passes).
 
 ### Open
 
-* The top at the current RTL has no sign-off, no own checks and no shift or BIST
+* The top at the current RTL (`top_current_rtl` in `signoff/pending`) has no sign-off, no own checks and no shift or BIST
   simulation of its final netlist. Its build [T23 at `1cd6f96`, T24] keeps the port nets
   over the slices from repair until `eco_trim` (`groute` had stopped twice in
   `repair_design`, DPL-0036, on repeaters at north-edge pins over slice 3), and went
-  through the routed rounds to `eco_vt`: setup -3.2 ps (the port path of `tap_desc[569]`),
-  hold +7.8 ps, 7.22% hold cells, every route clean. The last round, `eco_drive`, sized
+  through the routed rounds to `eco_vt`: setup -3.2 ps (the port path of `tap_desc[569]`,
+  -2.75 ps), hold +7.8 ps, 7.22% hold cells, every route clean, in the flow's reading
+  [T24 at `b6f352c`]. The last round, `eco_drive`, sized
   two drivers; the route of their nets stopped on DRT-1231 at a descriptor flop's scan
   enable pin, and the route of every wire from the guides that now follows such a stop
-  left 85 violations among the seven wires of slice 0's BIST fail bits, which run 150 um
+  left 85 violations [T24 at `3daed08`] among the seven wires of slice 0's BIST fail bits, which run 150 um
   east to the OR gates that `eco_wire`'s detour step moved. `390243e` routes the nets
   of a route's violations again; its run was stopped at the end of the fourteenth pass
   before its route, so it is untried, and the next build starts at `eco_drive` from
   `eco_vt`'s database. The net
   `wire_net_213632` (`reg_wdata[6]` to six slices) read 322.5 ps at SS against 320 in
-  `eco_drive`'s first run, with its BUFx16f driver 190 um from its farthest load, which
+  `eco_drive`'s first run [T24 at `b6f352c`], with its BUFx16f driver 190 um from its farthest load, which
   `eco_drive` now moves to its loads' median (run record of the fourteenth pass).
 * Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): not measured,
   since the top at the current RTL has no final database yet. Over flops alone the flat window read
@@ -300,11 +301,11 @@ records of the third and fourth full passes).
 * Flat timing at FF in shift (`flat_timing` in `signoff/pending`): `edge_desc_q[612]`
   misses hold by 0.37 ps [K21 at `5a4ff3e`]. Its port path from `tap_desc[612]` is five buffers and
   delay cells with no slower flavour left that keeps the 4 ps setup margin at SS (7.0 ps
-  of setup). A step that sized its nearest delay cell (`c5413dc`) read -2.4 ps in the
+  of setup in `eco_drive`'s reading, flow report at `c5413dc`). A step that sized its nearest delay cell (`c5413dc`) read -2.4 ps in the
   flat check [T22 at `c5413dc`]: the size step added 0.2 ps of data delay, and the sink's capture
   clock came 2.0 ps later after the round's incremental route, with no cell of the clock
   path changed. The step was reverted. `eco_drive`'s flat reading of the sink was
-  1.2 ps more pessimistic than the flat check (group 0's flat offset at FF -12.4 ps
+  1.2 ps more pessimistic than the flat check [T22 and K22 at `c5413dc`] (group 0's flat offset at FF -12.4 ps
   against the -11.2 ps that the check implies), so it asked for 3.1 ps where 0.4 ps
   would have done (run record of the twelfth pass). The fix must come from the port's
   window, a few picoseconds wide between setup and hold at this sink, from that offset,

@@ -37,10 +37,13 @@ array unset ::clock_arrival::chosen
 read_constraints
 report_stage_timing ${stage}_before
 
-# Margins as eco_vt's for setup; the slew and hold margins are small, since this
-# round reads the parasitics as sign-off does (the slews above agreed to 0.1 ps).
+# Margins as eco_vt's for setup. The slew and hold margins are small, since this
+# round reads the parasitics as sign-off does (the slews agreed to 0.1 ps). A size
+# step in the spine costs a route of the whole die, and on the fourteenth pass the
+# step of net4226's BUFx2 (317.0 ps, under the limit) left 85 violations along that
+# net's path, so the target is 1 ps under the limit.
 set slew_limit 320.0                    ;# ps, both corners
-set slew_target [expr {0.98 * $slew_limit}]
+set slew_target [expr {$slew_limit - 1.0}]
 set vt_setup_margin 4.0                 ;# ps, slow corner, func
 set shift_setup_margin 50.0             ;# ps, slow corner, shift
 set hold_floor 2.0                      ;# ps, both corners, func and shift
@@ -297,32 +300,16 @@ foreach line $hold_left {
 }
 
 # PLACEMENT AND ROUTE
-# A resized driver is legalized with the cells within 3 um of it (1 um above and
-# below) free, as eco_wire does for a grown leaf, and every other cell locked. Only
-# the nets of cells that changed size or place lose their wires; the router keeps the
-# rest. If no cell changed size, the round has changed no wire.
+# A resized or moved driver is legalized alone, with every other cell locked, so that
+# only its own nets lose their wires and the router keeps the rest. With the cells
+# within 3 um left free, as eco_wire does for a grown leaf, the fourteenth pass routed
+# 9 nets again for two drivers, and the router stopped on the scan enable pins of
+# flops at the die's south edge, far from either driver (DRT-1231). If no cell changed
+# size or place, the round has changed no wire.
 if {[llength $resized] > 0} {
-    set free_boxes {}
-    foreach inst $resized {
-        set box [$inst getBBox]
-        lappend free_boxes [list [expr {[$box xMin] - 3 * $dbu}] [expr {[$box yMin] - $dbu}] \
-            [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + $dbu}]]
-    }
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set near 0
-        foreach area $free_boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -354,81 +341,27 @@ if {[llength $resized] > 0} {
     }
     global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$stage.rpt
     global_connect
-    append_report repair.txt "$stage: [llength $touched] nets routed again"
+    append_report repair.txt "$stage: [llength $touched] nets with new guides"
+    foreach net $touched {
+        append_report repair.txt "$stage: new guides for [$net getName], [llength [$net getITerms]] pins"
+    }
     foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
         file delete $report
     }
-    # A pin without access point (DRT-1231) stops the router on a net that the round
-    # did not touch: on the fourteenth pass, the scan enable pins of descriptor flops
-    # near the changed cells, one after the other (slice_desc_data[417], then [268]
-    # once that flop's nets had lost their wires too). The round then routes every
-    # signal wire again from the guides, as eco_wire does; the router keeps the guides
-    # of the nets left alone.
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt \
-        -drc_report_iter_step 10 -verbose 1} message]
-    set route_log [utl::redirectStringEnd]
-    puts -nonewline $route_log
-    if {$failed} {
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0} {
-            error "$stage: detailed route stopped: $message"
-        }
-        append_report repair.txt "$stage: [lindex $pins 1] without access point (DRT-1231), every wire routed again from the guides"
-        foreach report [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
-            file delete $report
-        }
-        route_from_guides $stage
-        # On the fourteenth pass that route ended at 85 violations, shorts and spacing
-        # on M3 and M4 among the seven wires that carry slice 0's fail bits east to the
-        # moved OR gates, which eco_wire's route of the same guides had left clean. The
-        # nets named in the report lose their wires and are routed again, twice at most.
-        for {set repair 1} {$repair <= 2} {incr repair} {
-            set channel [open $out_dir/reports/${stage}_drc.rpt]
-            set report [read $channel]
-            close $channel
-            set names {}
-            foreach {match name} [regexp -all -inline -line {net:(\S+)} $report] {
-                if {[lsearch -exact $names $name] < 0} {
-                    lappend names $name
-                }
-            }
-            if {[llength $names] == 0} {
-                break
-            }
-            set cleared 0
-            foreach name $names {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr cleared
-                }
-            }
-            append_report repair.txt "$stage: repair route $repair, $cleared nets of the violations routed again"
-            foreach file [glob -nocomplain $out_dir/reports/${stage}_drc.rpt*] {
-                file delete $file
-            }
-            detailed_route -output_drc $out_dir/reports/${stage}_drc.rpt -drc_report_iter_step 10 -verbose 1
-            set violations 0
-            if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
-                set channel [open $out_dir/reports/${stage}_drc.rpt]
-                set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-                close $channel
-            }
-            append_report route.txt "$stage repair route $repair: $violations violations"
-            if {$violations == 0} {
-                break
-            }
-        }
-    }
+    # Every signal wire from the guides, as eco_wire routes. Routing only the changed
+    # nets stopped on the fourteenth pass, as on the eighth, on a pin without access
+    # point (DRT-1231) on a scan enable net that the round had not touched
+    # (slice_desc_data[417] at the die's south edge). Routing again the nets named in a
+    # route's violations, twice, left the same 85 violations each time.
+    route_from_guides $stage
     set violations 0
     if {[file exists $out_dir/reports/${stage}_drc.rpt]} {
         set channel [open $out_dir/reports/${stage}_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $channel]]
         close $channel
     }
-    append_report route.txt "$stage detailed route: $violations violations"
     if {$violations > 0} {
+        write_db $out_dir/${stage}_violations.odb
         error "$stage: $violations violations after the route"
     }
 }

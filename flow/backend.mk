@@ -27,8 +27,9 @@ gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_s
 # whose slew reads over the limit on that route and the input ports' delay cells
 # stepped for hold as flat timing reads it, with every wire routed again (eco_wire), and
 # threshold swaps, which change no wire, for setup, the flat budget of the outputs,
-# slew and hold (eco_vt), and slew and hold once more with the parasitics read for
-# each corner, as sign-off reads them, routing only the nets of a resized driver
+# slew and hold (eco_vt), and slew, hold and the clock leaves' slew at the typical
+# corner once more with the parasitics read for each corner, as sign-off reads them,
+# with every wire routed again and threshold swaps for setup after the route
 # (eco_drive).
 port_slice_FINAL_INPUT := eco_setup
 gyrolite_mba_FINAL_INPUT := eco_drive
@@ -80,7 +81,7 @@ $(if $($(1)_LAST_ROUNDS),\
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_vt,eco_wire,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,VT_INPUT=eco_wire))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_drive,eco_vt,flow/eco_drive.tcl flow/eco_drive_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,DRIVE_INPUT=eco_vt))
+	$(call backend_stage,$(1),eco_drive,eco_vt,flow/eco_drive.tcl flow/eco_drive_shift.tcl flow/eco_drive_clock.tcl flow/lib/vt.tcl flow/lib/close.tcl,DRIVE_INPUT=eco_vt))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS

@@ -154,16 +154,9 @@ proc median {values} {
     return [expr {($count % 2) ? [lindex $values [expr {$count / 2}]]
         : ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
 }
-set driver_moves 0
-foreach net $slew_nets {
-    if {[worst_load_slew $net] <= $slew_limit} {
-        continue
-    }
-    set driver_term [driver_of $net]
-    set driver [$driver_term getInst]
-    if {[$driver isDoNotTouch] || [$driver getPlacementStatus] ne "PLACED"} {
-        continue
-    }
+
+proc move_to_median {driver net} {
+    global dbu stage
     set xs {}
     set ys {}
     set points {}
@@ -176,7 +169,7 @@ foreach net $slew_nets {
         }
     }
     set target [free_location [list [median $xs] [median $ys]]]
-    set from [iterm_centre $driver_term]
+    set from [iterm_centre [driver_of $net]]
     set far_before 0.0
     set far_after 0.0
     foreach point $points {
@@ -184,17 +177,31 @@ foreach net $slew_nets {
         set far_after [expr {max($far_after, abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1]))}]
     }
     if {$far_after > 0.8 * $far_before} {
-        continue
+        return 0
     }
     set box [$driver getBBox]
     $driver setLocation [expr {round([lindex $target 0] * $dbu) - [$box getDX] / 2}] \
         [expr {round([lindex $target 1] * $dbu) - [$box getDY] / 2}]
-    if {[lsearch -exact $resized $driver] < 0} {
-        lappend resized $driver
-    }
-    incr driver_moves
     append_report repair.txt [format "%s: driver %s of %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, farthest load %.0f to %.0f um" \
         $stage [$driver getName] [$net getName] {*}$from {*}$target $far_before $far_after]
+    return 1
+}
+
+set driver_moves 0
+foreach net $slew_nets {
+    if {[worst_load_slew $net] <= $slew_limit} {
+        continue
+    }
+    set driver [[driver_of $net] getInst]
+    if {[$driver isDoNotTouch] || [$driver getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[move_to_median $driver $net]} {
+        if {[lsearch -exact $resized $driver] < 0} {
+            lappend resized $driver
+        }
+        incr driver_moves
+    }
 }
 append_report repair.txt "$stage: $driver_moves drivers moved to their loads' median"
 foreach line $left {
@@ -207,12 +214,12 @@ foreach line $left {
 # flavour on a cell of their path per pass, where setup through it keeps its margin
 # in both modes. On T20 sign-off read the shift chain link edge_desc_q[191] into
 # flag_share[9] at -0.17 ps at FF, through a scan mux of LVT.
-proc shift_hold_paths {} {
-    global out_dir stage input hold_floor
+proc shift_hold_paths {spef} {
+    global out_dir stage hold_floor
     set snapshot $out_dir/$stage.shift.odb
     write_db $snapshot
     set tsv $out_dir/reports/$stage.shift_hold.tsv
-    exec env DRIVE_DB=$snapshot DRIVE_SPEF=$out_dir/$input.spef DRIVE_SHIFT_TSV=$tsv \
+    exec env DRIVE_DB=$snapshot DRIVE_SPEF=$spef DRIVE_SHIFT_TSV=$tsv \
         DRIVE_HOLD_FLOOR=$hold_floor openroad -no_init -no_splash -exit -threads $::env(THREADS) \
         flow/eco_drive_shift.tcl >> $out_dir/logs/$stage.shift.log 2>@1
     file delete $snapshot
@@ -273,7 +280,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
             }
         }
     }
-    foreach path [shift_hold_paths] {
+    foreach path [shift_hold_paths $out_dir/$input.spef] {
         lassign $path name corner slack cells
         set stepped 0
         foreach {inst_name shift_setup} $cells {
@@ -299,6 +306,60 @@ foreach line $hold_left {
     append_report repair.txt "$stage: hold under the floor at $line"
 }
 
+# CLOCK LEAVES
+# Sign-off bounds the slew at the registers' clock pins at the typical corner, which
+# this session does not read, so a session of its own (flow/eco_drive_clock.tcl)
+# lists the pins over the target. On T25 sign-off read 71.1 ps at slice_desc_data[524],
+# 67 um from its leaf, a BUFx16f SLVT in the channel between slices 2 and 4, and up to
+# 61.1 ps on two more leaves; the clock round sizes leaves at SS, and eco_vt can only
+# make a leaf SLVT. A leaf with a pin over the target takes SLVT, and a leaf that is
+# SLVT already moves to its sinks' median where the farthest sink comes a fifth closer.
+set clock_slew_target 57.0              ;# ps, typical corner, against 60
+set snapshot $out_dir/$stage.clock.odb
+write_db $snapshot
+set clock_tsv $out_dir/reports/$stage.clock_slew.tsv
+exec env DRIVE_DB=$snapshot DRIVE_SPEF=$out_dir/$input.spef DRIVE_CLOCK_TSV=$clock_tsv \
+    DRIVE_CLOCK_SLEW=$clock_slew_target openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    flow/eco_drive_clock.tcl > $out_dir/logs/$stage.clock.log 2>@1
+file delete $snapshot
+set leaves {}
+set channel [open $clock_tsv]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign [split $line \t] pin slew driver_name
+    append_report repair.txt [format "%s: clock pin %s at %.1f ps at typical, leaf %s" $stage $pin $slew $driver_name]
+    if {[regexp {_tree(_[01])*_buffer$} $driver_name] && [lsearch -exact $leaves $driver_name] < 0} {
+        lappend leaves $driver_name
+    }
+}
+close $channel
+set leaf_swaps 0
+set leaf_moves 0
+set firm_leaves {}
+foreach name $leaves {
+    set leaf [$block findInst $name]
+    lassign [vt_of [[$leaf getMaster] getName]] stem vt
+    if {$vt ne "SL"} {
+        swap_vt $leaf SL
+        incr leaf_swaps
+    } elseif {[move_to_median $leaf [[$leaf findITerm Y] getNet]]} {
+        # The clock tree's buffers are FIRM, which the legalizer would not move.
+        if {[$leaf getPlacementStatus] eq "FIRM"} {
+            $leaf setPlacementStatus PLACED
+            lappend firm_leaves $leaf
+        }
+        if {[lsearch -exact $resized $leaf] < 0} {
+            lappend resized $leaf
+        }
+        incr leaf_moves
+    } else {
+        append_report repair.txt "$stage: clock leaf $name left in place"
+    }
+}
+append_report repair.txt "$stage: [llength $leaves] clock leaves over $clock_slew_target ps at typical, $leaf_swaps made SLVT, $leaf_moves moved"
+
 # PLACEMENT AND ROUTE
 # A resized or moved driver is legalized alone, with every other cell locked, so that
 # only its own nets lose their wires and the router keeps the rest. With the cells
@@ -317,6 +378,9 @@ if {[llength $resized] > 0} {
     legalize {20 10}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $firm_leaves {
+        $inst setPlacementStatus FIRM
     }
     check_placement -verbose
     set touched {}
@@ -378,6 +442,68 @@ if {[llength $resized] > 0} {
 read_corner_parasitics $out_dir/$stage.spef
 array unset ::clock_arrival::chosen
 read_constraints
+
+# SETUP AFTER THE ROUTE
+# A route of every wire moves the tightest paths by a picosecond or two. On T25 the
+# route left tap_desc[766]'s port path at -0.6 ps here and -1.1 ps in sign-off, through
+# a BUFx2 RVT delay cell. Each endpoint under the setup margin takes the next faster
+# flavour on the cells of its worst path, the slowest stage first, where hold through
+# the cell in func stays above late_hold_floor or gets no worse. The floor covers the
+# shift reading of the port paths, 6.7 ps under func at FF on that path (15.8 against
+# 22.5 ps); shift is read again after the swaps, and a swap on a path that it puts
+# under the hold floor is undone.
+set late_hold_floor 12.0                ;# ps, fast corner, func
+set late_swaps {}
+set late_count 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set progress 0
+    foreach {endpoint insts} [collect_paths max slow $vt_setup_margin] {
+        foreach inst $insts {
+            if {[endpoint_slack $endpoint max] >= $vt_setup_margin} {
+                break
+            }
+            if {![swappable $inst]} {
+                continue
+            }
+            lassign [vt_of [[$inst getMaster] getName]] stem vt
+            set index [lsearch -exact $vt_order $vt]
+            if {$index == [llength $vt_order] - 1} {
+                continue
+            }
+            set hold_before [through_slack $inst min]
+            swap_vt $inst [lindex $vt_order [expr {$index + 1}]]
+            set hold_after [through_slack $inst min]
+            if {$hold_after < $late_hold_floor && $hold_after < $hold_before} {
+                swap_vt $inst $vt
+            } else {
+                if {![dict exists $late_swaps [$inst getName]]} {
+                    dict set late_swaps [$inst getName] $vt
+                }
+                incr late_count
+                incr progress
+            }
+        }
+    }
+    if {$progress == 0} {
+        break
+    }
+}
+set undone 0
+if {[llength $late_swaps] > 0} {
+    foreach path [shift_hold_paths $out_dir/$stage.spef] {
+        lassign $path name corner slack cells
+        foreach {inst_name shift_setup} $cells {
+            if {[dict exists $late_swaps $inst_name]} {
+                swap_vt [$block findInst $inst_name] [dict get $late_swaps $inst_name]
+                dict unset late_swaps $inst_name
+                incr undone
+            }
+        }
+    }
+    write_db $out_dir/$stage.odb.tmp
+}
+append_report repair.txt [format "%s: %d threshold swaps for setup under %.1f ps after the route, %d cells undone for hold in shift" \
+    $stage $late_count $vt_setup_margin $undone]
 report_stage_timing $stage
 report_hold_buffers $stage
 set over 0

@@ -311,10 +311,13 @@ foreach line $hold_left {
 # this session does not read, so a session of its own (flow/eco_drive_clock.tcl)
 # lists the pins over the target. On T25 sign-off read 71.1 ps at slice_desc_data[524],
 # 67 um from its leaf, a BUFx16f SLVT in the channel between slices 2 and 4, and up to
-# 61.1 ps on two more leaves; the clock round sizes leaves at SS, and eco_vt can only
-# make a leaf SLVT. A leaf with a pin over the target takes SLVT, and a leaf that is
-# SLVT already moves to its sinks' median where the farthest sink comes a fifth closer.
-set clock_slew_target 57.0              ;# ps, typical corner, against 60
+# 61.1 ps on two more leaves, whose far sinks lie 30 to 35 um away. Those slews are
+# the wire's: a BUFx24 in place read 1 ps better. A leaf that is not SLVT takes SLVT,
+# and a leaf that is splits in two: a copy of it, driven from the same net, takes the
+# sinks over the target at their median. The route of every wire moved a leaf's worst
+# pin by up to 5 ps (56.1 ps on eco_wire's route, 61.1 ps on T25's), so the target
+# sits 6 ps under the bound.
+set clock_slew_target 54.0              ;# ps, typical corner, against 60
 set snapshot $out_dir/$stage.clock.odb
 write_db $snapshot
 set clock_tsv $out_dir/reports/$stage.clock_slew.tsv
@@ -322,7 +325,7 @@ exec env DRIVE_DB=$snapshot DRIVE_SPEF=$out_dir/$input.spef DRIVE_CLOCK_TSV=$clo
     DRIVE_CLOCK_SLEW=$clock_slew_target openroad -no_init -no_splash -exit -threads $::env(THREADS) \
     flow/eco_drive_clock.tcl > $out_dir/logs/$stage.clock.log 2>@1
 file delete $snapshot
-set leaves {}
+set leaf_pins {}
 set channel [open $clock_tsv]
 foreach line [split [string trim [read $channel]] \n] {
     if {$line eq ""} {
@@ -330,35 +333,61 @@ foreach line [split [string trim [read $channel]] \n] {
     }
     lassign [split $line \t] pin slew driver_name
     append_report repair.txt [format "%s: clock pin %s at %.1f ps at typical, leaf %s" $stage $pin $slew $driver_name]
-    if {[regexp {_tree(_[01])*_buffer$} $driver_name] && [lsearch -exact $leaves $driver_name] < 0} {
-        lappend leaves $driver_name
+    if {[regexp {_tree(_[01])*_buffer$} $driver_name]} {
+        dict lappend leaf_pins $driver_name $pin
     }
 }
 close $channel
+
+proc split_leaf {leaf pins} {
+    global block dbu stage
+    set name [$leaf getName]
+    set net [[$leaf findITerm Y] getNet]
+    set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    set target [free_location [list [median $xs] [median $ys]]]
+    set box [$leaf getBBox]
+    $copy setLocation [expr {round([lindex $target 0] * $dbu) - [$box getDX] / 2}] \
+        [expr {round([lindex $target 1] * $dbu) - [$box getDY] / 2}]
+    $copy setPlacementStatus PLACED
+    append_report repair.txt [format "%s: clock leaf %s split, %d sinks to %s at (%.1f, %.1f) um" \
+        $stage $name [llength $pins] ${name}_split {*}$target]
+    return $copy
+}
+
 set leaf_swaps 0
-set leaf_moves 0
-set firm_leaves {}
-foreach name $leaves {
+set copies {}
+dict for {name pins} $leaf_pins {
     set leaf [$block findInst $name]
     lassign [vt_of [[$leaf getMaster] getName]] stem vt
     if {$vt ne "SL"} {
         swap_vt $leaf SL
         incr leaf_swaps
-    } elseif {[move_to_median $leaf [[$leaf findITerm Y] getNet]]} {
-        # The clock tree's buffers are FIRM, which the legalizer would not move.
-        if {[$leaf getPlacementStatus] eq "FIRM"} {
-            $leaf setPlacementStatus PLACED
-            lappend firm_leaves $leaf
+        continue
+    }
+    lappend copies [split_leaf $leaf $pins]
+    foreach inst [list $leaf [lindex $copies end]] {
+        if {[lsearch -exact $resized $inst] < 0} {
+            lappend resized $inst
         }
-        if {[lsearch -exact $resized $leaf] < 0} {
-            lappend resized $leaf
-        }
-        incr leaf_moves
-    } else {
-        append_report repair.txt "$stage: clock leaf $name left in place"
     }
 }
-append_report repair.txt "$stage: [llength $leaves] clock leaves over $clock_slew_target ps at typical, $leaf_swaps made SLVT, $leaf_moves moved"
+append_report repair.txt "$stage: [dict size $leaf_pins] clock leaves over $clock_slew_target ps at typical, $leaf_swaps made SLVT, [llength $copies] split"
 
 # PLACEMENT AND ROUTE
 # A resized or moved driver is legalized alone, with every other cell locked, so that
@@ -379,7 +408,8 @@ if {[llength $resized] > 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach inst $firm_leaves {
+    # The clock tree's buffers are FIRM, as the clock round leaves them.
+    foreach inst $copies {
         $inst setPlacementStatus FIRM
     }
     check_placement -verbose

@@ -316,8 +316,12 @@ foreach line $hold_left {
 # and a leaf that is splits in two: a copy of it, driven from the same net, takes the
 # sinks over the target at their median. The route of every wire moved a leaf's worst
 # pin by up to 5 ps (56.1 ps on eco_wire's route, 61.1 ps on T25's), so the target
-# sits 6 ps under the bound.
+# sits 6 ps under the bound. A split moves its sinks' clock: on its first run the
+# strip leaf's copy took seven descriptor edge registers 15 ps earlier at SS and their
+# port paths to -14.6 ps, which no swap could mend. Only sinks with split_setup_margin
+# of setup at SS at their data pins and through their outputs move.
 set clock_slew_target 54.0              ;# ps, typical corner, against 60
+set split_setup_margin 30.0             ;# ps, slow corner
 set snapshot $out_dir/$stage.clock.odb
 write_db $snapshot
 set clock_tsv $out_dir/reports/$stage.clock_slew.tsv
@@ -333,8 +337,16 @@ foreach line [split [string trim [read $channel]] \n] {
     }
     lassign [split $line \t] pin slew driver_name
     append_report repair.txt [format "%s: clock pin %s at %.1f ps at typical, leaf %s" $stage $pin $slew $driver_name]
-    if {[regexp {_tree(_[01])*_buffer$} $driver_name]} {
+    if {![regexp {_tree(_[01])*_buffer$} $driver_name]} {
+        continue
+    }
+    set inst [$block findInst [string map {\[ \\[ \] \\]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    lassign [flop_pin_slacks $inst] pin_setup pin_hold
+    if {min($pin_setup, [through_slack $inst max]) >= $split_setup_margin} {
         dict lappend leaf_pins $driver_name $pin
+    } else {
+        append_report repair.txt [format "%s: clock pin %s stays on its leaf, %.1f ps of setup" \
+            $stage $pin [expr {min($pin_setup, [through_slack $inst max])}]]
     }
 }
 close $channel

@@ -30,9 +30,9 @@ gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_s
 # slew and hold (eco_vt), and slew, hold and the clock leaves' slew at the typical
 # corner once more with the parasitics read for each corner, as sign-off reads them,
 # with every wire routed again and threshold swaps for setup after the route
-# (eco_drive).
+# (eco_drive), and threshold swaps for hold on that route (eco_hold).
 port_slice_FINAL_INPUT := eco_setup
-gyrolite_mba_FINAL_INPUT := eco_drive
+gyrolite_mba_FINAL_INPUT := eco_hold
 gyrolite_mba_LAST_ROUNDS := 1
 
 # backend_stage LEVEL STAGE INPUT SCRIPTS [SETTINGS]
@@ -82,6 +82,8 @@ $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_vt,eco_wire,flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,VT_INPUT=eco_wire))
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_drive,eco_vt,flow/eco_drive.tcl flow/eco_drive_shift.tcl flow/eco_drive_clock.tcl flow/lib/vt.tcl flow/lib/close.tcl,DRIVE_INPUT=eco_vt))
+$(if $($(1)_LAST_ROUNDS),\
+	$(call backend_stage,$(1),eco_hold,eco_drive,flow/eco_hold.tcl flow/eco_drive_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,HOLD_INPUT=eco_drive))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS

@@ -542,8 +542,17 @@ if {[llength $late_swaps] > 0} {
             }
         }
     }
-    write_db $out_dir/$stage.odb.tmp
 }
+
+# extract_parasitics drops the router's patches from the session, so the database
+# written before it stays the stage's output, and eco_hold applies these swaps to it.
+# On T27 a database written after the swaps lost them: sign-off read thousands of
+# corner spacing violations and 7 M2 shapes missing from the GDS.
+set channel [open $out_dir/reports/$stage.setup_swaps.tsv w]
+dict for {name vt} $late_swaps {
+    puts $channel "$name\t[[[$block findInst $name] getMaster] getName]"
+}
+close $channel
 append_report repair.txt [format "%s: %d threshold swaps for setup under %.1f ps after the route, %d cells undone for hold in shift" \
     $stage $late_count $vt_setup_margin $undone]
 report_stage_timing $stage

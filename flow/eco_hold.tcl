@@ -15,6 +15,18 @@ source flow/lib/vt.tcl
 set stage eco_hold
 set input $::env(HOLD_INPUT)
 read_db $out_dir/$input.odb
+
+# eco_drive's swaps for setup after its route, which its database leaves out.
+set block [ord::get_db_block]
+set channel [open $out_dir/reports/$input.setup_swaps.tsv]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line ne ""} {
+        lassign [split $line \t] name master
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+close $channel
 read_timing_libraries {slow fast}
 set ::clock_tree_built 1
 set ::env(SDC_FILES) constraints/$level/func.sdc

@@ -33,13 +33,16 @@ database); power 658.1 mW at 1.0 times, and static IR drop 1.01% on VDD (6.33 mV
 typical-only model are estimates, as listed at the end.
 
 The RTL of the top changed after T21 (the merge's weights, the report reset and the
-TAP's Test-Logic-Reset), so the T21 views are of the RTL before those changes, and no
-views of the block exist at the current RTL. Skew is given over every clock sink, the
-register files' clock pins included: within the slice 71.5 ps at SS in func and in
-shift, of which the register files' early branch makes 51 ps (20.6 ps over flops
-alone) [KS10]. The block's flat window over every sink has not been measured at the
-current RTL. Over flops alone it was 95.8 ps [K21], and with the register files it is
-expected to exceed the 100 ps target.
+TAP's Test-Logic-Reset), so the T21 views are of the RTL before those changes. The block
+at the current RTL has a final database (T28, commit ``3d89073``) whose sign-off fails
+on routing, DRC and LVS, since the router's patches were lost before the finish, and on two
+slew pins, so its views are not read into the tables below. Skew is given over every clock sink, the
+register files' clock pins included. Within the slice it is 71.5 ps at SS in func and
+in shift, of which the register files' early branch makes 51 ps (20.6 ps over flops
+alone) [KS10]. Across the block it misses the 100 ps target: 121.7 ps on ``core_clk``
+and 136.7 ps on ``scan_clk_0`` in shift at SS, from a slice's register file to the
+top's latest flop (71.5 and 86.4 ps over flops alone) [K28, on T28 and S11's sign-off
+netlists and SPEF, commit ``3d89073``].
 
 Views
 -----

@@ -860,6 +860,56 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 0
      - 
      - 
+   * - fifteenth pass, eco_drive, every wire from the guides, flow report (T25)
+     - gyrolite_mba
+     - routing
+     - -0.6
+     - -1
+     - +6.1
+     - 
+     - 0
+     - 
+     - 
+   * - fifteenth pass, sign-off of T25 (TS25), SIGNOFF FAIL (slack, clocks)
+     - gyrolite_mba
+     - sign-off
+     - -1.1
+     - -1
+     - +2.4
+     - 
+     - 0
+     - 5,886
+     - 
+   * - fifteenth pass, eco_drive, clock leaves split, flow report (T27)
+     - gyrolite_mba
+     - routing
+     - +2.2
+     - 0
+     - -2.8
+     - 
+     - 0
+     - 
+     - 
+   * - fifteenth pass, eco_hold, flow report (T28)
+     - gyrolite_mba
+     - routing
+     - +2.2
+     - 0
+     - +5.2
+     - 
+     - 0
+     - 
+     - 
+   * - fifteenth pass, sign-off of T28 (TS28), SIGNOFF FAIL (routing, drc, lvs, electrical)
+     - gyrolite_mba
+     - sign-off
+     - +2.2
+     - 0
+     - +5.2
+     - 
+     - 38,769
+     - 5,887
+     - 
 
 Records
 -------
@@ -891,3 +941,4 @@ Records
    twelfth_pass
    thirteenth_pass
    fourteenth_pass
+   fifteenth_pass

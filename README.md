@@ -8,31 +8,40 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the twelfth pass (T21), at the RTL before the thirteenth pass's repairs, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the fifteenth pass (T28), at the current RTL, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
 The top is not signed off at the current RTL. Three faults of its RTL were repaired in
 the thirteenth pass, each with a bench test that failed before the repair [B1 at `4d557a2` and `f055bd2`]:
 the merge's column weights follow the ports that have records waiting (`328c148`), the
 merge and the slices' bits of `STATUS` take the four-stage report reset, so that no
 record from before a short `rst_n` pulse leaves after it (`460b8ea`), and Test-Logic-Reset
-reached with `tms` clears `BIST_CTRL` (`f055bd2`). The top's last sign-off, SIGNOFF PASS
-with 29 checks [T21 at `5a4ff3e`], is of the RTL before these repairs. Its build at the
-current RTL went through every routed round up to `eco_vt` (setup -3.2 ps, hold +7.8 ps
-in the flow's reading, 0 routing violations) [T24 at `b6f352c`, run record of the fourteenth pass],
-after `eco_wire` was given a step that takes logic gates off a path's detour
-(`b6f352c`: the path into `BIST_STATUS` from -33.9 to +33.6 ps in the flow's reading [T24 at `b6f352c`]). Its last round,
-`eco_drive`, has not yet ended clean: its route stopped on a pin without access
-(DRT-1231), and the route of every wire that followed left 85 violations [T24 at `3daed08`]; the repair
-route added after that (`390243e`) has not been run (see Open).
+reached with `tms` clears `BIST_CTRL` (`f055bd2`). The top's build at the current RTL now
+reaches the GDS, and its sign-off fails four checks of 29 [TS28 at `3d89073`]. Three
+follow from one fault of the last round, fixed at `5b30612` but not yet run: `eco_drive`
+wrote its database again after `extract_parasitics`, which drops the router's patches,
+so `routing` read 38,769 violations (min area and corner spacing, M2 to M6), `drc` read
+corner-to-corner spacing on M2 and M3 in the GDS, and `lvs` found 7 M2 shapes missing
+from the GDS (T25, from the same flow before that write, passed all three [TS25 at `6c7f445`]).
+The fourth is `electrical`: two input pins of the OR gates that gather slice 0's BIST
+fail bits read 323.1 and 320.2 ps at SS against 320. Every other check passes, among
+them `slack` (72 of 72 items) and `clocks`
+(29 of 29, the clock pins' slew at TT within 60 ps). The project's own checks pass, the
+shift and BIST simulations of the final netlist included, but for the flat ones: flat
+timing misses setup by 8.6 ps at SS at slice 6's `reg_wdata_q[6]` and hold by 0.61 ps
+at FF in shift at a descriptor edge register, and the flat skew misses as given below [K28 at `3d89073`]. The last round before the finish is new:
+`eco_drive` splits clock leaves whose far sinks exceed the slew bound at TT and swaps
+thresholds for setup after its route, and `eco_hold` swaps them for hold on that route
+(run record of the fifteenth pass). The top's last sign-off that passed, SIGNOFF PASS
+with 29 checks [T21 at `5a4ff3e`], is of the RTL before the repairs.
 The slice's RTL did not change, and the slice signs off on its databases of the
 thirteenth pass (SIGNOFF PASS, 28 checks [S11 at `85e9006`]; built from an empty folder [S10 at `94a4530`]).
 
-The skew checks now count every clock sink, the register files' clock pins included.
-The slice's sinks span 71.5 ps at SS in func and in shift against 100 (20.6 ps over flops
-alone) [KS10 at `7ed5712`]. The flat window over every sink of the top has not been measured, since
-the top at the current RTL has no final database yet. Over flops alone it read 95.8 ps on the previous layout
-[K21 at `5a4ff3e`], and the register files lead their slice's flops by about 51 ps, so it is
-expected to miss the limit (see Open).
+The skew checks count every clock sink, the register files' clock pins included. The
+slice's sinks span 71.5 ps at SS in func and in shift against 100 (20.6 ps over flops
+alone) [KS10 at `7ed5712`]. The flat window over every sink of the block misses the limit:
+121.7 ps on `core_clk` and 136.7 ps on `scan_clk_0` in shift at SS, against 100 (71.5
+and 86.4 ps over flops alone) [K28 at `3d89073`]. The register files of the slices are the earliest sinks, about 51 ps ahead
+of their slice's flops [KS10 at `7ed5712`] (see Open).
 
 The top's flow repeated byte for byte at the same commits and thread count from `cts`
 to the GDS [D2 at `beec0fb`, D3 at `67de80f`, D4 at `43ea742`]. The slice built again
@@ -60,11 +69,21 @@ have followed, all at the top:
 Each figure names its run and that run's commit in brackets; the run table below says
 what each run was. Paths that touch a register file are estimates,
 because the register file has only a typical timing view, and so are the power and IR
-figures. The top's layout figures are of the T21 layout, at the RTL before the
-thirteenth pass's repairs, so they do not stand for the current RTL.
+figures. The top's figures named TS28, K28 and KF25 are of the current RTL, on a layout
+whose sign-off fails routing, DRC, LVS and slew (see Open); those named T21 or K21 are of the
+RTL before the thirteenth pass's repairs.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T28 | The new last round `eco_hold` on T27's `eco_drive` database, then the finish and the GDS, 5 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held) (run record of the fifteenth pass) | `3d89073` |
+| TS28 | `signoff run signoff/gyrolite_mba.toml -j 9 --record` on T28 (SIGNOFF FAIL: `routing`, `drc`, `lvs` and `electrical`; 25 passed, `slack` and `clocks` among them; the row it wrote in runs/signoff.csv was not kept) | `3d89073` |
+| K28 | Own checks on T28: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, and `check-flat-skew`, `check-flat-timing` and `check-shift-ir-gyrolite_mba` on TS28's and S11's sign-off netlists and SPEF | `3d89073` |
+| T27 | `eco_drive` from T24's `eco_vt` database with the clock leaf splits and the setup swaps after the route, 14 threads, to the GDS; its sign-off was stopped for T28 (run record of the fifteenth pass) | `e00cdf9` |
+| T26 | `eco_drive` as T27 with every leaf over the target split, stopped after its route (setup -14.6 ps in the flow's reading) | `c8643fa` |
+| KF25 | `make check-flat-skew` on TS25's and S11's sign-off netlists and SPEF | `6c7f445` |
+| K25 | Own checks on T25: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim` (all pass) | `6c7f445` |
+| TS25 | `signoff run signoff/gyrolite_mba.toml -j 10 --record` on T25 (SIGNOFF FAIL: `slack`, setup -1.1 ps at `tap_desc[766]`, and `clocks`, 13 pins over 60 ps at TT up to 71.1 ps; 27 passed); the row it wrote in runs/signoff.csv was not kept | `6c7f445` |
+| T25 | `eco_drive` from T24's `eco_vt` database, drivers legalized alone and every wire routed from the guides, 14 threads, to the GDS (run record of the fifteenth pass) | `6c7f445` |
 | T24 | The top's build of T23 taken on from `eco_close` to `eco_vt`, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held); `eco_wire` with the detour step at `b6f352c`; `eco_drive` stopped twice (DRT-1231 at `40bfdbf`, 85 violations at `3daed08`) and was started again at `390243e` (run record of the fourteenth pass) | `85e9006` to `390243e` |
 | S11 | `signoff run signoff/port_slice.toml -j 4 --record` (SIGNOFF PASS, 28 checks, the record's 17 figures written, not compared) on the slice's databases of the thirteenth pass, whose stamps all match the current flow | `85e9006` |
 | T23 | The top built at the current RTL from synthesis, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held); `groute` stopped twice on repair buffers at north-edge pins over a slice (DPL-0036), a layout with port buffers beside the slices was stopped after `route` for its late spine tree, and with the port nets over the slices kept from repair it reached `eco_setup`, setup -32.3 ps and hold -1.0 ps in the flow's reading (run record of the thirteenth pass) | `1cd6f96` (stages before `stitch` at `f055bd2`) |
@@ -131,21 +150,21 @@ thirteenth pass's repairs, so they do not stand for the current RTL.
 |---|---|---|---|
 | Throughput per port | at least 595 Mpps | 595.24 Mpps [S7 at `ee76285`] | 595.24 Mpps [T21 at `5a4ff3e`] |
 | Flag latency | at most 14 cycles | 12 [S7 at `ee76285`] | 12 [T21 at `5a4ff3e`] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S7 at `ee76285`] | +1.4 ps func, capture and bist (`tap_desc[385]` into its edge register), +209.1 ps shift [T21 at `5a4ff3e`]; +2.1 ps [T17 at `a04174e`] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7 at `ee76285`] | +2.1 ps at FF in shift (`edge_desc_q[191]` into `flag_share[9]`), +6.7 ps at FF in func, capture and bist (a slice's record output into a merge FIFO entry), +23.1 ps func and +18.4 ps shift at SS [T21 at `5a4ff3e`]; -0.17 ps at FF in shift before `eco_drive` [T20 at `7f5cddc`] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | fails at FF in shift, -0.37 ps at `edge_desc_q[612]` (one endpoint); passes the rest: setup +6.3 ps at SS (+150.8 ps shift), hold +2.9 ps at FF in func, capture and bist, +22.5 ps and +9.5 ps at SS [K21 at `5a4ff3e`]; every mode passed on T17 [K17 at `a04174e`] |
-| Slew at SS | 0.32 ns | passes [S7 at `ee76285`] | passes at every corner, worst 0.301 ns at SS and 0.299 ns at FF [T21 at `5a4ff3e`]; 1 pin over at SS (0.345 ns) and 6 at FF (0.324 ns) before `eco_drive` [T20 at `7f5cddc`] |
-| SLVT share | at most 25% | 4.9% [K6 at `bcfcd49`] | 8.9% [K21 at `5a4ff3e`]; 8.3% [K17 at `a04174e`] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7 at `ee76285`] | +2.2 ps func, capture and bist (`tap_desc[432]` into its edge register), +77.5 ps shift [TS28 at `3d89073`]; +1.4 ps [T21 at `5a4ff3e`] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7 at `ee76285`] | +5.2 ps at FF in every mode (`slice_desc_data[575]`, a scan link), +21.6 ps func and +7.4 ps shift at SS [TS28 at `3d89073`]; +2.1 ps [T21 at `5a4ff3e`] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | fails at SS in func, capture and bist, -8.6 ps at `u_slice_6/reg_wdata_q[6]`; shift passes at SS (setup +23.6 ps, hold +7.4 ps), hold passes at SS in every mode (+21.6 ps); at FF func, capture and bist pass (hold +0.6 ps) and shift fails hold, -0.61 ps at `edge_desc_q[581]` [K28 at `3d89073`] |
+| Slew at SS | 0.32 ns | passes [S7 at `ee76285`] | fails: 2 pins over at SS, `_29706_/C` 0.323 ns and `_29705_/B` 0.320 ns [TS28 at `3d89073`]; passed on T21 [T21 at `5a4ff3e`] |
+| SLVT share | at most 25% | 4.9% [K6 at `bcfcd49`] | 7.2% [K28 at `3d89073`]; 8.9% [K21 at `5a4ff3e`] |
 | Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6 at `bcfcd49`] | 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21 at `5a4ff3e`]; 0.97% [T17 at `a04174e`] |
-| Skew on core_clk, and on each stagger group in shift, over every clock sink | at most 100 ps | 71.5 ps, 71.5 ps (20.6 ps over flops alone) [KS10 at `7ed5712`] | not measured over every sink (no final top database at the current RTL); over flops alone 67.2 ps, 67.2 ps on the top's own flops and 95.8 ps, 95.8 ps flat [K21 at `5a4ff3e`], expected to miss with the register files' lead of about 51 ps; clock slew passes at TT, worst 58.9 ps (limit 60) in a reading with sign-off's TT parasitics [T21 at `5a4ff3e`] |
-| Hold buffers | under 8% of cell area | 1.37% [K6 at `bcfcd49`] | 7.18% (4,628 cells, 418.56 of 5,830.86 um2) [K21 at `5a4ff3e`]; 7.59% [K17 at `a04174e`] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6 at `bcfcd49`] | 232, on 160 chains through the block (35,093 flops) [K21 at `5a4ff3e`] |
+| Skew on core_clk, and on each stagger group in shift, over every clock sink | at most 100 ps | 71.5 ps, 71.5 ps (20.6 ps over flops alone) [KS10 at `7ed5712`] | misses: 121.7 ps on core_clk and 136.7 ps on `scan_clk_0` flat over every sink (71.5 and 86.4 ps over flops alone) [K28 at `3d89073`], the slices' register files earliest; 54.5 ps and 70.8 ps on the top's own flops [K28 at `3d89073`] |
+| Hold buffers | under 8% of cell area | 1.37% [K6 at `bcfcd49`] | 7.22% (4,712 cells, 425.04 of 5,887.10 um2) [K28 at `3d89073`] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6 at `bcfcd49`] | 230, on 160 chains through the block (35,108 flops) [K28 at `3d89073`] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6 at `bcfcd49`] | 36,300 [T7 at `16c6bc9`] |
 | Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6 at `bcfcd49`] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T21 at `5a4ff3e`] |
 | Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14 at `5307dc1`] | 0.454% at 1.25 x 63.4 mW [K21 at `5a4ff3e`] |
-| DRC, LVS, routing | clean | pass [S7 at `ee76285`] | pass, DRC on 231 of 1,152 windows [T21 at `5a4ff3e`] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 49,388 bits wrong in 160 chains [K21 at `5a4ff3e`] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K21 at `5a4ff3e`] |
+| DRC, LVS, routing | clean | pass [S7 at `ee76285`] | fail: routing 38,769 violations, DRC 2,998 corner spacings on M2 and M3, LVS 7 M2 shapes missing from the GDS, the router's patches lost in `eco_drive` [TS28 at `3d89073`]; pass [T21 at `5a4ff3e`] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 48,733 bits wrong in 160 chains [K28 at `3d89073`] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K28 at `3d89073`] |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 100% and 80% (three control survivors in `sketch_row`) [S10 at `94a4530`] | 93.3% and 95.0% (28 of 30, 19 of 20) [F1 at `f055bd2`] |
 | Coverage, lines and branches | 90% | 100%, 100% [S10 at `94a4530`] | 99.2%, 94.8% [F1 at `f055bd2`] |
 
@@ -274,32 +293,36 @@ records of the third and fourth full passes).
 
 ### Open
 
-* The top at the current RTL (`top_current_rtl` in `signoff/pending`) has no sign-off, no own checks and no shift or BIST
-  simulation of its final netlist. Its build [T23 at `1cd6f96`, T24] keeps the port nets
-  over the slices from repair until `eco_trim` (`groute` had stopped twice in
-  `repair_design`, DPL-0036, on repeaters at north-edge pins over slice 3), and went
-  through the routed rounds to `eco_vt`: setup -3.2 ps (the port path of `tap_desc[569]`,
-  -2.75 ps), hold +7.8 ps, 7.22% hold cells, every route clean, in the flow's reading
-  [T24 at `b6f352c`]. The last round, `eco_drive`, sized
-  two drivers; the route of their nets stopped on DRT-1231 at a descriptor flop's scan
-  enable pin, and the route of every wire from the guides that now follows such a stop
-  left 85 violations [T24 at `3daed08`] among the seven wires of slice 0's BIST fail bits, which run 150 um
-  east to the OR gates that `eco_wire`'s detour step moved. `390243e` routes the nets
-  of a route's violations again; its run was stopped at the end of the fourteenth pass
-  before its route, so it is untried, and the next build starts at `eco_drive` from
-  `eco_vt`'s database. The net
-  `wire_net_213632` (`reg_wdata[6]` to six slices) read 322.5 ps at SS against 320 in
-  `eco_drive`'s first run [T24 at `b6f352c`], with its BUFx16f driver 190 um from its farthest load, which
-  `eco_drive` now moves to its loads' median (run record of the fourteenth pass).
-* Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): not measured,
-  since the top at the current RTL has no final database yet. Over flops alone the flat window read
-  95.8 ps [K21 at `5a4ff3e`], and the register files lead their slice's flops by about
-  51 ps at SS [KS10 at `7ed5712`], so the window over every sink is expected to exceed 100 ps,
-  up to about 147 ps if the register files are the earliest sinks. Meeting
-  100 ps needs the slices' flops and the top's brought closer in insertion, or a smaller
-  register-file lead in the slice, which the slice's read paths were given.
-* Flat timing at FF in shift (`flat_timing` in `signoff/pending`): `edge_desc_q[612]`
-  misses hold by 0.37 ps [K21 at `5a4ff3e`]. Its port path from `tap_desc[612]` is five buffers and
+* The top at the current RTL (`top_current_rtl` in `signoff/pending`) fails four sign-off
+  checks [TS28 at `3d89073`]. Routing, DRC and LVS: `eco_drive` wrote its database after
+  `extract_parasitics` to keep its setup swaps after the route, and the extraction drops
+  the router's patches, so sign-off read 38,769 min area, corner spacing and
+  end-of-line violations on M2 to M6, the GDS's DRC 2,998 corner-to-corner spacings on M2
+  and M3, and LVS 7 M2 shapes of the database missing from the GDS. `5b30612` keeps the
+  database written before the extraction and has `eco_hold` apply the swaps; it needs
+  `eco_drive`'s route again (about an hour at 14 threads) and has not been run. Slew:
+  `_29706_/C` reads 323.1 ps and `_29705_/B` 320.2 ps at SS against 320. They are the OR
+  gates that `eco_wire`'s detour step moved east to the TAP, reached by slice 0's fail
+  bits over 150 um of wire from BUFx2 drivers; `eco_drive` read `net4226` at 317.0 ps
+  before its route, under the 319 ps target that keeps its size step out of the spine
+  (a step at 313.6 ps brought 85 routing violations in the fourteenth pass), and its
+  route of every wire took it over. Each route of every wire moves the tightest slews,
+  clock slews and port paths by a few picoseconds (a clock leaf's worst pin from 56.1
+  to 61.1 ps between two routes).
+* Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): 121.7 ps on
+  `core_clk` and 136.7 ps on `scan_clk_0` flat at SS against 100 ps [K28 at `3d89073`]
+  (124.0 and 133.5 ps on T25's layout [KF25 at `6c7f445`]), from a slice's register file
+  to the top's latest flop; over flops alone 71.5 and 86.4 ps.
+  Meeting 100 ps needs the slices' register files closer to their flops in insertion
+  (they lead by about 51 ps at SS [KS10 at `7ed5712`]) or the top's latest flops
+  brought earlier, which is a new layout of both levels.
+* Flat timing (`flat_timing` in `signoff/pending`) [K28 at `3d89073`]: setup at SS in func, capture
+  and bist misses by 8.6 ps at `u_slice_6/reg_wdata_q[6]`, on `reg_wdata[6]` through the
+  repeater that `eco_drive` moved to its loads' median for slew, 116 um from slices 6
+  and 7 (the top's sign-off times the slices by their Liberty views and passes it);
+  hold at FF in shift misses by 0.61 ps at `edge_desc_q[581]` and two more descriptor
+  edge registers. On the previous layout `edge_desc_q[612]`
+  missed hold by 0.37 ps [K21 at `5a4ff3e`]. Its port path from `tap_desc[612]` is five buffers and
   delay cells with no slower flavour left that keeps the 4 ps setup margin at SS (7.0 ps
   of setup in `eco_drive`'s reading, flow report at `c5413dc`). A step that sized its nearest delay cell (`c5413dc`) read -2.4 ps in the
   flat check [T22 at `c5413dc`]: the size step added 0.2 ps of data delay, and the sink's capture

@@ -23,9 +23,9 @@ so `routing` read 38,769 violations (min area and corner spacing, M2 to M6), `dr
 corner-to-corner spacing on M2 and M3 in the GDS, and `lvs` found 7 M2 shapes missing
 from the GDS (T25, from the same flow before that write, passed all three [TS25 at `6c7f445`]).
 The fourth is `electrical`: two input pins of the OR gates that gather slice 0's BIST
-fail bits read 323.1 and 320.2 ps at SS against 320. Every other check passes, among
+fail bits read 323.1 and 320.2 ps at SS against 320 [TS28 at `3d89073`]. Every other check passes, among
 them `slack` (72 of 72 items) and `clocks`
-(29 of 29, the clock pins' slew at TT within 60 ps). The project's own checks pass, the
+(29 of 29, the clock pins' slew at TT within 60 ps) [TS28 at `3d89073`]. The project's own checks pass, the
 shift and BIST simulations of the final netlist included, but for the flat ones: flat
 timing misses setup by 8.6 ps at SS at slice 6's `reg_wdata_q[6]` and hold by 0.61 ps
 at FF in shift at a descriptor edge register, and the flat skew misses as given below [K28 at `3d89073`]. The last round before the finish is new:
@@ -297,29 +297,29 @@ records of the third and fourth full passes).
   checks [TS28 at `3d89073`]. Routing, DRC and LVS: `eco_drive` wrote its database after
   `extract_parasitics` to keep its setup swaps after the route, and the extraction drops
   the router's patches, so sign-off read 38,769 min area, corner spacing and
-  end-of-line violations on M2 to M6, the GDS's DRC 2,998 corner-to-corner spacings on M2
+  end-of-line violations on M2 to M6 [TS28 at `3d89073`], the GDS's DRC 2,998 corner-to-corner spacings on M2
   and M3, and LVS 7 M2 shapes of the database missing from the GDS. `5b30612` keeps the
   database written before the extraction and has `eco_hold` apply the swaps; it needs
-  `eco_drive`'s route again (about an hour at 14 threads) and has not been run. Slew:
-  `_29706_/C` reads 323.1 ps and `_29705_/B` 320.2 ps at SS against 320. They are the OR
+  `eco_drive`'s route again (about an hour at 14 threads [T27 at `e00cdf9`]) and has not been run. Slew:
+  `_29706_/C` reads 323.1 ps and `_29705_/B` 320.2 ps at SS against 320 [TS28 at `3d89073`]. They are the OR
   gates that `eco_wire`'s detour step moved east to the TAP, reached by slice 0's fail
   bits over 150 um of wire from BUFx2 drivers; `eco_drive` read `net4226` at 317.0 ps
-  before its route, under the 319 ps target that keeps its size step out of the spine
-  (a step at 313.6 ps brought 85 routing violations in the fourteenth pass), and its
+  before its route [T27 at `e00cdf9`], under the 319 ps target that keeps its size step out of the spine
+  (a step at 313.6 ps brought 85 routing violations [T24 at `3daed08`]), and its
   route of every wire took it over. Each route of every wire moves the tightest slews,
   clock slews and port paths by a few picoseconds (a clock leaf's worst pin from 56.1
-  to 61.1 ps between two routes).
+  to 61.1 ps between two routes [T24 at `b6f352c`, TS25 at `6c7f445`]).
 * Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): 121.7 ps on
   `core_clk` and 136.7 ps on `scan_clk_0` flat at SS against 100 ps [K28 at `3d89073`]
   (124.0 and 133.5 ps on T25's layout [KF25 at `6c7f445`]), from a slice's register file
-  to the top's latest flop; over flops alone 71.5 and 86.4 ps.
+  to the top's latest flop; over flops alone 71.5 and 86.4 ps [K28 at `3d89073`].
   Meeting 100 ps needs the slices' register files closer to their flops in insertion
   (they lead by about 51 ps at SS [KS10 at `7ed5712`]) or the top's latest flops
   brought earlier, which is a new layout of both levels.
 * Flat timing (`flat_timing` in `signoff/pending`) [K28 at `3d89073`]: setup at SS in func, capture
   and bist misses by 8.6 ps at `u_slice_6/reg_wdata_q[6]`, on `reg_wdata[6]` through the
   repeater that `eco_drive` moved to its loads' median for slew, 116 um from slices 6
-  and 7 (the top's sign-off times the slices by their Liberty views and passes it);
+  and 7 [T27 at `e00cdf9`] (the top's sign-off times the slices by their Liberty views and passes it);
   hold at FF in shift misses by 0.61 ps at `edge_desc_q[581]` and two more descriptor
   edge registers. On the previous layout `edge_desc_q[612]`
   missed hold by 0.37 ps [K21 at `5a4ff3e`]. Its port path from `tap_desc[612]` is five buffers and

@@ -63,8 +63,8 @@ Time
 ~~~~
 
 The timebase ``now`` is a 32-bit count of ``core_clk`` cycles. After ``rst_n``, ``now``
-is 0 in cycle *r* + 2, where *r* is the first cycle with ``rst_n`` at 1, and it counts up
-by one each cycle from there. It wraps, and is loaded only by a write of ``TIME`` while
+is 0 in cycle *r* + 2, or in cycle *r* with ``test_mode`` at 1, where *r* is the first
+cycle with ``rst_n`` at 1, and it counts up by one each cycle from there. It wraps, and is loaded only by a write of ``TIME`` while
 the engine is disabled. Each descriptor is stamped with ``now`` of the cycle in which it
 is on the tap. The period number of a time is ``time >> K``, and its time slice is
 ``(time >> K) mod 8``. K is 9 to 13, so a period is 512 to 8,192 cycles.

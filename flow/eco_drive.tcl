@@ -37,13 +37,14 @@ array unset ::clock_arrival::chosen
 read_constraints
 report_stage_timing ${stage}_before
 
-# Margins as eco_vt's for setup. The slew and hold margins are small, since this
-# round reads the parasitics as sign-off does (the slews agreed to 0.1 ps). A size
-# step in the spine costs a route of the whole die, and on the fourteenth pass the
-# step of net4226's BUFx2 (317.0 ps, under the limit) left 85 violations along that
-# net's path, so the target is 1 ps under the limit.
+# Margins as eco_vt's for setup. The hold margin is small, since this round reads the
+# parasitics as sign-off does. The slew target allows for the route of every wire
+# below: on T28 it took the far pins of net4226 and net4229 (BUFx2 drivers, 150 um of
+# wire to the fail-bit OR gates) from 317.0 ps here to 323.1 and 320.2 ps in sign-off.
+# The size step that such a reading asks for left 85 violations on the fourteenth pass
+# only because the round then routed the changed nets alone.
 set slew_limit 320.0                    ;# ps, both corners
-set slew_target [expr {$slew_limit - 1.0}]
+set slew_target [expr {$slew_limit - 7.0}]
 set vt_setup_margin 4.0                 ;# ps, slow corner, func
 set shift_setup_margin 50.0             ;# ps, slow corner, shift
 set hold_floor 2.0                      ;# ps, both corners, func and shift
@@ -142,12 +143,17 @@ foreach net $slew_nets {
 append_report repair.txt [format "%s: %d nets over %.1f ps at either corner, %d drivers resized, %d left over the limit" \
     $stage [llength $slew_nets] $slew_target [llength $resized] [llength $left]]
 
-# A net still over the limit with its driver at the last size: the driver moves to the
-# median of its loads where that shortens the wire to the farthest load by a fifth at
-# least. On the fourteenth pass eco_wire's last repeater on reg_wdata[6], a BUFx16f
-# at (363.3, 130.5) um, drove the six slices' pins at x = 172.8, 289.0 and 405.2 um,
-# 190 um to the farthest, and read 322.5 ps at SS here; at the median the farthest
-# load is 126 um away. The driver's own input wire grows by the distance moved.
+# A net still over the limit with its driver at the last size is split: a copy of the
+# driver, on the same input net, takes the loads that lie nearer the input net's driver
+# than the driver itself, placed at their median. On the fourteenth pass eco_wire's
+# last repeater on reg_wdata[6], a BUFx16f at (362.6, 130.4) um, drove the pins of
+# slices 2 to 7 at x = 172.8, 289.0 and 405.2 um, 190 um to the farthest, while the
+# repeater before it stood at x = 258.6 um; it read 322.5 ps at SS here. The fifteenth
+# pass moved that driver to its loads' median, which took it 116 um from slices 6 and
+# 7, and flat timing read u_slice_6/reg_wdata_q[6] at -8.6 ps at SS. Split, slices 6
+# and 7 keep their 43 um wire and the copy serves slices 2 to 5 from beside the
+# repeater before it. Where no load lies nearer the input net's driver, the copy takes
+# those farther than half the farthest load.
 proc median {values} {
     set values [lsort -real $values]
     set count [llength $values]
@@ -155,39 +161,82 @@ proc median {values} {
         : ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
 }
 
-proc move_to_median {driver net} {
-    global dbu stage
-    set xs {}
-    set ys {}
-    set points {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set point [iterm_centre $iterm]
-            lappend points $point
-            lappend xs [lindex $point 0]
-            lappend ys [lindex $point 1]
-        }
-    }
-    set target [free_location [list [median $xs] [median $ys]]]
-    set from [iterm_centre [driver_of $net]]
-    set far_before 0.0
-    set far_after 0.0
-    foreach point $points {
-        set far_before [expr {max($far_before, abs([lindex $point 0] - [lindex $from 0]) + abs([lindex $point 1] - [lindex $from 1]))}]
-        set far_after [expr {max($far_after, abs([lindex $point 0] - [lindex $target 0]) + abs([lindex $point 1] - [lindex $target 1]))}]
-    }
-    if {$far_after > 0.8 * $far_before} {
-        return 0
-    }
-    set box [$driver getBBox]
-    $driver setLocation [expr {round([lindex $target 0] * $dbu) - [$box getDX] / 2}] \
-        [expr {round([lindex $target 1] * $dbu) - [$box getDY] / 2}]
-    append_report repair.txt [format "%s: driver %s of %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, farthest load %.0f to %.0f um" \
-        $stage [$driver getName] [$net getName] {*}$from {*}$target $far_before $far_after]
-    return 1
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-set driver_moves 0
+proc split_driver {driver net} {
+    global block dbu stage
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"
+        || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    set upstream [driver_of [$input getNet]]
+    set here [iterm_centre [driver_of $net]]
+    set loads {}
+    set far 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            set far [expr {max($far, [distance $here [iterm_centre $iterm]])}]
+        }
+    }
+    set taken {}
+    if {$upstream ne "NULL"} {
+        set there [iterm_centre $upstream]
+        foreach iterm $loads {
+            set point [iterm_centre $iterm]
+            if {[distance $there $point] < [distance $here $point]} {
+                lappend taken $iterm
+            }
+        }
+    }
+    if {[llength $taken] == 0} {
+        foreach iterm $loads {
+            if {[distance $here [iterm_centre $iterm]] > 0.5 * $far} {
+                lappend taken $iterm
+            }
+        }
+    }
+    if {[llength $taken] == 0 || [llength $taken] == [llength $loads]} {
+        return NULL
+    }
+    set name [$driver getName]
+    set copy [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType SIGNAL
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $copy_net
+    set xs {}
+    set ys {}
+    foreach iterm $taken {
+        lassign [iterm_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    set target [free_location [list [median $xs] [median $ys]]]
+    set box [$driver getBBox]
+    $copy setLocation [expr {round([lindex $target 0] * $dbu) - [$box getDX] / 2}] \
+        [expr {round([lindex $target 1] * $dbu) - [$box getDY] / 2}]
+    $copy setPlacementStatus PLACED
+    set far_after 0.0
+    foreach iterm $taken {
+        set far_after [expr {max($far_after, [distance $target [iterm_centre $iterm]])}]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set far_after [expr {max($far_after, [distance $here [iterm_centre $iterm]])}]
+        }
+    }
+    append_report repair.txt [format "%s: driver %s of %s split, %d of %d loads to %s at (%.1f, %.1f) um, farthest load %.0f to %.0f um" \
+        $stage $name [$net getName] [llength $taken] [llength $loads] ${name}_split {*}$target $far $far_after]
+    return $copy
+}
+
+set driver_splits 0
 foreach net $slew_nets {
     if {[worst_load_slew $net] <= $slew_limit} {
         continue
@@ -196,14 +245,17 @@ foreach net $slew_nets {
     if {[$driver isDoNotTouch] || [$driver getPlacementStatus] ne "PLACED"} {
         continue
     }
-    if {[move_to_median $driver $net]} {
-        if {[lsearch -exact $resized $driver] < 0} {
-            lappend resized $driver
+    set copy [split_driver $driver $net]
+    if {$copy ne "NULL"} {
+        foreach inst [list $driver $copy] {
+            if {[lsearch -exact $resized $inst] < 0} {
+                lappend resized $inst
+            }
         }
-        incr driver_moves
+        incr driver_splits
     }
 }
-append_report repair.txt "$stage: $driver_moves drivers moved to their loads' median"
+append_report repair.txt "$stage: $driver_splits drivers split"
 foreach line $left {
     append_report repair.txt "$stage: slew on net $line"
 }

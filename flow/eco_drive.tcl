@@ -40,11 +40,12 @@ report_stage_timing ${stage}_before
 # Margins as eco_vt's for setup. The hold margin is small, since this round reads the
 # parasitics as sign-off does. The slew target allows for the route of every wire
 # below: on T28 it took the far pins of net4226 and net4229 (BUFx2 drivers, 150 um of
-# wire to the fail-bit OR gates) from 317.0 ps here to 323.1 and 320.2 ps in sign-off.
-# The size step that such a reading asks for left 85 violations on the fourteenth pass
-# only because the round then routed the changed nets alone.
+# wire to the fail-bit OR gates) from 317.0 and 313.1 ps here to 323.1 and 320.2 ps in
+# sign-off, 6.1 and 7.1 ps more. The size step that such a reading asks for left 85
+# violations on the fourteenth pass only because the round then routed the changed
+# nets alone.
 set slew_limit 320.0                    ;# ps, both corners
-set slew_target [expr {$slew_limit - 7.0}]
+set slew_target [expr {$slew_limit - 10.0}]
 set vt_setup_margin 4.0                 ;# ps, slow corner, func
 set shift_setup_margin 50.0             ;# ps, slow corner, shift
 set hold_floor 2.0                      ;# ps, both corners, func and shift
@@ -256,6 +257,14 @@ foreach net $slew_nets {
     }
 }
 append_report repair.txt "$stage: $driver_splits drivers split"
+set left {}
+foreach net $slew_nets {
+    foreach over [list $net [$block findNet [$net getName]_split]] {
+        if {$over ne "NULL" && [worst_load_slew $over] > $slew_limit} {
+            lappend left [format "%s (%.1f ps)" [$over getName] [worst_load_slew $over]]
+        }
+    }
+}
 foreach line $left {
     append_report repair.txt "$stage: slew on net $line"
 }

@@ -16,14 +16,19 @@ set stage eco_hold
 set input $::env(HOLD_INPUT)
 read_db $out_dir/$input.odb
 
-# eco_drive's swaps for setup after its route, which its database leaves out.
+# eco_drive's swaps for setup after its route, which its database leaves out. The port
+# paths' delay cells are dont_touch, which bars a change of master but not a swap of
+# threshold, so the mark is lifted for the swap.
 set block [ord::get_db_block]
 set channel [open $out_dir/reports/$input.setup_swaps.tsv]
 foreach line [split [string trim [read $channel]] \n] {
     if {$line ne ""} {
         lassign [split $line \t] name master
         set inst [$block findInst $name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch $held
     }
 }
 close $channel

@@ -30,7 +30,9 @@ gyrolite_mba_BLOCK_CLOCK := $(foreach corner,SS FF,build/port_slice/views/port_s
 # slew and hold (eco_vt), and slew, hold and the clock leaves' slew at the typical
 # corner once more with the parasitics read for each corner, as sign-off reads them,
 # with every wire routed again and threshold swaps for setup after the route
-# (eco_drive), and threshold swaps for hold on that route (eco_hold).
+# (eco_drive), the nets of clock leaves whose slew at the typical corner that route
+# took over the target routed again alone (eco_leaf), and threshold swaps for hold on
+# that route (eco_hold).
 port_slice_FINAL_INPUT := eco_setup
 gyrolite_mba_FINAL_INPUT := eco_hold
 gyrolite_mba_LAST_ROUNDS := 1
@@ -83,7 +85,9 @@ $(if $($(1)_LAST_ROUNDS),\
 $(if $($(1)_LAST_ROUNDS),\
 	$(call backend_stage,$(1),eco_drive,eco_vt,flow/eco_drive.tcl flow/eco_drive_shift.tcl flow/eco_drive_clock.tcl flow/lib/vt.tcl flow/lib/close.tcl,DRIVE_INPUT=eco_vt))
 $(if $($(1)_LAST_ROUNDS),\
-	$(call backend_stage,$(1),eco_hold,eco_drive,flow/eco_hold.tcl flow/eco_drive_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,HOLD_INPUT=eco_drive))
+	$(call backend_stage,$(1),eco_leaf,eco_drive,flow/eco_leaf.tcl flow/eco_drive_clock.tcl flow/lib/vt.tcl flow/lib/close.tcl,LEAF_INPUT=eco_drive))
+$(if $($(1)_LAST_ROUNDS),\
+	$(call backend_stage,$(1),eco_hold,eco_leaf,flow/eco_hold.tcl flow/eco_drive_shift.tcl flow/lib/vt.tcl flow/lib/close.tcl,HOLD_INPUT=eco_leaf))
 $(call backend_stage,$(1),final,$($(1)_FINAL_INPUT),flow/finish.tcl,FINAL_INPUT=$($(1)_FINAL_INPUT))
 
 # GDS

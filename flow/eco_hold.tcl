@@ -16,7 +16,8 @@ set stage eco_hold
 set input $::env(HOLD_INPUT)
 read_db $out_dir/$input.odb
 
-# eco_drive's swaps for setup after its route, which its database leaves out. The port
+# Swaps for setup that the input round lists and its database leaves out (eco_leaf
+# applies eco_drive's and lists none). The port
 # paths' delay cells are dont_touch, which bars a change of master but not a swap of
 # threshold, so the mark is lifted for the swap.
 set block [ord::get_db_block]

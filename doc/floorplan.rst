@@ -581,11 +581,24 @@ settings changes. A stamp beside each output holds their hashes. The stages writ
    * - ``build/gyrolite_mba/eco_drive.odb`` (top only)
      - ``eco_drive.odb``
      - ``flow/eco_drive.tcl`` (with ``flow/eco_drive_shift.tcl`` for the shift mode's
-       hold), with the parasitics read for each corner as sign-off reads them: nets
-       over 98% of the slew limit at SS or FF take an SLVT driver, loads one flavour
-       slower where that lowers their pin capacitance, and a larger driver in place;
-       hold paths under 2 ps in func and shift step one cell slower; only the nets of a
-       resized cell are routed again
+       hold and ``flow/eco_drive_clock.tcl`` for the clock pins at TT), with the
+       parasitics read for each corner as sign-off reads them: nets over 310 ps at SS
+       or FF take an SLVT driver, loads one flavour slower where that lowers their pin
+       capacitance, and a larger driver in place, and a net still over the limit at the
+       last size splits its driver; hold paths under 2 ps in func and shift step one
+       cell slower; a clock leaf with a pin over 54 ps at TT takes SLVT or splits; every
+       signal wire is routed again from the guides, and threshold swaps for setup
+       follow the route, listed for ``eco_leaf`` to apply
+   * - ``build/gyrolite_mba/eco_leaf.odb`` (top only)
+     - ``eco_leaf.odb``
+     - ``flow/eco_leaf.tcl``: ``eco_drive``'s setup swaps applied; the nets of clock
+       leaves with a pin over 58 ps at TT on ``eco_drive``'s route routed again alone
+       from their guides, every other wire kept
+   * - ``build/gyrolite_mba/eco_hold.odb`` (top only)
+     - ``eco_hold.odb``
+     - ``flow/eco_hold.tcl``: threshold swaps, which change no wire, on the paths under
+       5 ps of hold at SS or FF in func and shift, with the parasitics read for each
+       corner
    * - ``LEVEL-final``, ``LEVEL-gds``
      - ``final.odb``, ``final.def``, ``final.spef``, ``final.gds``
      - ``flow/finish.tcl``, then KLayout

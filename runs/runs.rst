@@ -910,6 +910,46 @@ view, so these figures are estimates. Overflow and DRC count are empty until rou
      - 38,769
      - 5,887
      - 
+   * - sixteenth pass, eco_drive, slew target 310 ps and split driver, flow report (T29)
+     - gyrolite_mba
+     - routing
+     - +2.8
+     - 0
+     - -1.4
+     - 
+     - 0
+     - 
+     - 
+   * - sixteenth pass, sign-off of T29 (TS29), SIGNOFF FAIL (clocks)
+     - gyrolite_mba
+     - sign-off
+     - +2.9
+     - 0
+     - +1.6
+     - 
+     - 0
+     - 5,887
+     - 
+   * - sixteenth pass, eco_leaf and eco_hold, flow report (T30)
+     - gyrolite_mba
+     - routing
+     - +2.9
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 
+     - 
+   * - sixteenth pass, sign-off of T30 (TS30), SIGNOFF PASS
+     - gyrolite_mba
+     - sign-off
+     - +3.4
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 5,887
+     - 
 
 Records
 -------
@@ -942,3 +982,4 @@ Records
    thirteenth_pass
    fourteenth_pass
    fifteenth_pass
+   sixteenth_pass

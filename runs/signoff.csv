@@ -3,20 +3,20 @@ gyrolite_mba,bench_flag_latency_cycles,12
 gyrolite_mba,bench_port_mpps,595.24
 gyrolite_mba,bench_steady_end_ns,2344.86
 gyrolite_mba,bench_steady_start_ns,624.54
-gyrolite_mba,cell_area_um2,5830.86
+gyrolite_mba,cell_area_um2,5887.45
 gyrolite_mba,core_area_um2,109343
 gyrolite_mba,die_area_um2,110864
 gyrolite_mba,die_aspect_ratio,2
-gyrolite_mba,excepted_endpoints,2830
+gyrolite_mba,excepted_endpoints,2836
 gyrolite_mba,exceptions,23
-gyrolite_mba,hold_slack_ns,0.00208
+gyrolite_mba,hold_slack_ns,0.005067
 gyrolite_mba,max_delays_ns,0.84
 gyrolite_mba,period_ns,0.84
-gyrolite_mba,power_mw,658.145
-gyrolite_mba,setup_slack_ns,0.00137
-gyrolite_mba,synth_cells,28218
-gyrolite_mba,timed_endpoints,63759
-gyrolite_mba,wire_length_um,549715
+gyrolite_mba,power_mw,658.374
+gyrolite_mba,setup_slack_ns,0.00342
+gyrolite_mba,synth_cells,28939
+gyrolite_mba,timed_endpoints,63879
+gyrolite_mba,wire_length_um,564160
 port_slice,bench_flag_latency_cycles,12
 port_slice,bench_port_mpps,595.24
 port_slice,bench_steady_end_ns,2344.86

@@ -8,39 +8,33 @@ dequeue. Flagged packets are also reported as 128-bit culprit records. The block
 hardened in ASAP7 at 1.190 GHz (840 ps) as a top level, `gyrolite_mba`, with eight copies
 of a hardened port slice, `port_slice`, and 64 register-file macros.
 
-![Top level after routing in the fifteenth pass (T28), at the current RTL, cells by unit](runs/pictures/gyrolite_mba_final.png)
+![Top level after routing in the sixteenth pass (T30), at the current RTL, cells by unit](runs/pictures/gyrolite_mba_final.png)
 
-The top is not signed off at the current RTL. Three faults of its RTL were repaired in
-the thirteenth pass, each with a bench test that failed before the repair [B1 at `4d557a2` and `f055bd2`]:
-the merge's column weights follow the ports that have records waiting (`328c148`), the
-merge and the slices' bits of `STATUS` take the four-stage report reset, so that no
-record from before a short `rst_n` pulse leaves after it (`460b8ea`), and Test-Logic-Reset
-reached with `tms` clears `BIST_CTRL` (`f055bd2`). The top's build at the current RTL now
-reaches the GDS, and its sign-off fails four checks of 29 [TS28 at `3d89073`]. Three
-follow from one fault of the last round, fixed at `5b30612` but not yet run: `eco_drive`
-wrote its database again after `extract_parasitics`, which drops the router's patches,
-so `routing` read 38,769 violations (min area and corner spacing, M2 to M6), `drc` read
-corner-to-corner spacing on M2 and M3 in the GDS, and `lvs` found 7 M2 shapes missing
-from the GDS (T25, from the same flow before that write, passed all three [TS25 at `6c7f445`]).
-The fourth is `electrical`: two input pins of the OR gates that gather slice 0's BIST
-fail bits read 323.1 and 320.2 ps at SS against 320 [TS28 at `3d89073`]. Every other check passes, among
-them `slack` (72 of 72 items) and `clocks`
-(29 of 29, the clock pins' slew at TT within 60 ps) [TS28 at `3d89073`]. The project's own checks pass, the
-shift and BIST simulations of the final netlist included, but for the flat ones: flat
-timing misses setup by 8.6 ps at SS at slice 6's `reg_wdata_q[6]` and hold by 0.61 ps
-at FF in shift at a descriptor edge register, and the flat skew misses as given below [K28 at `3d89073`]. The last round before the finish is new:
-`eco_drive` splits clock leaves whose far sinks exceed the slew bound at TT and swaps
-thresholds for setup after its route, and `eco_hold` swaps them for hold on that route
-(run record of the fifteenth pass). The top's last sign-off that passed, SIGNOFF PASS
-with 29 checks [T21 at `5a4ff3e`], is of the RTL before the repairs.
+The top signs off at the current RTL: SIGNOFF PASS, 29 checks [TS30 at `74b5aa2`].
+Three faults of its RTL were repaired in the thirteenth pass, each with a bench test
+that failed before the repair [B1 at `4d557a2` and `f055bd2`]: the merge's column
+weights follow the ports that have records waiting (`328c148`), the merge and the
+slices' bits of `STATUS` take the four-stage report reset, so that no record from
+before a short `rst_n` pulse leaves after it (`460b8ea`), and Test-Logic-Reset reached
+with `tms` clears `BIST_CTRL` (`f055bd2`). The top's build ends in three rounds on the
+routed database that read the parasitics for each corner, as sign-off does: `eco_drive`
+(slew, hold and the clock leaves' slew at TT, every wire routed again from the guides,
+threshold swaps for setup after the route), `eco_leaf` (a clock leaf that the route
+took over the slew target at TT is routed again alone) and `eco_hold` (threshold swaps
+for hold) (run records of the fifteenth and sixteenth passes). Setup is +3.4 ps at SS,
+hold +5.1 ps at FF, and the worst register clock pin reads 54.0 ps at TT against 60
+[TS30 at `74b5aa2`]. The project's own checks pass, the shift and BIST simulations of
+the final netlist included, but for the flat ones: flat timing misses hold by 1.5 ps at
+FF in shift at one descriptor edge register, `edge_desc_q[581]`, and the flat skew
+misses as given below [K30 at `74b5aa2`].
 The slice's RTL did not change, and the slice signs off on its databases of the
 thirteenth pass (SIGNOFF PASS, 28 checks [S11 at `85e9006`]; built from an empty folder [S10 at `94a4530`]).
 
 The skew checks count every clock sink, the register files' clock pins included. The
 slice's sinks span 71.5 ps at SS in func and in shift against 100 (20.6 ps over flops
 alone) [KS10 at `7ed5712`]. The flat window over every sink of the block misses the limit:
-121.7 ps on `core_clk` and 136.7 ps on `scan_clk_0` in shift at SS, against 100 (71.5
-and 86.4 ps over flops alone) [K28 at `3d89073`]. The register files of the slices are the earliest sinks, about 51 ps ahead
+120.8 ps on `core_clk` and 135.3 ps on `scan_clk_0` in shift at SS, against 100 (70.5
+and 85.0 ps over flops alone) [K30 at `74b5aa2`]. The register files of the slices are the earliest sinks, about 51 ps ahead
 of their slice's flops [KS10 at `7ed5712`] (see Open).
 
 The top's flow repeated byte for byte at the same commits and thread count from `cts`
@@ -69,12 +63,18 @@ have followed, all at the top:
 Each figure names its run and that run's commit in brackets; the run table below says
 what each run was. Paths that touch a register file are estimates,
 because the register file has only a typical timing view, and so are the power and IR
-figures. The top's figures named TS28, K28 and KF25 are of the current RTL, on a layout
-whose sign-off fails routing, DRC, LVS and slew (see Open); those named T21 or K21 are of the
-RTL before the thirteenth pass's repairs.
+figures. The top's figures named T30, TS30 and K30 are of the current RTL and its signed-off
+layout; those named T21 or K21 are of the RTL before the thirteenth pass's repairs.
 
 | Run | What ran | Commit |
 |---|---|---|
+| T30 | T29's `eco_drive` database taken on by the new round `eco_leaf`, then `eco_hold`, the finish and the GDS, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held) (run record of the sixteenth pass) | `74b5aa2` |
+| TS30 | `signoff run signoff/gyrolite_mba.toml -j 10 --record` on T30 (SIGNOFF PASS, 29 checks); its row is in runs/signoff.csv | `74b5aa2` |
+| K30 | Own checks on T30: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim` (its first build stopped on an internal compiler error, a bus error in cc1plus, and passed when run again), and `check-flat-timing`, `check-flat-skew` and `check-shift-ir-gyrolite_mba` on TS30's and S11's sign-off netlists and SPEF | `74b5aa2` |
+| V30 | `make VIEW_STAGE=final gyrolite_mba-views`, `views-read` of both levels and `make integration-tables VIEWS_RUN=V30 SLICE_VIEWS_RUN=V6` on the views written from the T30 database | `74b5aa2` |
+| TS29 | `signoff run signoff/gyrolite_mba.toml -j 10 --record` on T29 (SIGNOFF FAIL: `clocks`, 22 pins over 60 ps at TT up to 66.5 ps, all on one leaf; 28 passed); the row it wrote in runs/signoff.csv was not kept | `5428b23` |
+| K29 | Own checks on T29, as K30 (all pass but the flat ones: flat timing at FF hold -2.8 ps in func, -4.9 ps in shift, at `edge_desc_q[329]`; flat skew 120.8 and 135.3 ps) | `5428b23` |
+| T29 | `eco_drive` with the 310 ps slew target and the split driver from T24's `eco_vt` database, then `eco_hold`, the finish and the GDS, 14 threads (run record of the sixteenth pass) | `a6084f0`, `eco_hold` at `5428b23` |
 | T28 | The new last round `eco_hold` on T27's `eco_drive` database, then the finish and the GDS, 5 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held) (run record of the fifteenth pass) | `3d89073` |
 | TS28 | `signoff run signoff/gyrolite_mba.toml -j 9 --record` on T28 (SIGNOFF FAIL: `routing`, `drc`, `lvs` and `electrical`; 25 passed, `slack` and `clocks` among them; the row it wrote in runs/signoff.csv was not kept) | `3d89073` |
 | K28 | Own checks on T28: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim`, and `check-flat-skew`, `check-flat-timing` and `check-shift-ir-gyrolite_mba` on TS28's and S11's sign-off netlists and SPEF | `3d89073` |
@@ -148,30 +148,50 @@ RTL before the thirteenth pass's repairs.
 
 | Target | Limit | port_slice | gyrolite_mba |
 |---|---|---|---|
-| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7 at `ee76285`] | 595.24 Mpps [T21 at `5a4ff3e`] |
-| Flag latency | at most 14 cycles | 12 [S7 at `ee76285`] | 12 [T21 at `5a4ff3e`] |
-| Setup at SS, worst mode | 0 | +11.4 ps [S7 at `ee76285`] | +2.2 ps func, capture and bist (`tap_desc[432]` into its edge register), +77.5 ps shift [TS28 at `3d89073`]; +1.4 ps [T21 at `5a4ff3e`] |
-| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7 at `ee76285`] | +5.2 ps at FF in every mode (`slice_desc_data[575]`, a scan link), +21.6 ps func and +7.4 ps shift at SS [TS28 at `3d89073`]; +2.1 ps [T21 at `5a4ff3e`] |
-| Flat timing, every mode at SS and FF | passes | (at the top) | fails at SS in func, capture and bist, -8.6 ps at `u_slice_6/reg_wdata_q[6]`; shift passes at SS (setup +23.6 ps, hold +7.4 ps), hold passes at SS in every mode (+21.6 ps); at FF func, capture and bist pass (hold +0.6 ps) and shift fails hold, -0.61 ps at `edge_desc_q[581]` [K28 at `3d89073`] |
-| Slew at SS | 0.32 ns | passes [S7 at `ee76285`] | fails: 2 pins over at SS, `_29706_/C` 0.323 ns and `_29705_/B` 0.320 ns [TS28 at `3d89073`]; passed on T21 [T21 at `5a4ff3e`] |
-| SLVT share | at most 25% | 4.9% [K6 at `bcfcd49`] | 7.2% [K28 at `3d89073`]; 8.9% [K21 at `5a4ff3e`] |
-| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6 at `bcfcd49`] | 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21 at `5a4ff3e`]; 0.97% [T17 at `a04174e`] |
-| Skew on core_clk, and on each stagger group in shift, over every clock sink | at most 100 ps | 71.5 ps, 71.5 ps (20.6 ps over flops alone) [KS10 at `7ed5712`] | misses: 121.7 ps on core_clk and 136.7 ps on `scan_clk_0` flat over every sink (71.5 and 86.4 ps over flops alone) [K28 at `3d89073`], the slices' register files earliest; 54.5 ps and 70.8 ps on the top's own flops [K28 at `3d89073`] |
-| Hold buffers | under 8% of cell area | 1.37% [K6 at `bcfcd49`] | 7.22% (4,712 cells, 425.04 of 5,887.10 um2) [K28 at `3d89073`] |
-| Scan chain length | at most 256 flops | 219, on 16 chains [K6 at `bcfcd49`] | 230, on 160 chains through the block (35,108 flops) [K28 at `3d89073`] |
+| Throughput per port | at least 595 Mpps | 595.24 Mpps [S7 at `ee76285`] | 595.24 Mpps [TS30 at `74b5aa2`] |
+| Flag latency | at most 14 cycles | 12 [S7 at `ee76285`] | 12 [TS30 at `74b5aa2`] |
+| Setup at SS, worst mode | 0 | +11.4 ps [S7 at `ee76285`] | +3.4 ps func, capture and bist (`tap_desc[432]` into its edge register), +82.4 ps shift [TS30 at `74b5aa2`] |
+| Hold, worst corner and mode | 0 | +7.9 ps (FF) [S7 at `ee76285`] | +5.1 ps at FF (`tap_desc[581]` into its edge register), +8.3 ps at SS [TS30 at `74b5aa2`] |
+| Flat timing, every mode at SS and FF | passes | (at the top) | fails hold at FF in shift, -1.53 ps at `edge_desc_q[581]`; every other mode and corner passes: setup at SS +8.2 ps func and bist, +9.5 ps capture, +22.6 ps shift, hold +8.3 ps at SS and +0.8 ps at FF in func, capture and bist [K30 at `74b5aa2`] |
+| Slew at SS | 0.32 ns | passes [S7 at `ee76285`] | passes [TS30 at `74b5aa2`] |
+| SLVT share | at most 25% | 4.9% [K6 at `bcfcd49`] | 7.2% [K30 at `74b5aa2`] |
+| Static IR drop at 1.0 times power | 0.3% slice, 2.1% top | 0.27% (1.70 mV) at 79.7 mW [S6 at `bcfcd49`] | 0.95% VDD (5.98 mV), 0.91% VSS (5.75 mV) at 658.37 mW [TS30 at `74b5aa2`] |
+| Skew on core_clk, and on each stagger group in shift, over every clock sink | at most 100 ps | 71.5 ps, 71.5 ps (20.6 ps over flops alone) [KS10 at `7ed5712`] | misses: 120.8 ps on core_clk and 135.3 ps on `scan_clk_0` flat over every sink (70.5 and 85.0 ps over flops alone) [K30 at `74b5aa2`], the slices' register files earliest; 52.2 ps and 66.8 ps on the top's own flops [K30 at `74b5aa2`] |
+| Hold buffers | under 8% of cell area | 1.37% [K6 at `bcfcd49`] | 7.22% (4,712 cells, 425.04 of 5,887.45 um2) [K30 at `74b5aa2`] |
+| Scan chain length | at most 256 flops | 219, on 16 chains [K6 at `bcfcd49`] | 230, on 160 chains through the block (35,108 flops) [K30 at `74b5aa2`] |
 | Cells after routing | estimate 22,000 and 15,000 | 22,126 [S6 at `bcfcd49`] | 36,300 [T7 at `16c6bc9`] |
 | Outline | locked die area | 106.272 x 102.33 um, 10,874.8 um2 (locked 10,760 to 10,875), 52.7% utilization [K6 at `bcfcd49`] | 470.88 x 235.44 um, 110,864 um2 (locked 109,750 to 110,865) [T21 at `5a4ff3e`] |
-| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14 at `5307dc1`] | 0.454% at 1.25 x 63.4 mW [K21 at `5a4ff3e`] |
-| DRC, LVS, routing | clean | pass [S7 at `ee76285`] | fail: routing 38,769 violations, DRC 2,998 corner spacings on M2 and M3, LVS 7 M2 shapes missing from the GDS, the router's patches lost in `eco_drive` [TS28 at `3d89073`]; pass [T21 at `5a4ff3e`] |
-| Shift simulation of the final netlists | passes | (at the top) | 0 of 48,733 bits wrong in 160 chains [K28 at `3d89073`] |
-| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K28 at `3d89073`] |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 100% and 80% (three control survivors in `sketch_row`) [S10 at `94a4530`] | 93.3% and 95.0% (28 of 30, 19 of 20) [F1 at `f055bd2`] |
-| Coverage, lines and branches | 90% | 100%, 100% [S10 at `94a4530`] | 99.2%, 94.8% [F1 at `f055bd2`] |
+| Static IR drop in shift at 1.25 times power | 0.3% slice, 2.1% top | 0.062% at 1.25 x 6.3 mW [K14 at `5307dc1`] | 0.537% at 1.25 x 63.8 mW [K30 at `74b5aa2`] |
+| DRC, LVS, routing | clean | pass [S7 at `ee76285`] | pass [TS30 at `74b5aa2`] |
+| Shift simulation of the final netlists | passes | (at the top) | 0 of 48,733 bits wrong in 160 chains [K30 at `74b5aa2`] |
+| BIST simulation of the final netlists | passes | (at the top) | passes from random and all ones [K30 at `74b5aa2`] |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 100% and 80% (three control survivors in `sketch_row`) [S10 at `94a4530`] | 93.3% and 95.0% (28 of 30, 19 of 20) [TS30 at `74b5aa2`] |
+| Coverage, lines and branches | 90% | 100%, 100% [S10 at `94a4530`] | 99.2%, 94.8% [TS30 at `74b5aa2`] |
 
 `ROWS` is 4, which gives the 64 macros. The top is larger than its first estimate of
 15,000 cells, mostly because of the eight four-record FIFOs of the merge (4,096 flops),
 so its planned size is corrected to about 28,000 cells before repair in the floorplan
 note.
+
+### Closed in the sixteenth pass
+
+* Sign-off of the top at the current RTL: SIGNOFF PASS, 29 checks [TS30 at `74b5aa2`]. The
+  `top_current_rtl` row left `signoff/pending`.
+* Routing, DRC and LVS (38,769 routing violations, 2,998 corner spacings and 7 missing
+  M2 shapes [TS28 at `3d89073`]): `eco_drive` keeps the database written before the
+  extraction, which drops the router's patches (`5b30612`); all three pass [TS29 at
+  `5428b23`, TS30 at `74b5aa2`].
+* Slew at SS on the fail-bit OR gates (323.1 and 320.2 ps [TS28 at `3d89073`]):
+  `eco_drive`'s slew target is 10 ps under the limit, for the 6.1 and 7.1 ps that the
+  route of every wire added to those nets, and their BUFx2 drivers step to BUFx3
+  [T29 at `a6084f0`]; `electrical` passes [TS30 at `74b5aa2`].
+* Flat setup at SS on `reg_wdata[6]` (-8.6 ps [K28 at `3d89073`]): a driver still over
+  the slew limit at its last size splits, a copy on the same input net taking the loads
+  nearer the input net's driver, instead of moving to its loads' median; flat setup at
+  SS passes in every mode, +8.2 ps in func [K30 at `74b5aa2`].
+* Clock slew at TT after the route (22 pins up to 66.5 ps on one leaf [TS29 at
+  `5428b23`]): the new round `eco_leaf` routes that leaf's net again alone, 0
+  violations; `clocks` passes, worst pin 54.0 ps [TS30 at `74b5aa2`].
 
 ### Closed in the twelfth pass
 
@@ -293,46 +313,23 @@ records of the third and fourth full passes).
 
 ### Open
 
-* The top at the current RTL (`top_current_rtl` in `signoff/pending`) fails four sign-off
-  checks [TS28 at `3d89073`]. Routing, DRC and LVS: `eco_drive` wrote its database after
-  `extract_parasitics` to keep its setup swaps after the route, and the extraction drops
-  the router's patches, so sign-off read 38,769 min area, corner spacing and
-  end-of-line violations on M2 to M6 [TS28 at `3d89073`], the GDS's DRC 2,998 corner-to-corner spacings on M2
-  and M3, and LVS 7 M2 shapes of the database missing from the GDS. `5b30612` keeps the
-  database written before the extraction and has `eco_hold` apply the swaps; it needs
-  `eco_drive`'s route again (about an hour at 14 threads [T27 at `e00cdf9`]) and has not been run. Slew:
-  `_29706_/C` reads 323.1 ps and `_29705_/B` 320.2 ps at SS against 320 [TS28 at `3d89073`]. They are the OR
-  gates that `eco_wire`'s detour step moved east to the TAP, reached by slice 0's fail
-  bits over 150 um of wire from BUFx2 drivers; `eco_drive` read `net4226` at 317.0 ps
-  before its route [T27 at `e00cdf9`], under the 319 ps target that keeps its size step out of the spine
-  (a step at 313.6 ps brought 85 routing violations [T24 at `3daed08`]), and its
-  route of every wire took it over. Each route of every wire moves the tightest slews,
-  clock slews and port paths by a few picoseconds (a clock leaf's worst pin from 56.1
-  to 61.1 ps between two routes [T24 at `b6f352c`, TS25 at `6c7f445`]).
-* Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): 121.7 ps on
-  `core_clk` and 136.7 ps on `scan_clk_0` flat at SS against 100 ps [K28 at `3d89073`]
-  (124.0 and 133.5 ps on T25's layout [KF25 at `6c7f445`]), from a slice's register file
-  to the top's latest flop; over flops alone 71.5 and 86.4 ps [K28 at `3d89073`].
-  Meeting 100 ps needs the slices' register files closer to their flops in insertion
-  (they lead by about 51 ps at SS [KS10 at `7ed5712`]) or the top's latest flops
-  brought earlier, which is a new layout of both levels.
-* Flat timing (`flat_timing` in `signoff/pending`) [K28 at `3d89073`]: setup at SS in func, capture
-  and bist misses by 8.6 ps at `u_slice_6/reg_wdata_q[6]`, on `reg_wdata[6]` through the
-  repeater that `eco_drive` moved to its loads' median for slew, 116 um from slices 6
-  and 7 [T27 at `e00cdf9`] (the top's sign-off times the slices by their Liberty views and passes it);
-  hold at FF in shift misses by 0.61 ps at `edge_desc_q[581]` and two more descriptor
-  edge registers. On the previous layout `edge_desc_q[612]`
-  missed hold by 0.37 ps [K21 at `5a4ff3e`]. Its port path from `tap_desc[612]` is five buffers and
-  delay cells with no slower flavour left that keeps the 4 ps setup margin at SS (7.0 ps
-  of setup in `eco_drive`'s reading, flow report at `c5413dc`). A step that sized its nearest delay cell (`c5413dc`) read -2.4 ps in the
-  flat check [T22 at `c5413dc`]: the size step added 0.2 ps of data delay, and the sink's capture
-  clock came 2.0 ps later after the round's incremental route, with no cell of the clock
-  path changed. The step was reverted. `eco_drive`'s flat reading of the sink was
-  1.2 ps more pessimistic than the flat check [T22 and K22 at `c5413dc`] (group 0's flat offset at FF -12.4 ps
-  against the -11.2 ps that the check implies), so it asked for 3.1 ps where 0.4 ps
-  would have done (run record of the twelfth pass). The fix must come from the port's
-  window, a few picoseconds wide between setup and hold at this sink, from that offset,
-  or from the capture clock, and has not been found.
+* Skew over every clock sink at the top (`flat_skew` in `signoff/pending`): 120.8 ps on
+  `core_clk` and 135.3 ps on `scan_clk_0` flat at SS against 100 ps [K30 at `74b5aa2`],
+  from a slice's register file to the top's latest flop; over flops alone 70.5 and
+  85.0 ps [K30 at `74b5aa2`]. Meeting 100 ps needs the slices' register files closer to
+  their flops in insertion (they lead by about 51 ps at SS [KS10 at `7ed5712`]) or the
+  top's latest flops brought earlier, which is a new layout of both levels.
+* Flat timing (`flat_timing` in `signoff/pending`) misses hold by 1.53 ps at FF in shift
+  at `edge_desc_q[581]`, the edge register of the descriptor port `tap_desc[581]`
+  [K30 at `74b5aa2`]. The top's sign-off, which times the slices by their Liberty views,
+  reads the same path at +5.1 ps [TS30 at `74b5aa2`]. The capture clock is the same in
+  both readings (395.2 ps); the launch differs, since the port's input delay counts from
+  the clock latency of the budget's reference register, 334.5 ps in sign-off and
+  327.9 ps in the flat session, which loads the slices' registers too (flat report of
+  K30). The port's window between setup and hold at SS and FF is a few picoseconds
+  wide, and every earlier layout missed the flat reading at one such register by under
+  2 ps (`edge_desc_q[612]` at -0.37 ps [K21 at `5a4ff3e`]); no fix has been found that
+  keeps the sign-off margins.
 * The earlier routed rounds (`eco_close` to `eco_vt`, and the final report) still read
   their parasitics once, so their fast-corner figures carry no wire; `eco_drive` reads
   them for each corner and repairs what that leaves [T21 at `5a4ff3e`]. Moving every round to the
@@ -345,10 +342,11 @@ records of the third and fourth full passes).
   T21 and S6 databases [T21R at `2c069f5`, S8 at `92febe3`], which is not the release run.
 * A clean build is taken to equal the main build from the comparisons of D2, D3 and D4,
   not from a run: no build at the repeatable flow started from an empty folder.
-* Thin margins at the current flow: setup +1.4 ps at SS, hold +2.1 ps at FF in shift,
-  clock slew 58.9 ps at TT against 60 [T21 at `5a4ff3e`], flat skew 95.8 ps against 100 [K21 at `5a4ff3e`]. The
-  descriptor ports' window between setup and hold is a few picoseconds wide, and each
-  route moves it.
+* Thin margins at the current flow: setup +3.4 ps at SS and hold +5.1 ps at FF, both at
+  descriptor ports, and the worst register clock pin 54.0 ps at TT against 60 [TS30 at
+  `74b5aa2`]. Each route of every wire moves these by a few picoseconds, and a clock
+  leaf's worst pin by up to 29 ps (37.4 to 66.5 ps at `strip_clock_tree_0_1_1_1_0`
+  [T29 at `a6084f0`]), which is why `eco_leaf` reads the leaves after the route.
 * The top's timing model reads the west outputs' earliest clock-to-output up to
   206.2 ps later than its layout at SS (`rpt_data`) [V21 at `43ea742`] (211.1 ps [V17 at `a04174e`]), not yet
   explained.

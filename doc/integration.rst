@@ -19,30 +19,25 @@ Figures that the sixth pass did not measure again are the second full pass's and
 marked as such (run record of the second full pass, commit ``1f88f40``, on outlines of
 108.0 x 103.68 um and 476.28 x 238.14 um).
 
-The twelfth pass signed the block off at its current flow (T21, SIGNOFF PASS, commit
-``5a4ff3e``; the databases rebuilt at ``43ea742`` are byte-equal), with the slice of S6
-unchanged. Every project check passes on its databases but flat timing, which misses hold
-by 0.37 ps at FF in shift at one descriptor edge register [K21]; the block's own
-sign-off passes. The model-against-layout and clock tables below are written from the
-T21 views by ``make integration-tables`` [V21], and the slice's from its views of the
-sixth pass [V6]. Figures that the twelfth pass changed elsewhere in this note: mean
-``core_clk`` insertion at the flops, late and early, 552.61 / 482.68 ps at SS, 422.53 /
-370.11 ps at TT and 346.45 / 304.62 ps at FF (the views' insertion files of the T21
-database); power 658.1 mW at 1.0 times, and static IR drop 1.01% on VDD (6.33 mV) and
-0.94% on VSS (5.93 mV) [T21]; the longest chain 232 flops [K21]. Figures that rest on the register file's
-typical-only model are estimates, as listed at the end.
+The sixteenth pass signed the block off at the current RTL (T30, SIGNOFF PASS on TS30,
+commit ``74b5aa2``), with the slice's databases of the thirteenth pass (S11, SIGNOFF
+PASS, commit ``85e9006``). Every project check passes on its databases but the flat
+ones [K30]: flat timing misses hold by 1.53 ps at FF in shift at one descriptor edge
+register, which the block's own sign-off reads at +5.1 ps, and the flat skew misses as
+given below. The model-against-layout and clock tables below are written from the T30
+views and the slice's views by ``make integration-tables`` [V30]. Figures that the
+sixteenth pass changed elsewhere in this note: power 658.37 mW at 1.0 times, and static
+IR drop 0.95% on VDD (5.98 mV) and 0.91% on VSS (5.75 mV) [TS30]; shift power 63.8 mW
+and its drop 0.537% at 1.25 times [K30]; the longest chain 230 flops [K30]. Figures
+that rest on the register file's typical-only model are estimates, as listed at the
+end.
 
-The RTL of the top changed after T21 (the merge's weights, the report reset and the
-TAP's Test-Logic-Reset), so the T21 views are of the RTL before those changes. The block
-at the current RTL has a final database (T28, commit ``3d89073``) whose sign-off fails
-on routing, DRC and LVS, since the router's patches were lost before the finish, and on two
-slew pins, so its views are not read into the tables below. Skew is given over every clock sink, the
-register files' clock pins included. Within the slice it is 71.5 ps at SS in func and
-in shift, of which the register files' early branch makes 51 ps (20.6 ps over flops
-alone) [KS10]. Across the block it misses the 100 ps target: 121.7 ps on ``core_clk``
-and 136.7 ps on ``scan_clk_0`` in shift at SS, from a slice's register file to the
-top's latest flop (71.5 and 86.4 ps over flops alone) [K28, on T28 and S11's sign-off
-netlists and SPEF, commit ``3d89073``].
+Skew is given over every clock sink, the register files' clock pins included. Within
+the slice it is 71.5 ps at SS in func and in shift, of which the register files' early
+branch makes 51 ps (20.6 ps over flops alone) [KS10]. Across the block it misses the
+100 ps target: 120.8 ps on ``core_clk`` and 135.3 ps on ``scan_clk_0`` in shift at SS,
+from a slice's register file to the top's latest flop (70.5 and 85.0 ps over flops
+alone) [K30, on TS30's and S11's sign-off netlists and SPEF, commit ``74b5aa2``].
 
 Views
 -----
@@ -128,7 +123,7 @@ top's resets are not compared.
 
 .. table slice_model, written by flow/integration_tables.py
 
-.. list-table:: Slice model less routed slice (ps), range over the port groups [V6]
+.. list-table:: Slice model less routed slice (ps), range over the port groups [V30]
    :header-rows: 1
 
    * - Figure
@@ -160,7 +155,7 @@ top's resets are not compared.
 
 .. table block_model, written by flow/integration_tables.py
 
-.. list-table:: Block model less routed block (ps), range over the port groups [V21]
+.. list-table:: Block model less routed block (ps), range over the port groups [V30]
    :header-rows: 1
 
    * - Figure
@@ -168,33 +163,33 @@ top's resets are not compared.
      - TT
      - FF
    * - Input setup
-     - -52.7 to -34.0
-     - -40.6 to -25.2
-     - -32.3 to -19.7
+     - -43.3 to -33.3
+     - -33.4 to -25.0
+     - -27.1 to -19.7
    * - Input hold
-     - -36.4 to -31.0
-     - -26.8 to -19.6
-     - -21.7 to -15.0
+     - -35.4 to -33.7
+     - -27.0 to -22.1
+     - -21.2 to -16.8
    * - Latest clock-to-output
-     - -8.6 to +1.6
-     - -5.9 to +2.9
-     - -4.2 to +2.9
+     - -7.9 to -1.8
+     - -5.5 to -0.1
+     - -4.3 to +0.7
    * - Earliest clock-to-output, south and TAP
-     - +17.2 to +24.9
-     - +12.0 to +18.8
-     - +8.3 to +15.0
+     - +17.8 to +19.5
+     - +12.0 to +14.8
+     - +8.6 to +11.6
    * - Earliest clock-to-output, west
-     - +117.9 to +206.2
-     - +84.0 to +153.4
-     - +65.7 to +124.2
+     - +58.8 to +216.7
+     - +41.0 to +169.7
+     - +30.4 to +142.6
    * - ``core_clk`` insertion, late and early
-     - -33.9, -101.8
-     - -25.1, -78.0
-     - -20.3, -64.8
+     - -32.1, -102.4
+     - -23.5, -78.7
+     - -18.8, -65.4
    * - ``tck`` insertion, late and early
-     - -26.1, +25.6
-     - -15.7, +21.6
-     - -11.9, +17.9
+     - -30.6, +21.4
+     - -19.2, +18.3
+     - -14.2, +15.4
 
 .. end of table block_model
 
@@ -202,14 +197,14 @@ We read these as follows.
 
 * Most of the setup and hold difference is the derating that the model's check arcs do
   not carry. It grows with the block's internal insertion, 132.9 to 224.0 ps in the slice
-  [V6] and 396.6 to 602.8 ps at the top at SS [V21], so the block's figures are larger
+  [V6] and 384.8 to 564.3 ps at the top at SS [V30], so the block's figures are larger
   than the slice's.
 * The clock pin is modelled with an ideal edge, while in use a buffer gives it a slower
   one, so the first stage of the block's tree runs later than the model says. This is
   most of the slice's clock-to-output and insertion difference.
-* At the top the model's earliest clock-to-output at the west edge is up to 206.2 ps
-  later than the layout's, and its early ``core_clk`` insertion is 101.8 ps earlier
-  [V21]. In the second pass the layout's earliest sink was the register file branch in
+* At the top the model's earliest clock-to-output at the west edge is up to 216.7 ps
+  later than the layout's, and its early ``core_clk`` insertion is 102.4 ps earlier
+  [V30]. In the second pass the layout's earliest sink was the register file branch in
   slice 0, 303 ps to the slice's clock pin and 111 ps beyond it at SS, and the model's
   early latency arc matched the first part only.
 
@@ -373,50 +368,50 @@ Clocks
      - ``core_clk``
      - 840 ps
      - func, capture, bist
-     - 396.6 to 602.8
-     - 308.6 to 462.1
-     - 257.0 to 380.3
+     - 384.8 to 564.3
+     - 297.8 to 428.0
+     - 245.3 to 351.1
    * - ``tck``
      - ``tck``
      - 40 ns
      - func, capture, bist
-     - 462.4 to 567.8
-     - 340.3 to 417.4
-     - 270.9 to 336.3
+     - 464.7 to 566.4
+     - 337.9 to 417.4
+     - 265.2 to 332.9
    * - ``scan_clk[0]``
      - ``scan_clk_0``
      - 4 ns, rising at 0 ns
      - shift
-     - 471.8 to 691.6
-     - 353.6 to 515.8
-     - 286.6 to 415.8
+     - 479.3 to 688.8
+     - 359.7 to 503.1
+     - 291.5 to 402.1
    * - ``scan_clk[1]``
      - ``scan_clk_1``
      - 4 ns, rising at 1 ns
      - shift
-     - 446.0 to 560.5
-     - 331.7 to 416.8
-     - 266.3 to 334.3
+     - 403.4 to 512.8
+     - 302.7 to 384.5
+     - 244.4 to 309.8
    * - ``scan_clk[2]``
      - ``scan_clk_2``
      - 4 ns, rising at 2 ns
      - shift
-     - 404.2 to 513.3
-     - 304.4 to 386.1
-     - 246.4 to 311.8
+     - 387.8 to 494.8
+     - 288.4 to 367.9
+     - 231.0 to 294.4
    * - ``scan_clk[3]``
      - ``scan_clk_3``
      - 4 ns, rising at 3 ns
      - shift
-     - 408.8 to 519.7
-     - 315.3 to 399.3
-     - 260.5 to 328.6
+     - 409.2 to 518.9
+     - 314.3 to 397.2
+     - 258.4 to 325.6
 
 .. end of table clocks
 
 Insertion runs from the pin, with a BUFx4 driving it as at sign-off, to every register
 and register file clock pin, the slices' own trees included, with 5% derating (``make
-views-read``, routed block [V21]). The shift clocks are timed with ``test_mode`` and
+views-read``, routed block [V30]). The shift clocks are timed with ``test_mode`` and
 ``scan_en`` at 1.
 
 * The shift clocks are 250 MHz, high for 2 ns, and each group's edges come 1 ns after
@@ -571,8 +566,8 @@ Every flop is on a chain, and no chain leaves its stagger group. Chain *i* runs 
      - 128 to 159 (slices 6 and 7)
      - 218 or 219
 
-The 160 chains hold 35,093 flops, and the longest has 232 (``make check-chains-LEVEL``)
-[K6]. The table above is still the second pass's.
+The 160 chains hold 35,108 flops, and the longest has 230 (``make check-chains-LEVEL``)
+[K30]. The table above is still the second pass's.
 Every flop passes its bit on from QN, so a chain with an odd number of flops returns its
 data inverted. In the second pass that is every chain of 225 and 219 flops.
 
@@ -609,12 +604,12 @@ Shift protocol:
    ``core_clk``. Then set ``scan_en`` back to 1 for the next shift.
 #. After the last unload apply ``rst_n`` and ``trst_n`` together.
 
-A pattern takes as many shifts as its longest chain has flops, 232 [K6], at 4 ns a
+A pattern takes as many shifts as its longest chain has flops, 230 [K30], at 4 ns a
 shift, with the unload of one pattern overlapping the load of the next. No
 ATPG patterns exist yet. The shift simulation of the final netlists shifts random data
 through every chain with the staggered clocks and random functional inputs, and in the
-sixth pass it read 0 of 49,388 bits wrong in 528 shifts (``make check-shift-sim``)
-[K7].
+sixteenth pass it read 0 of 48,733 bits wrong in 524 shifts (``make check-shift-sim``)
+[K30].
 
 Memory BIST
 -----------
@@ -762,14 +757,14 @@ Current
      - Run
    * - ``func``
      - all ports at minimum frames with slice clears (``+test=sustained``)
-     - 658.1 mW, 1.045 A [T21]
-     - 822.6 mW, 1.306 A [T21]
+     - 658.4 mW, 1.045 A [TS30]
+     - 823.0 mW, 1.306 A [TS30]
      - 79.7 mW, 126.5 mA and 158.2 mA [S6]
      - ``signoff run``
    * - ``shift``
      - full chains of random data
-     - 63.4 mW, 100.6 mA [K21]
-     - 79.3 mW, 125.8 mA [K21]
+     - 63.8 mW, 101.3 mA [K30]
+     - 79.8 mW, 126.6 mA [K30]
      - 6.3 mW, 10.0 mA and 12.5 mA [K7]
      - ``make check-shift-ir-LEVEL``
    * - ``capture``
@@ -786,7 +781,7 @@ Current
      -
 
 Currents are the power at 0.63 V, at the slow corner. In ``func`` the slices draw 637.7 of
-the 658.1 mW (eight times the 79.71 mW of the slice's own run) [T21]. BIST works all 64 macros at once, and at the 2.0 mW per macro that the
+the 658.4 mW (eight times the 79.71 mW of the slice's own run) [TS30]. BIST works all 64 macros at once, and at the 2.0 mW per macro that the
 IR analysis takes for full rate the macros alone would draw 128 mW (203 mA).
 
 IR drop
@@ -810,12 +805,12 @@ and 0.3% in the slice (13.2 mV and 1.9 mV at 0.63 V).
      - 0.062%, the worse rail, at 1.25 x 6.3 mW [K7]
    * - Block, slices at their own power
      - 2.1%
-     - 1.01% VDD (6.33 mV), 0.94% VSS (5.93 mV) at 658.1 mW [T21]
-     - 0.454%, the worse rail, at 1.25 x 63.4 mW [K21]
+     - 0.95% VDD (5.98 mV), 0.91% VSS (5.75 mV) at 658.4 mW [TS30]
+     - 0.537%, the worse rail, at 1.25 x 63.8 mW [K30]
 
 The analysis holds each bump at its rail's voltage, at points on the M9 straps of its
 rail under the pad, three heights on each strap, 183 points for VDD and 168 for VSS in all
-[T21]. The chip's package, bumps and
+[TS30]. The chip's package, bumps and
 anything above M9 therefore take none of the block's 3%, and the chip must keep their
 drop within its own budget. Every bump of the map must be present and connected.
 

@@ -71,7 +71,7 @@ layout; those named T21 or K21 are of the RTL before the thirteenth pass's repai
 | T30 | T29's `eco_drive` database taken on by the new round `eco_leaf`, then `eco_hold`, the finish and the GDS, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held) (run record of the sixteenth pass) | `74b5aa2` |
 | TS30 | `signoff run signoff/gyrolite_mba.toml -j 10 --record` on T30 (SIGNOFF PASS, 29 checks); its row is in runs/signoff.csv | `74b5aa2` |
 | K30 | Own checks on T30: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim` (its first build stopped on an internal compiler error, a bus error in cc1plus, and passed when run again), and `check-flat-timing`, `check-flat-skew` and `check-shift-ir-gyrolite_mba` on TS30's and S11's sign-off netlists and SPEF | `74b5aa2` |
-| V30 | `make VIEW_STAGE=final gyrolite_mba-views`, `views-read` of both levels and `make integration-tables VIEWS_RUN=V30 SLICE_VIEWS_RUN=V6` on the views written from the T30 database | `74b5aa2` |
+| V30 | `make VIEW_STAGE=final gyrolite_mba-views`, `views-read` of both levels and `make integration-tables VIEWS_RUN=V30 SLICE_VIEWS_RUN=V30` on the views written from the T30 database and the slice's views of its thirteenth-pass databases | `74b5aa2` |
 | TS29 | `signoff run signoff/gyrolite_mba.toml -j 10 --record` on T29 (SIGNOFF FAIL: `clocks`, 22 pins over 60 ps at TT up to 66.5 ps, all on one leaf; 28 passed); the row it wrote in runs/signoff.csv was not kept | `5428b23` |
 | K29 | Own checks on T29, as K30 (all pass but the flat ones: flat timing at FF hold -2.8 ps in func, -4.9 ps in shift, at `edge_desc_q[329]`; flat skew 120.8 and 135.3 ps) | `5428b23` |
 | T29 | `eco_drive` with the 310 ps slew target and the split driver from T24's `eco_vt` database, then `eco_hold`, the finish and the GDS, 14 threads (run record of the sixteenth pass) | `a6084f0`, `eco_hold` at `5428b23` |
@@ -348,8 +348,8 @@ records of the third and fourth full passes).
   leaf's worst pin by up to 29 ps (37.4 to 66.5 ps at `strip_clock_tree_0_1_1_1_0`
   [T29 at `a6084f0`]), which is why `eco_leaf` reads the leaves after the route.
 * The top's timing model reads the west outputs' earliest clock-to-output up to
-  206.2 ps later than its layout at SS (`rpt_data`) [V21 at `43ea742`] (211.1 ps [V17 at `a04174e`]), not yet
-  explained.
+  216.7 ps later than its layout at SS (`rpt_last`) [V30 at `74b5aa2`] (206.2 ps
+  [V21 at `43ea742`]), not yet explained.
 * The mutant survivors at the top [T21 at `5a4ff3e`] (28 of 30 and 19 of 20 caught; run record
   of the third mutant pass); the March test's polarity is unchecked by the bench. The
   pad via test of the floorplan's grid check still passes with one via left under a pad

@@ -21,7 +21,9 @@ routed database that read the parasitics for each corner, as sign-off does: `eco
 (slew, hold and the clock leaves' slew at TT, every wire routed again from the guides,
 threshold swaps for setup after the route), `eco_leaf` (a clock leaf that the route
 took over the slew target at TT is routed again alone) and `eco_hold` (threshold swaps
-for hold) (run records of the fifteenth and sixteenth passes). Setup is +3.4 ps at SS,
+for hold) (run records of the fifteenth and sixteenth passes). Every ECO round of both
+levels is a stage of the build (`flow/backend.mk`), so the layout needs no ECO script or
+metal patch outside it, and the tree holds none. Setup is +3.4 ps at SS,
 hold +5.1 ps at FF, and the worst register clock pin reads 54.0 ps at TT against 60
 [TS30 at `74b5aa2`]. The project's own checks pass, the shift and BIST simulations of
 the final netlist included, but for the flat ones: flat timing misses hold by 1.5 ps at

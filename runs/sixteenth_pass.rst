@@ -9,11 +9,11 @@ result.
 Runs: T29 is the top's build from ``eco_drive`` to the GDS, 14 threads (``make
 VIEW_STAGE=final gyrolite_mba-gds`` with the slice's databases held), ``eco_drive`` at
 ``a6084f0`` and ``eco_hold`` at ``5428b23``. TS29 is ``signoff run
-signoff/gyrolite_mba.toml -j 10 --record`` on T29, K29 the project's own checks on T29,
-and KF29 the flat checks and the top's shift IR drop on TS29's and S11's netlists and
-SPEF. T30 is the same build taken on from ``eco_drive``'s database by the new round
-``eco_leaf`` at ``74b5aa2``, then ``eco_hold``, the finish and the GDS; TS30, K30 and
-KF30 are its sign-off and checks.
+signoff/gyrolite_mba.toml -j 10 --record`` on T29, and K29 the project's own checks on
+T29, the flat checks and the top's shift IR drop on TS29's and S11's netlists and SPEF
+among them. T30 is the same build taken on from ``eco_drive``'s database by the new
+round ``eco_leaf`` at ``74b5aa2``, then ``eco_hold``, the finish and the GDS; TS30 and
+K30 are its sign-off and checks, and V30 its views read back.
 
 ``eco_drive``: the slew target and the split driver
 ---------------------------------------------------
@@ -73,18 +73,20 @@ passed 72 of 72 items, setup +2.9 ps at SS at ``edge_desc_q[432]``'s port path, 
 
 Every one of the 22 pins hangs from one leaf, ``strip_clock_tree_0_1_1_1_0``, a BUFx8
 LVT at (184.9, 4.6) um with 46 descriptor registers within 6 um of it at the die's
-south edge. The leaf's own output read 38.8 ps at TT; on ``eco_vt``'s route its worst
-pin read 37.4 ps, so ``eco_drive``'s reading before its route did not list it. In the
-extracted nets the total resistance was about the same on both routes (3,618 and
-3,770 ohm), but the path from the driver to the farthest sink was 436 ohm on
+south edge. Read at TT with the typical libraries alone, as ``eco_drive``'s clock
+session reads, in a session of its own: the leaf's output was 38.8 ps and its worst pin
+66.5 ps on ``eco_drive``'s database and parasitics, and the worst pin 37.4 ps on
+``eco_vt``'s, so ``eco_drive``'s reading before its route did not list it. Summed from
+the net's entries in each SPEF, the total resistance was about the same on both routes
+(3,618 and 3,770 ohm), but the path from the driver to the farthest sink was 436 ohm on
 ``eco_vt``'s route and 1,368 ohm on ``eco_drive``'s: the new route strings the sinks one
 after another. A route of every wire moves a leaf's worst pin by far more than the
 5 ps that the fifteenth pass saw.
 
-The project's own checks on T29 [K29] all passed: four-state (0 unknowns), SLVT 7.2%,
+The project's own checks on T29 [K29] passed but for the flat ones: four-state (0 unknowns), SLVT 7.2%,
 hold cells 7.22% (4,712), chains 230 flops, channels 9.94 um, skew over the top's own
 flops 52.2 ps in func and 66.8 ps in shift, shift simulation (0 of 48,733 bits wrong)
-and BIST simulation. On TS29's and S11's netlists and SPEF [KF29]:
+and BIST simulation. On TS29's and S11's netlists and SPEF [K29]:
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +108,9 @@ the same leaf as the clock slew: its late far sinks capture ``tap_desc[329]`` la
 ``eco_leaf``
 ------------
 
-A route of that net alone on ``eco_hold``'s database, every other wire kept, ended in
-17 minutes at 4 threads with 0 violations, and its worst pin read 48.4 ps at TT. The
+In a trial session outside the flow, a route of that net alone on ``eco_hold``'s
+database, every other wire kept, ended in 17 minutes at 4 threads with 0 violations,
+and its worst pin read 48.4 ps at TT. The
 router's run on one changed net had stopped on DRT-1231 in every earlier round that
 tried it; here it did not. ``74b5aa2`` makes this a round, ``eco_leaf``, between
 ``eco_drive`` and ``eco_hold``: it applies ``eco_drive``'s setup swaps, reads every

@@ -48,14 +48,7 @@ report_stage_timing ${stage}_before
 
 # Sign-off read hold 3.7 ps under eco_drive's reading on T25 (+2.4 against +6.1 ps),
 # so the floor is 5 ps. Setup through a swapped cell keeps eco_drive's margins.
-set hold_floor 5.0                      ;# ps, both corners, func
-# Flat timing reads the descriptor ports' hold in shift at FF 6.6 ps under the top's
-# own reading: the capture clock is the same, and the port's input delay counts from
-# the clock latency of the budget's reference register, 327.9 ps in the flat session,
-# which loads the slices' registers too, against 334.5 ps here (edge_desc_q[581] at
-# -1.53 ps flat and +5.1 ps in sign-off, K30 and TS30). Shift, whose setup is wide,
-# takes a floor that covers that.
-set shift_hold_floor 7.5                ;# ps, both corners, shift
+set hold_floor 5.0                      ;# ps, both corners, func and shift
 set vt_setup_margin 4.0                 ;# ps, slow corner, func
 set shift_setup_margin 50.0             ;# ps, slow corner, shift
 set locations [cell_snapshot]
@@ -63,12 +56,12 @@ set locations [cell_snapshot]
 # Hold in shift is read in a session of its own, eco_drive's, on the database as it
 # stands.
 proc shift_hold_paths {} {
-    global out_dir stage input shift_hold_floor
+    global out_dir stage input hold_floor
     set snapshot $out_dir/$stage.shift.odb
     write_db $snapshot
     set tsv $out_dir/reports/$stage.shift_hold.tsv
     exec env DRIVE_DB=$snapshot DRIVE_SPEF=$out_dir/$input.spef DRIVE_SHIFT_TSV=$tsv \
-        DRIVE_HOLD_FLOOR=$shift_hold_floor openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+        DRIVE_HOLD_FLOOR=$hold_floor openroad -no_init -no_splash -exit -threads $::env(THREADS) \
         flow/eco_drive_shift.tcl >> $out_dir/logs/$stage.shift.log 2>@1
     file delete $snapshot
     set paths {}
@@ -154,8 +147,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
         break
     }
 }
-append_report repair.txt [format "%s: %d threshold swaps for hold under %.1f ps in func and %.1f ps in shift, %d endpoints left" \
-    $stage $hold_swaps $hold_floor $shift_hold_floor [llength $hold_left]]
+append_report repair.txt [format "%s: %d threshold swaps for hold under %.1f ps, %d endpoints left" \
+    $stage $hold_swaps $hold_floor [llength $hold_left]]
 foreach line $hold_left {
     append_report repair.txt "$stage: hold under the floor at $line"
 }

@@ -328,10 +328,14 @@ records of the third and fourth full passes).
   both readings (395.2 ps); the launch differs, since the port's input delay counts from
   the clock latency of the budget's reference register, 334.5 ps in sign-off and
   327.9 ps in the flat session, which loads the slices' registers too (flat report of
-  K30). The port's window between setup and hold at SS and FF is a few picoseconds
-  wide, and every earlier layout missed the flat reading at one such register by under
-  2 ps (`edge_desc_q[612]` at -0.37 ps [K21 at `5a4ff3e`]); no fix has been found that
-  keeps the sign-off margins.
+  K30). Four more descriptor edge registers read within 0.25 ps of it [K30 at
+  `74b5aa2`]. The port's window between setup and hold at SS and FF is a few
+  picoseconds wide, and the layout signed off before missed the flat reading at one
+  such register by 0.37 ps (`edge_desc_q[612]` [K21 at `5a4ff3e`]). A hold floor of
+  7.5 ps in shift in `eco_hold` left `edge_desc_q[517]` at 5.19 ps in the flow's
+  reading, with no cell of its path able to step slower within the setup margins
+  (trial at `c10afad`, reverted, run record of the sixteenth pass); no fix has been
+  found that keeps the sign-off margins.
 * The earlier routed rounds (`eco_close` to `eco_vt`, and the final report) still read
   their parasitics once, so their fast-corner figures carry no wire; `eco_drive` reads
   them for each corner and repairs what that leaves [T21 at `5a4ff3e`]. Moving every round to the
@@ -352,7 +356,7 @@ records of the third and fourth full passes).
 * The top's timing model reads the west outputs' earliest clock-to-output up to
   216.7 ps later than its layout at SS (`rpt_last`) [V30 at `74b5aa2`] (206.2 ps
   [V21 at `43ea742`]), not yet explained.
-* The mutant survivors at the top [T21 at `5a4ff3e`] (28 of 30 and 19 of 20 caught; run record
+* The mutant survivors at the top [TS30 at `74b5aa2`] (28 of 30 and 19 of 20 caught; run record
   of the third mutant pass); the March test's polarity is unchecked by the bench. The
   pad via test of the floorplan's grid check still passes with one via left under a pad
   (design review row D6).

@@ -169,7 +169,7 @@ counts from the clock latency of the budget's reference register, which is 334.5
 the top's sign-off and 327.9 ps in the flat session, where the slices' registers are
 loaded too. Sign-off reads the path at +5.1 ps.
 
-A trial for that miss, not kept: ``c10afad`` gave ``eco_hold`` a floor of 7.5 ps in
+A trial for that miss, not kept (T31): ``c10afad`` gave ``eco_hold`` a floor of 7.5 ps in
 shift, for the 6.6 ps offset, and ran it on T30's ``eco_leaf`` database. It made 68
 threshold swaps and left 18 shift paths at FF under 7.5 ps in its reading, among them
 ``edge_desc_q[517]`` at 5.19 ps, unchanged, since no cell of its path could step slower

@@ -70,6 +70,7 @@ layout; those named T21 or K21 are of the RTL before the thirteenth pass's repai
 
 | Run | What ran | Commit |
 |---|---|---|
+| T31 | Trial, not kept: `eco_hold` with a 7.5 ps hold floor in shift on T30's `eco_leaf` database, 14 threads, to the GDS (68 swaps, 18 shift paths left under the floor); reverted at `17cf6a9`, T30's databases put back, not signed off (run record of the sixteenth pass) | `c10afad` |
 | T30 | T29's `eco_drive` database taken on by the new round `eco_leaf`, then `eco_hold`, the finish and the GDS, 14 threads (`make VIEW_STAGE=final gyrolite_mba-gds`, the slice's databases held) (run record of the sixteenth pass) | `74b5aa2` |
 | TS30 | `signoff run signoff/gyrolite_mba.toml -j 10 --record` on T30 (SIGNOFF PASS, 29 checks); its row is in runs/signoff.csv | `74b5aa2` |
 | K30 | Own checks on T30: `check-*-gyrolite_mba` (four-state, SLVT, hold cells, chains, channels, skew), `check-shift-sim`, `check-bist-sim` (its first build stopped on an internal compiler error, a bus error in cc1plus, and passed when run again), and `check-flat-timing`, `check-flat-skew` and `check-shift-ir-gyrolite_mba` on TS30's and S11's sign-off netlists and SPEF | `74b5aa2` |
@@ -193,7 +194,7 @@ note.
   SS passes in every mode, +8.2 ps in func [K30 at `74b5aa2`].
 * Clock slew at TT after the route (22 pins up to 66.5 ps on one leaf [TS29 at
   `5428b23`]): the new round `eco_leaf` routes that leaf's net again alone, 0
-  violations; `clocks` passes, worst pin 54.0 ps [TS30 at `74b5aa2`].
+  violations [T30 at `74b5aa2`]; `clocks` passes, worst pin 54.0 ps [TS30 at `74b5aa2`].
 
 ### Closed in the twelfth pass
 
@@ -327,20 +328,20 @@ records of the third and fourth full passes).
   reads the same path at +5.1 ps [TS30 at `74b5aa2`]. The capture clock is the same in
   both readings (395.2 ps); the launch differs, since the port's input delay counts from
   the clock latency of the budget's reference register, 334.5 ps in sign-off and
-  327.9 ps in the flat session, which loads the slices' registers too (flat report of
-  K30). Four more descriptor edge registers read within 0.25 ps of it [K30 at
+  327.9 ps in the flat session, which loads the slices' registers too [TS30 and K30 at
+  `74b5aa2`]. Four more descriptor edge registers read within 0.25 ps of it [K30 at
   `74b5aa2`]. The port's window between setup and hold at SS and FF is a few
   picoseconds wide, and the layout signed off before missed the flat reading at one
   such register by 0.37 ps (`edge_desc_q[612]` [K21 at `5a4ff3e`]). A hold floor of
   7.5 ps in shift in `eco_hold` left `edge_desc_q[517]` at 5.19 ps in the flow's
   reading, with no cell of its path able to step slower within the setup margins
-  (trial at `c10afad`, reverted, run record of the sixteenth pass); no fix has been
+  [T31 at `c10afad`, reverted at `17cf6a9`]; no fix has been
   found that keeps the sign-off margins.
 * The earlier routed rounds (`eco_close` to `eco_vt`, and the final report) still read
   their parasitics once, so their fast-corner figures carry no wire; `eco_drive` reads
   them for each corner and repairs what that leaves [T21 at `5a4ff3e`]. Moving every round to the
   per-corner reading changes every stage from `route` on and needs a full build of the
-  top (about 6 hours at 8 threads), not made in this pass.
+  top (about 6 hours at 8 threads [D3 at `67de80f`]), not made in this pass.
 * No release. The release run (`make signoff RELEASE=1` from an empty build folder)
   was not made: the slice takes about an hour and a quarter (78 min of stage times
   [R1 at `be740ca`]), the top's stages from `cts` to the GDS about 5.8 hours at 8 threads [D3 at `67de80f`, twelfth pass] and those before `cts` about 10 minutes, and each level's sign-off 25 to
